@@ -1,0 +1,30 @@
+# Dungannon-CSVP column-bank partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.0
+
+[timing]
+max_delay_ns = 0.889
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
