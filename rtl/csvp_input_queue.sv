@@ -68,18 +68,23 @@ module csvp_input_queue
   end
 
   // Write pointer
+  // The binary and Gray top bits are equal, so only the Gray register holds
+  // it. Synthesis would merge two such flops and put the binary one on the
+  // crossing.
   logic [POINTER_BITS-1:0] write_pointer;
+  logic [ADDRESS_BITS-1:0] write_address;
   logic [POINTER_BITS-1:0] write_pointer_gray;
   logic [POINTER_BITS-1:0] write_pointer_next;
 
+  assign write_pointer = {write_pointer_gray[POINTER_BITS-1], write_address};
   assign write_pointer_next = write_pointer + POINTER_BITS'(beat_valid);
 
   always_ff @(posedge in_clk) begin
     if (in_reset) begin
-      write_pointer <= '0;
+      write_address <= '0;
       write_pointer_gray <= '0;
     end else begin
-      write_pointer <= write_pointer_next;
+      write_address <= write_pointer_next[ADDRESS_BITS-1:0];
       write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
@@ -145,6 +150,7 @@ module csvp_input_queue
   // Write pointer into core_clk
   logic [POINTER_BITS-1:0] write_pointer_gray_sync;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic [POINTER_BITS-1:0] read_pointer_next;
   logic                    empty;
   logic                    read_issue;
@@ -159,14 +165,15 @@ module csvp_input_queue
 
   assign empty = read_pointer_gray == write_pointer_gray_sync;
   assign read_issue = fetch_enable && !empty;
+  assign read_pointer = {read_pointer_gray[POINTER_BITS-1], read_address};
   assign read_pointer_next = read_pointer + POINTER_BITS'(1);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      read_pointer <= '0;
+      read_address <= '0;
       read_pointer_gray <= '0;
     end else if (read_issue) begin
-      read_pointer <= read_pointer_next;
+      read_address <= read_pointer_next[ADDRESS_BITS-1:0];
       read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end
   end
