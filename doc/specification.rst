@@ -212,12 +212,13 @@ full buffer), the status queue when nearly full, and a configuration change,
 which drains the pipeline.
 
 Across a partition edge, the sender drives ``*_valid`` and the data from
-flops, and the receiver drives its stall from a flop. The receiver holds a
-two-entry skid, and its stall flop is set when the skid will be full after the
-edge. The sender moves a beat in any cycle in which the stall that it sees is
-low, so one more beat can arrive after the receiver decides to stall, and
-the skid takes it. The stall is the only backward signal, and it never
-depends on the sender's valid in the same cycle.
+flops, and the receiver drives its stall from a flop. A beat moves in a cycle
+in which valid is high and stall is low, and each side works that out from
+the two flops, so no signal crosses the edge twice in a cycle. A sender whose
+beat did not move keeps it and its valid. The receiver holds a two-entry
+skid, and its stall flop is set when the skid will be full after the edge, so
+one more beat can still move in the cycle in which the receiver decides to
+stall, and the skid takes it.
 
 Crossbar
 ~~~~~~~~

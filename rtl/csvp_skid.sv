@@ -1,6 +1,8 @@
-// Two-entry skid at a partition edge. The sender sees a registered stall,
-// so one more beat can arrive after the stall is decided; the second entry
-// takes it. The stall rises when both entries will be full after the edge.
+// Two-entry skid at a partition edge. A beat moves in a cycle where the
+// sender's valid is high and the registered stall is low, and both sides work
+// that out from the two flops. One more beat can arrive after the stall is
+// decided; the second entry takes it. The stall rises when both entries will
+// be full after the edge.
 module csvp_skid #(
   parameter int WIDTH = 8
 ) (
@@ -28,7 +30,7 @@ module csvp_skid #(
   logic       entry0_clk;
   logic       entry1_clk;
 
-  assign push = in_valid;
+  assign push = in_valid && !stall;
   assign pop = out_valid && out_ready;
   assign count_next = count + 2'(push) - 2'(pop);
 
