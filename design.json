@@ -67,20 +67,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=backpressure",
-      "+test=config",
-      "+test=conflict",
-      "+test=eof",
-      "+test=fields",
-      "+test=long_fields",
+      "+test=workload",
+      "+test=throughput +in_period_ns=0.8",
+      "+test=conflict +in_period_ns=0.8",
       "+test=quotes",
+      "+test=long_fields",
+      "+test=config",
       "+test=reset_core",
       "+test=reset_in",
-      "+test=throughput",
-      "+test=workload"
+      "+test=backpressure +seed=2",
+      "+test=eof",
+      "+test=fields"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,9 +16,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889}
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
   ],
-  "reset": {"port": "core_reset", "active": "high", "sync": true},
+  "reset": {
+    "port": "core_reset",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "csvp_tb",
     "files": [
@@ -44,28 +52,40 @@
       "tb/csvp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "plusargs": [
-      "+test=backpressure",
-      "+test=config",
-      "+test=conflict",
-      "+test=eof",
-      "+test=fields",
-      "+test=long_fields",
+      "+test=workload",
+      "+test=throughput +in_period_ns=0.8",
+      "+test=conflict +in_period_ns=0.8",
       "+test=quotes",
+      "+test=long_fields",
+      "+test=config",
       "+test=reset_core",
       "+test=reset_in",
-      "+test=throughput",
-      "+test=workload"
+      "+test=backpressure +seed=2",
+      "+test=eof",
+      "+test=fields"
     ],
     "instance": "dut.u_bank0"
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/csvp_bank/config.mk", "sdc": ["constraints/csvp_bank.sdc"]},
+  "flow": {
+    "config": "flow/csvp_bank/config.mk",
+    "sdc": [
+      "constraints/csvp_bank.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -15,11 +15,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "in_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "in_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_reset", "active": "high", "sync": true},
-  "more_resets": [{"port": "in_reset", "active": "high", "sync": true}],
+  "reset": {
+    "port": "core_reset",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "in_reset",
+      "active": "high",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "csvp_tb",
     "files": [
@@ -46,28 +64,40 @@
       "tb/csvp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "plusargs": [
-      "+test=backpressure",
-      "+test=config",
-      "+test=conflict",
-      "+test=eof",
-      "+test=fields",
-      "+test=long_fields",
+      "+test=workload",
+      "+test=throughput +in_period_ns=0.8",
+      "+test=conflict +in_period_ns=0.8",
       "+test=quotes",
+      "+test=long_fields",
+      "+test=config",
       "+test=reset_core",
       "+test=reset_in",
-      "+test=throughput",
-      "+test=workload"
+      "+test=backpressure +seed=2",
+      "+test=eof",
+      "+test=fields"
     ],
     "instance": "dut.u_tokenizer"
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/csvp_tokenizer/config.mk", "sdc": ["constraints/csvp_tokenizer.sdc"]},
+  "flow": {
+    "config": "flow/csvp_tokenizer/config.mk",
+    "sdc": [
+      "constraints/csvp_tokenizer.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

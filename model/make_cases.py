@@ -1,0 +1,662 @@
+#!/usr/bin/env python3
+"""Writes the top-level testbench's cases into tests/cases/, one hex file a run."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from csvp_model import (BANKS, CHUNK_BYTES, COLS_PER_BANK, COLUMNS, Beat, Config, Engine,
+                        split_file)
+
+ROOT = Path(__file__).resolve().parents[1]
+COMMAND = "python3 model/make_cases.py"
+WORD_BITS = 296
+CASE_WORDS = 8192
+MAGIC = 0x43535650
+
+OP_END, OP_SEND, OP_PAUSE, OP_HOLD, OP_RANDOM, OP_RESET, OP_SEGMENT, OP_MEASURE = range(8)
+RESET_CORE, RESET_IN = 1, 2
+STATUS_STREAM, INPUT_STREAM = 1 << 4, 1 << 5
+ALL_STREAMS = 0x1F
+FIGURE_CHUNK_RATE, FIGURE_CONFLICT_RATE = 1, 2
+
+LETTERS = b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789 .-_"
+
+
+# Case building
+
+class Case:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.beats = []
+        self.program = []
+        self.segments = [[]]
+
+    def send(self, beats, repeat=1):
+        start = len(self.beats)
+        self.beats.extend(beats)
+        self.program.append((OP_SEND, start, len(beats), repeat))
+        self.segments[-1].extend(list(beats) * repeat)
+
+    def file(self, text, ragged=False, aligned=b""):
+        """One file: `aligned` goes in whole chunks, the rest in beats of random sizes if ragged."""
+        assert len(aligned) % CHUNK_BYTES == 0
+        beats = chunks(aligned) + (self.split(text, ragged) if text else [])
+        if not beats:
+            beats = [Beat.data(b"")]
+        last = beats[-1]
+        beats[-1] = Beat(last.tdata, last.tkeep, False, True)
+        self.send(beats)
+
+    def config(self, config, tlast=False):
+        self.send([self.config_beat(config, tlast)])
+
+    def config_beat(self, config, tlast=False):
+        ignored = self.random.getrandbits(256)
+        return Beat.config(config, ignored, self.random.getrandbits(32), tlast)
+
+    def split(self, text, ragged=False):
+        if not ragged:
+            return split_file(text)
+        sizes = []
+        while sum(sizes) < len(text):
+            sizes.append(self.random.choice([32, 32, 32, 31, 17, 1, 0, 9, 24]))
+        return split_file(text, sizes)
+
+    def pause(self, cycles):
+        self.program.append((OP_PAUSE, cycles))
+
+    def hold(self, streams, cycles):
+        self.program.append((OP_HOLD, streams, cycles))
+
+    def ready(self, streams, percent):
+        self.program.append((OP_RANDOM, streams, percent))
+
+    def measure(self, figure, pattern, chunks, skip=256):
+        """Times the status words that close each repetition of `pattern`, from chunk `skip` on."""
+        records = pattern.count(b"\n")
+        self.program.append((OP_MEASURE, figure, skip // chunks * records - 1, records, chunks))
+
+    def reset(self, kind, after=0):
+        """after = 0 resets with the input idle, else once that many more beats are taken."""
+        self.program.append((OP_RESET, kind, after))
+
+    def segment(self, carried=()):
+        """Starts the outputs expected after the next reset, parsing `carried` first."""
+        self.program.append((OP_SEGMENT,))
+        self.segments.append(list(carried))
+
+
+def word(rng, length, alphabet=LETTERS):
+    return bytes(rng.choice(alphabet) for _ in range(length))
+
+
+def mixed_record(rng, config=Config(), fields=None, long_share=0.03):
+    delimiter, quote = bytes([config.delimiter]), bytes([config.quote])
+    terminator, escape = bytes([config.terminator]), bytes([config.escape])
+    count = fields or rng.choice([1, 2, 3, 5, 8, 12, 12, 16, 16, 20, 24, 31, 33])
+    parts = []
+    for _ in range(count):
+        draw = rng.random()
+        if draw < 0.12:
+            pieces = [word(rng, rng.randint(0, 6))]
+            for _ in range(rng.randint(1, 3)):
+                pieces.append(rng.choice([delimiter, terminator, quote + quote, delimiter + terminator]))
+                pieces.append(word(rng, rng.randint(0, 6)))
+            parts.append(quote + b"".join(pieces) + quote)
+        elif config.escape_enable and draw < 0.2:
+            special = rng.choice([delimiter, quote, terminator, escape])
+            parts.append(word(rng, rng.randint(0, 4)) + escape + special + word(rng, rng.randint(0, 4)))
+        elif draw < 0.2 + long_share:
+            parts.append(word(rng, rng.randint(40, 120)))
+        elif draw < 0.3:
+            parts.append(b"")
+        else:
+            parts.append(word(rng, rng.randint(1, 12)))
+    return delimiter.join(parts) + terminator
+
+
+def mixed_text(rng, length, config=Config(), **options):
+    text = b""
+    while len(text) < length:
+        text += mixed_record(rng, config, **options)
+    return text
+
+
+def pad_to_chunks(text, rng):
+    """Lengthens the last record so that the text fills whole chunks."""
+    short = -len(text) % CHUNK_BYTES
+    return text[:-1] + word(rng, short) + text[-1:]
+
+
+def chunks(text):
+    return [Beat.data(text[start:start + CHUNK_BYTES]) for start in range(0, len(text), CHUNK_BYTES)]
+
+
+# Throughput records
+
+def plain_columns(text):
+    columns, field = [], 0
+    for byte in text:
+        columns.append(min(field, COLUMNS - 1))
+        if byte == 0x2C:
+            field += 1
+        elif byte == 0x0A:
+            field = 0
+    return columns
+
+
+def chunk_fits(columns):
+    """Within the bank and write-group limits under the reset map, one column of each group."""
+    per_bank = [0] * BANKS
+    per_column = {}
+    for column in columns:
+        per_bank[column % BANKS] += 1
+        per_column[column] = per_column.get(column, 0) + 1
+    groups = {}
+    for column, count in per_column.items():
+        groups.setdefault(column % 16, []).append(count)
+    return max(per_bank) <= 16 and all(len(counts) == 1 and counts[0] <= 8 for counts in groups.values())
+
+
+def fits_from(columns, start):
+    """Checks the chunks from the one holding byte `start` to the end."""
+    first = start - start % CHUNK_BYTES
+    return all(chunk_fits(columns[begin:begin + CHUNK_BYTES])
+               for begin in range(first, len(columns), CHUNK_BYTES))
+
+
+def sustained_record(rng, length):
+    count = rng.randint(-(-length // 8), min(30, length // 3))
+    sizes = [3] * count
+    for _ in range(length - 3 * count):
+        index = rng.choice([index for index, size in enumerate(sizes) if size < 8])
+        sizes[index] += 1
+    return b",".join(word(rng, size - 1, LETTERS[:62]) for size in sizes) + b"\n"
+
+
+def record_lengths(rng, total):
+    while True:
+        lengths = []
+        while sum(lengths) < total:
+            left = total - sum(lengths)
+            lengths.append(left if 64 <= left <= 160 else rng.randint(64, 160))
+        if sum(lengths) == total:
+            return lengths
+
+
+def sustained_pattern(rng, length):
+    """Records of 64 to 160 bytes filling exactly `length` bytes, every chunk within the limits."""
+    records = []
+    sizes = record_lengths(rng, length)
+    failures = 0
+    while len(records) < len(sizes):
+        text = b"".join(records)
+        for _ in range(50):
+            record = sustained_record(rng, sizes[len(records)])
+            if fits_from(plain_columns(text + record), len(text)):
+                records.append(record)
+                break
+        else:
+            # the record before leaves a chunk that no record can follow
+            failures += 1
+            del records[-min(len(records), 1 + failures // 20):]
+    return b"".join(records)
+
+
+# Runs
+
+def case_workload():
+    case = Case(101)
+    rng = case.random
+    for number in range(4):
+        config = Config()
+        if number == 2:
+            config = Config(escape_enable=True, expected=12)
+            case.config(config)
+        elif number == 3:
+            config = Config()
+            case.config(config)
+        pattern = pad_to_chunks(mixed_text(rng, 1900, config), rng)
+        case.send(chunks(pattern), repeat=6)
+        case.file(mixed_text(rng, 200, config) + b"last,record")
+    return case
+
+
+def case_throughput():
+    case = Case(202)
+    pattern = sustained_pattern(case.random, 64 * CHUNK_BYTES)
+    case.measure(FIGURE_CHUNK_RATE, pattern, 64)
+    case.send(chunks(pattern), repeat=64)
+    case.send([Beat.data(b"", last=True)])
+    return case
+
+
+def case_conflict():
+    case = Case(303)
+    rng = case.random
+    banks = tuple(column // COLS_PER_BANK for column in range(COLUMNS))
+    case.config(Config(expected=16, banks=banks))
+    records = [b",".join(word(rng, 1, LETTERS[:62]) for _ in range(16)) + b"\n" for _ in range(64)]
+    case.measure(FIGURE_CONFLICT_RATE, b"".join(records), 64)
+    case.send([Beat.data(record) for record in records], repeat=16)
+    case.send([Beat.data(b"", last=True)])
+    return case
+
+
+def at_boundary(text, snippet, index, filler=b"f"):
+    """Pads with a field so that snippet[index] is the last byte of a chunk."""
+    short = (CHUNK_BYTES - 1 - index - len(text)) % CHUNK_BYTES
+    return text + filler * short + snippet
+
+
+def case_quotes():
+    case = Case(404)
+    rng = case.random
+
+    # default configuration, quote bytes on chunk edges
+    text = b""
+    for snippet, index in [(b',"ab""cd",x\n', 5), (b',"ab""cd",x\n', 4), (b',"open,\nstill"\n', 1),
+                           (b',"q"' + b",tail\n", 3), (b',"in,side",y\n', 5), (b',"line\nbreak"\n', 6),
+                           (b',""""\n', 2), (b',""\n', 2)]:
+        text = at_boundary(text, snippet, index)
+    case.file(mixed_text(rng, 600), ragged=True, aligned=pad_to_chunks(text, rng))
+    case.file(mixed_text(rng, 300) + b'a,"never closed\n,,,')
+
+    # escapes, with runs of escape bytes across chunk edges
+    escaped = Config(escape_enable=True)
+    case.config(escaped)
+    text = b""
+    for snippet, index in [(b",\\,x\n", 1), (b",\\\\,x\n", 2), (b",\\\\\\,x\n", 3), (b",\\\\\\\\,x\n", 3),
+                           (b',"a\\"b",c\n', 3), (b',"a\\\\"b,c\n', 4), (b",\\\nz\n", 1),
+                           (b",\\\"q\n", 1), (b',"x\\,"\n', 3), (b",\\\\\"\n", 2), (b",end\n", 1)]:
+        text = at_boundary(text, snippet, index)
+    case.file(mixed_text(rng, 500, escaped), ragged=True, aligned=pad_to_chunks(text, rng))
+
+    # a file ending on an escape must not escape the next file's first byte
+    case.file(b"a,b\\")
+    case.file(b'",x\n"\n')
+    case.file(mixed_text(rng, 200, escaped) + b'p,"q\\"')
+
+    # other special bytes, escape turned off again
+    other = Config(delimiter=ord("|"), quote=ord("'"), escape=ord("^"), terminator=ord(";"),
+                   escape_enable=True)
+    case.config(other)
+    text = b""
+    for snippet, index in [(b"|^|a;", 1), (b"|'b''c|d';", 3), (b"|^^'e|f';", 2), (b"|x^;y;", 2)]:
+        text = at_boundary(text, snippet, index)
+    case.file(mixed_text(rng, 400, other), ragged=True, aligned=pad_to_chunks(text, rng))
+    case.config(Config())
+    case.file(b'a\\,b,"c\\"d",e\n' + mixed_text(rng, 200))
+    return case
+
+
+def case_long_fields():
+    case = Case(505)
+    rng = case.random
+    text = b""
+    for size in (200, 1000, 200, 1000, 64, 63, 65):
+        text += b"id," + word(rng, size) + b",x\n"
+    text += b"k," + b'"' + word(rng, 300) + b"," + word(rng, 300) + b"\n" + word(rng, 390) + b'",z\n'
+    case.file(text)
+
+    text = b""
+    for _ in range(3):
+        fields = [word(rng, 2) for _ in range(20)]
+        for column in (0, 16, 4, 9):
+            fields[column] = word(rng, rng.randint(150, 300))
+        text += b",".join(fields) + b"\n"
+    wide = [word(rng, 120) for _ in range(32)]
+    text += b",".join(wide) + b"\n"
+    case.file(text, ragged=True)
+
+    tail = [b""] * 31 + [word(rng, 1000)]
+    case.file(b",".join(tail) + b"\n")
+    return case
+
+
+def random_map(rng):
+    columns = list(range(COLUMNS))
+    rng.shuffle(columns)
+    banks = [0] * COLUMNS
+    for position, column in enumerate(columns):
+        banks[column] = position // COLS_PER_BANK
+    return tuple(banks)
+
+
+def case_config():
+    case = Case(606)
+    rng = case.random
+    case.file(mixed_text(rng, 300))
+
+    semicolon = Config(delimiter=ord(";"), expected=3, banks=random_map(rng))
+    case.config(semicolon)
+    case.file(b"a;b;c\nd;e\nf;g;h;i\n" + mixed_text(rng, 300, semicolon))
+
+    # two in a row, the second replaces the first
+    case.config(Config(delimiter=ord("|"), banks=random_map(rng)))
+    tab = Config(delimiter=ord("\t"), terminator=ord("\r"), banks=random_map(rng))
+    case.config(tab)
+    case.file(mixed_text(rng, 400, tab))
+
+    # mid-file, with tlast set on the configuration beat, which is ignored
+    colon = Config(delimiter=ord(":"), escape_enable=True, escape=ord("~"), expected=4,
+                   banks=random_map(rng))
+    first = case.split(mixed_text(rng, 200, tab))
+    case.send(first[:-1] + [Beat.data(first[-1].payload())])
+    case.send([case.config_beat(colon, tlast=True)])
+    case.file(mixed_text(rng, 200, tab))
+    case.file(b"a:b:c:d\n~::x\n" + mixed_text(rng, 300, colon))
+
+    # rejected ones change nothing and flag the next word
+    crowded = list(colon.banks)
+    crowded[crowded.index(1)] = 0
+    case.config(Config(banks=tuple(crowded)))
+    case.file(b"w:x:y:z\n" + mixed_text(rng, 100, colon))
+    case.config(Config(delimiter=ord("#"), escape_enable=False, escape=ord("#")))
+    case.config(Config(expected=33))
+    case.file(b"a#b\n#c\n")
+    case.config(Config(delimiter=ord("\n")))
+    case.config(Config(escape_enable=True, escape=ord('"')))
+    case.file(b"a#b\n")
+    second = case.split(b"r,s\nt,u\n" + mixed_text(rng, 100))
+    case.send(second[:1])
+    case.config(Config(quote=ord(",")))
+    case.send(second[1:])
+    case.config(Config())
+    case.file(b"1,2\n3\n")
+    case.config(Config(terminator=ord(",")))
+    case.file(b"")
+
+    # map change while one column stream is held back
+    case.hold(1 << 2, 3000)
+    case.file(mixed_text(rng, 600))
+    late = Config(expected=2, banks=random_map(rng))
+    case.config(late)
+    case.file(mixed_text(rng, 600, late))
+    case.file(b"a,b\n")
+    return case
+
+
+def long_file(rng, length, config=Config()):
+    return mixed_text(rng, length, config, long_share=0.0)
+
+
+def case_reset_core():
+    case = Case(707)
+    rng = case.random
+    custom = Config(delimiter=ord(";"), banks=random_map(rng), expected=5)
+    bar = Config(delimiter=ord("|"))
+
+    # mid-traffic, inside a file, with a configuration taken while discarding
+    case.file(long_file(rng, 500))
+    case.config(custom)
+    case.file(long_file(rng, 400, custom))
+    caught = case.split(long_file(rng, 1200, custom))
+    pending = case.config_beat(bar)
+    caught = caught[:25] + [pending] + caught[25:]
+    case.reset(RESET_CORE, after=6)
+    case.send(caught)
+    case.segment(carried=[pending])
+    case.file(b"a|b|c\n" + long_file(rng, 300, bar))
+    case.file(long_file(rng, 300, bar))
+
+    # column backpressure, at a file boundary with a pending configuration
+    case.file(long_file(rng, 200, bar))
+    case.pause(400)
+    case.hold(0b0101, 2500)
+    case.file(mixed_text(rng, 600, bar, fields=16, long_share=0.0))
+    case.config(custom)
+    case.pause(40)
+    case.reset(RESET_CORE)
+    case.segment()
+    case.file(long_file(rng, 400))
+
+    # input held mid-file, then the rest of the file is discarded
+    case.file(long_file(rng, 300))
+    caught = case.split(long_file(rng, 600))
+    case.send(caught[:8])
+    case.reset(RESET_CORE)
+    carried = [case.config_beat(custom), case.config_beat(Config(expected=3))]
+    case.send(caught[8:9] + carried[:1] + caught[9:-1] + carried[1:] + caught[-1:])
+    case.segment(carried)
+    case.file(b"a,b,c\nd,e\n" + long_file(rng, 300))
+    case.file(long_file(rng, 200))
+    return case
+
+
+def case_reset_in():
+    case = Case(808)
+    rng = case.random
+    custom = Config(delimiter=ord(";"), banks=random_map(rng), expected=5)
+
+    case.file(long_file(rng, 500))
+    case.config(custom)
+    case.file(long_file(rng, 400, custom))
+    case.reset(RESET_IN, after=9)
+    case.file(long_file(rng, 1200, custom))
+    case.segment()
+    case.file(long_file(rng, 400))
+    case.file(b"a,b\n")
+
+    # under backpressure on the status stream and one column stream
+    case.hold(STATUS_STREAM | 1 << 3, 2000)
+    case.file(long_file(rng, 300))
+    case.config(custom)
+    case.reset(RESET_IN, after=12)
+    case.file(long_file(rng, 1500, custom))
+    case.segment()
+    case.file(long_file(rng, 300))
+
+    # both at once, the input idle
+    case.file(long_file(rng, 300))
+    case.pause(30)
+    case.reset(RESET_CORE | RESET_IN)
+    case.segment()
+    case.file(long_file(rng, 300))
+    return case
+
+
+def case_backpressure():
+    case = Case(909)
+    rng = case.random
+    case.ready(ALL_STREAMS, 45)
+    case.ready(INPUT_STREAM, 80)
+    for number in range(10):
+        config = Config(escape_enable=number % 3 == 1, expected=(0, 8, 12)[number % 3])
+        case.config(config)
+        case.file(mixed_text(rng, rng.choice([40, 300, 900]), config, long_share=0.08), ragged=True)
+    case.ready(ALL_STREAMS, 90)
+    case.ready(1 << 1 | STATUS_STREAM, 10)
+    for _ in range(4):
+        case.file(mixed_text(rng, 400))
+    case.ready(ALL_STREAMS, 100)
+    case.ready(INPUT_STREAM, 100)
+    return case
+
+
+def case_eof():
+    case = Case(1010)
+    rng = case.random
+    case.file(b"x")
+    case.file(b"\n")
+    case.file(b"")
+    case.file(b"")
+    case.send([Beat.data(b"ab,"), Beat.data(b""), Beat.data(b"cd\n"), Beat.data(b"", last=True)])
+    exact = b",".join([word(rng, 63), word(rng, 15), word(rng, 39), b"", word(rng, 38)]) + b"\n"
+    assert len(exact) % CHUNK_BYTES == 0
+    case.file(exact)
+    case.file(long_file(rng, 400) + b"no,terminator")
+    case.file(long_file(rng, 300), ragged=True)
+    case.file(b"," * 31 + b"\n" + b"," * 40)
+
+    case.hold(1 << 0, 1500)
+    case.send([Beat.data(b"x\n", last=True) for _ in range(64)])
+    case.file(b"after,the,hold\n")
+    return case
+
+
+def case_fields():
+    case = Case(1111)
+    rng = case.random
+    five = Config(expected=5)
+    case.config(five)
+    records = [b"a,b,c,d,e\n", b"a,b,c,d\n", b"a,b,c,d,e,f\n", b"\n", b",,,,\n", b'"a,b",c,d,e,f\n']
+    for count in (31, 32, 33, 40, 100):
+        records.append(b",".join(word(rng, rng.randint(0, 3)) for _ in range(count)) + b"\n")
+    case.file(b"".join(records) + b"x,y")
+
+    # 32 record ends in one chunk, then a mix of dense ones
+    case.file(b"\n" * 32 + b",\n" * 16 + b"a\n" * 16 + b"\n" * 31 + b"\n")
+    case.config(Config())
+    case.file(b"\n" * 64 + b"," * 32 + b"\n")
+
+    # a record of more than 65,535 fields saturates its count
+    case.config(five)
+    case.send([Beat.data(b"," * 32)], repeat=2050)
+    case.send([Beat.data(b"end\n", last=True)])
+    case.file(b"a,b,c,d,e\n")
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "throughput": case_throughput,
+    "conflict": case_conflict,
+    "quotes": case_quotes,
+    "long_fields": case_long_fields,
+    "config": case_config,
+    "reset_core": case_reset_core,
+    "reset_in": case_reset_in,
+    "backpressure": case_backpressure,
+    "eof": case_eof,
+    "fields": case_fields,
+}
+
+
+# Writing
+
+def prefix_function(sequence):
+    table = [0] * len(sequence)
+    for index in range(1, len(sequence)):
+        length = table[index - 1]
+        while length and sequence[index] != sequence[length]:
+            length = table[length - 1]
+        if sequence[index] == sequence[length]:
+            length += 1
+        table[index] = length
+    return table
+
+
+def compress(sequence, tail_limit=256):
+    """(period, tail, stored): sequence[i] = stored[i mod period] below len - tail, then the tail."""
+    size = len(sequence)
+    if size == 0:
+        return 0, 0, sequence
+    table = prefix_function(sequence)
+    best = None
+    for tail in range(min(size, tail_limit) + 1):
+        body = size - tail
+        period = body - table[body - 1] if body else 0
+        if best is None or period + tail < best[0] + best[1]:
+            best = (period, tail)
+    period, tail = best
+    return period, tail, sequence[:period] + sequence[size - tail:]
+
+
+def pack(*values):
+    word = 0
+    for index, value in enumerate(values):
+        assert 0 <= value < 1 << 32
+        word |= value << (32 * index)
+    return word
+
+
+# A case is one $readmemh image of 296-bit words, each made of 32-bit fields
+# (field 0 lowest). Word 0 holds the magic and the base of each section:
+#   program   op, then up to four arguments (see Case)
+#   beats     tdata, tkeep in bits 287:256, tlast in bit 294, tuser in bit 295
+#   segments  first file, file count, and the status words as length, period,
+#             tail and offset into the status section; one for each reset period
+#   files     bank map (2 bits a column), first status word, file number
+#   columns   one for each file and column: length, period, tail, byte offset
+#   bytes     32 bytes a word, byte i in bits 8i+7 to 8i
+#   status    one word each
+# A sequence stored with period P and tail T has element i at stored[i mod P]
+# below length - T, and the last T elements stored after the period.
+
+def build(case):
+    engines = []
+    for beats in case.segments:
+        engine = Engine()
+        engine.run(beats)
+        assert engine.current is None, "a segment ends inside a file"
+        engines.append(engine)
+
+    expected = bytearray()
+    program = [pack(*op) for op in case.program] + [pack(OP_END)]
+    beats = [beat.tdata | beat.tkeep << 256 | int(beat.tlast) << 294 | int(beat.tuser) << 295
+             for beat in case.beats]
+
+    segments, files, columns, status = [], [], [], []
+    number = 0
+    for engine in engines:
+        period, tail, stored = compress(engine.status)
+        segments.append(pack(len(files), len(engine.files), len(engine.status), period, tail,
+                             len(status)))
+        status.extend(stored)
+        first = 0
+        for result in engine.files:
+            bank_map = sum(bank << (2 * column) for column, bank in enumerate(result.config.banks))
+            files.append(bank_map | pack(0, 0, first, number))
+            first += len(result.status)
+            number += 1
+            for data in result.columns:
+                data = bytes(data)
+                period, tail, stored = compress(data)
+                columns.append(pack(len(data), period, tail, len(expected) if data else 0))
+                expected += stored
+
+    layout = {}
+    words = [0]
+    for name, section in [("program", program), ("beats", beats), ("segments", segments),
+                          ("files", files), ("columns", columns)]:
+        layout[name] = len(words)
+        words.extend(section)
+    layout["bytes"] = len(words)
+    data = bytes(expected) + bytes(-len(expected) % CHUNK_BYTES)
+    words.extend(int.from_bytes(data[start:start + 32], "little") for start in range(0, len(data), 32))
+    layout["status"] = len(words)
+    words.extend(status)
+    words[0] = pack(MAGIC, layout["program"], layout["beats"], layout["segments"], len(segments),
+                    layout["files"], layout["columns"], layout["bytes"], layout["status"])
+    assert len(words) <= CASE_WORDS, "the bench's case memory is too small"
+    return words, engines
+
+
+def write(name, words, directory):
+    lines = [f"// generated by {COMMAND}, do not edit", f"// case {name}"]
+    lines += [f"{word:x}" for word in words]
+    assert all(word < 1 << WORD_BITS for word in words)
+    (directory / f"{name}.hex").write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for name in arguments.names or CASES:
+        words, engines = build(CASES[name]())
+        write(name, words, arguments.out)
+        files = sum(len(engine.files) for engine in engines)
+        notes = sum(len(engine.notes) for engine in engines)
+        print(f"{name}: {len(words)} words, {len(engines)} segments, {files} files, "
+              f"{notes} rejected configurations", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
