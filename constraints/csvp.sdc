@@ -134,3 +134,10 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_reset_sync
 set_max_delay 889 -ignore_clock_latency -from [get_clocks in_clk] -to $in_reset_sync
 # Hold between unrelated clocks has no meaning at a synchronizer
 set_false_path -hold -from [get_clocks in_clk] -to $in_reset_sync
+
+# Flow only: the scan controls are static in function and switch at the
+# 10 ns shift period, so their setup is not timed at the function period.
+# Their hold stays in, so that repair covers the shift paths.
+if {$mode eq ""} {
+    set_false_path -setup -from $scan_controls
+}

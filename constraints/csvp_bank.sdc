@@ -81,3 +81,10 @@ set_input_delay {*}$core_reference -max $scan_budget $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
 set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+
+# Flow only: the scan controls are static in function and switch at the
+# 10 ns shift period, so their setup is not timed at the function period.
+# Their hold stays in, so that repair covers the shift paths.
+if {$mode eq ""} {
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -128,3 +128,10 @@ set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 set_max_delay 889 -ignore_clock_latency -from $sideband_words -to [get_clocks core_clk]
 # A sideband word is stable when it is read, so it has no hold check
 set_false_path -hold -from $sideband_words -to [get_clocks core_clk]
+
+# Flow only: the scan controls are static in function and switch at the
+# 10 ns shift period, so their setup is not timed at the function period.
+# Their hold stays in, so that repair covers the shift paths.
+if {$mode eq ""} {
+    set_false_path -setup -from [get_ports scan_en]
+}
