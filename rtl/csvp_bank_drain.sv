@@ -186,13 +186,18 @@ module csvp_bank_drain
 
   assign allocate = |lane_first_read;
 
+  // Read ports. We loop over the memories so that every part select has a
+  // constant base, because Yosys turns a variable base on the left into a
+  // shift by a negative amount that Verilator reads as out of range.
   always_comb begin
     read_enable = '0;
     read_address = '0;
-    for (int lane = 0; lane < DRAIN_LANES; lane++) begin
-      if (lane_first_read[lane] || lane_second_read[lane]) begin
-        read_enable[lane_memory[lane]] = 1'b1;
-        read_address[7*lane_memory[lane] +: 7] = lane_address[lane];
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int lane = 0; lane < DRAIN_LANES; lane++) begin
+        if ((lane_first_read[lane] || lane_second_read[lane]) && lane_memory[lane] == MEMORY_BITS'(g)) begin
+          read_enable[g] = 1'b1;
+          read_address[7*g +: 7] = lane_address[lane];
+        end
       end
     end
   end
