@@ -25,26 +25,20 @@ module csvp_xbar_edge
 );
 
   // Valid
-  // The bank's skid takes every cycle in which bank_in_valid is high, and
-  // its stall is a flop that rises once both entries are taken. We hold a
-  // pass while bank_stall is high and show it only in a cycle where the stall
-  // is low, so the gate after the flop is intended. A bank can stall alone
-  // while the others take their passes, so the held pass is dropped once it
-  // has moved and is never sent twice.
-  logic held;
-
+  // A pass moves into the bank in a cycle where bank_stall is low. A bank can
+  // stall alone while the others take their passes, so its valid falls once
+  // the pass has moved, and the held pass is never sent twice.
   always_ff @(posedge clk) begin
     if (reset) begin
-      held <= 1'b0;
+      bank_in_valid <= 1'b0;
     end else if (advance) begin
-      held <= in_valid && (in_slot_valid != '0 || in_end);
+      bank_in_valid <= in_valid && (in_slot_valid != '0 || in_end);
     end else if (!bank_stall) begin
-      held <= 1'b0;
+      bank_in_valid <= 1'b0;
     end
   end
 
-  assign bank_in_valid = held && !bank_stall;
-  assign busy = held;
+  assign busy = bank_in_valid;
 
   // Slots
   logic stage_clk;

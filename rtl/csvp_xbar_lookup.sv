@@ -109,17 +109,12 @@ module csvp_xbar_lookup
   end
 
   // Skids
-  // The tokenizer holds its output register while xbar_stall is high, so a
-  // beat is pushed only in a cycle where the stall is low. Every four lanes
-  // have their own skid, so that no head pointer selects more than a few
-  // hundred bits. The skids push and pop together, and the first one speaks
-  // for all.
+  // Every four lanes have their own skid, so that no head pointer selects
+  // more than a few hundred bits. The skids take and give beats together,
+  // and the first one speaks for all.
   lanes_t [SKIDS-1:0] head;
   chunk_t             head_chunk;
   logic               head_valid;
-  logic               push;
-
-  assign push = tok_valid && !xbar_stall;
 
   csvp_skid #(
     .WIDTH($bits(lanes_t) + $bits(chunk_t))
@@ -127,7 +122,7 @@ module csvp_xbar_lookup
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .in_valid(push),
+    .in_valid(tok_valid),
     .in_data({incoming[0], incoming_chunk}),
     .stall(xbar_stall),
     .out_valid(head_valid),
@@ -147,7 +142,7 @@ module csvp_xbar_lookup
       .clk(clk),
       .reset(reset),
       .test_enable(test_enable),
-      .in_valid(push),
+      .in_valid(tok_valid),
       .in_data(incoming[skid]),
       .stall(copy_stall),
       .out_valid(copy_valid),

@@ -140,44 +140,64 @@ module csvp_xbar_rank
   // Pass plan
   logic [2:0] passes;
   logic [1:0] first_passes;
-  logic       whole_pass;
-  logic       half_pass;
-  logic [QUARTERS-1:0] quarters;
 
   assign first_passes = fit_half[0] ? 2'd1 : 2'd2;
   assign passes = fit_whole ? 3'd1 : 3'(first_passes) + (fit_half[1] ? 3'd1 : 3'd2);
+  assign pass_end = pass_valid && last && cycle == CYCLE_BITS'(passes - 3'd1);
+
+  // Pass of the next cycle
+  // The quarters and scope of each pass are registered a cycle ahead, so the
+  // lanes of X3 select from flops. A new chunk starts with its whole chunk,
+  // its first half or its first quarter.
+  logic                next_valid;
+  logic                next_half;
+  logic [QUARTERS-1:0] next_quarters;
+  logic                half_pass;
+  logic [QUARTERS-1:0] quarters;
+  logic [CYCLE_BITS-1:0] cycle_next;
+
+  assign cycle_next = cycle + 1'b1;
 
   always_comb begin
-    whole_pass = 1'b0;
-    half_pass = 1'b0;
-    if (fit_whole) begin
-      whole_pass = 1'b1;
-      quarters = 4'b1111;
-    end else if (cycle < CYCLE_BITS'(first_passes)) begin
-      half_pass = fit_half[0];
-      if (fit_half[0]) begin
-        quarters = 4'b0011;
-      end else begin
-        quarters = cycle[0] ? 4'b0010 : 4'b0001;
-      end
+    if (done) begin
+      next_valid = in_valid;
+      next_half = !fit_whole_next && fit_half_next[0];
+      next_quarters = {fit_whole_next, fit_whole_next, fit_whole_next || fit_half_next[0], 1'b1};
     end else begin
-      half_pass = fit_half[1];
-      if (fit_half[1]) begin
-        quarters = 4'b1100;
-      end else begin
-        quarters = cycle == CYCLE_BITS'(first_passes) ? 4'b0100 : 4'b1000;
+      next_valid = cycle_next < CYCLE_BITS'(passes);
+      next_half = 1'b0;
+      next_quarters = 4'b0010;
+      if (cycle_next >= CYCLE_BITS'(first_passes)) begin
+        next_half = fit_half[1];
+        if (fit_half[1]) begin
+          next_quarters = 4'b1100;
+        end else begin
+          next_quarters = cycle_next == CYCLE_BITS'(first_passes) ? 4'b0100 : 4'b1000;
+        end
       end
     end
   end
 
-  assign pass_valid = valid && cycle < CYCLE_BITS'(passes);
-  assign pass_end = pass_valid && last && cycle == CYCLE_BITS'(passes - 3'd1);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_valid <= 1'b0;
+    end else if (advance) begin
+      pass_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      half_pass <= next_half;
+      quarters <= next_quarters;
+    end
+  end
 
   // Lanes of the pass
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       pass_carried[lane] = pass_valid && lane_valid[lane] && quarters[lane / 8];
-      if (whole_pass) begin
+      if (fit_whole) begin
         pass_distance[lane] = whole_distance[lane];
       end else if (half_pass) begin
         pass_distance[lane] = {lane >= 16, half_distance[lane]};
@@ -194,7 +214,7 @@ module csvp_xbar_rank
     if (reset) begin
       cycle <= '0;
     end else if (advance) begin
-      cycle <= done ? '0 : cycle + 1'b1;
+      cycle <= done ? '0 : cycle_next;
     end
   end
 
