@@ -356,7 +356,9 @@ Latency
 ~~~~~~~
 
 Without bank conflicts, every byte is written into its column buffer at most
-18 core cycles after the engine reads its chunk from the input queue.
+18 core cycles after the engine reads its chunk from the input queue. A bank
+conflict is a cycle in which both buffers of a write group want the group's
+write port, for a full word or a partial one.
 
 Reset
 -----

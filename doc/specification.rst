@@ -144,48 +144,61 @@ bit, and bubbles are not squeezed out inside a partition.
      - column index = carried count + local count, saturated at column 31;
        output register at the east edge
    * - 7
+     - X0
+     - top
+     - each lane looks up its column's bank and write group on the way into
+       eight four-lane skids
+   * - 8
      - X1
      - top
-     - skid; each lane looks up its column's bank and write group; record
-       ends to the checker
-   * - 8
+     - skid head registered with per-quarter counts; record ends to the
+       checker
+   * - 9
      - X2
      - top
      - rank of each byte within its bank; pass choice (whole, halves,
        quarters)
-   * - 9
-     - X3
-     - top
-     - one compaction network a bank, five stages of 2:1 muxes toward slot 0
    * - 10
+     - X3a
+     - top
+     - one compaction network a bank: lane select and the shift by 1
+   * - 11
+     - X3b
+     - top
+     - shifts by 2 and 4
+   * - 12
      - X4
      - top
-     - register at the bank's west edge
-   * - 11
+     - shifts by 8 and 16 into the register at the bank's west edge
+   * - 13
      - B1
      - bank
-     - input register and two-entry skid; local buffer found by matching
-       the engine column
-   * - 12
+     - skid head; each slot's rank within its local buffer
+   * - 14
      - B2
      - bank
      - packers append their column's bytes to 16-byte staging
-   * - 13
+   * - 15
      - B3
      - bank
      - write arbiter grants each memory's port; address, data and mask
        registered
-   * - 14
+   * - 16
      - W
      - memory
      - SRAM write
 
-That is 14 cycles from the input-queue read to the SRAM write, against the
-limit of 18. A partial word is written under byte mask in the first cycle in
-which no full word of its write group wants the port, so it waits at most one
-cycle for a tie with the other buffer of its group. That leaves three cycles
-for repeater stages that closure may need. The bound holds for every byte, not
-only for the byte that fills a word.
+That is 16 cycles from the input-queue read to the SRAM write, against the
+limit of 18. The crossbar's lookup and its compaction each took one more
+register than first planned, to meet the period. The local-buffer match
+happens on the way into the bank's skid. A partial word is written under byte
+mask in the first cycle in which no other word of its write group wants the
+port, and bytes that spill past a word that has just filled are written in
+the next cycle, so without a bank conflict a byte waits at most one cycle at
+B3 and is written by cycle 17. A bank conflict is a cycle in which both
+buffers of a write group want the port. One cycle is left for a repeater
+stage that closure may need. The bound holds for every byte, not only for the
+byte that fills a word.
 
 Carries
 ~~~~~~~
