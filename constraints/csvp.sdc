@@ -78,7 +78,10 @@ set_input_delay {*}$core_reference -max 445 [get_ports m_axis_status_tready]
 set_input_delay {*}$core_reference -min 0 [get_ports m_axis_status_tready]
 
 # Scan, chains 1 and 2 on in_clk and the other twelve on core_clk
-set scan_budget 400
+# In function mode the scan ports carry nothing that is captured at speed,
+# so they get a small budget that keeps them constrained without shaping the
+# chains. Shift mode has the tester's budget.
+set scan_budget 200
 if {$mode eq "shift"} {
     set scan_budget 2000
 }

@@ -72,7 +72,10 @@ set_input_delay {*}$core_reference -max 550 [get_ports m_axis_col_tready]
 set_input_delay {*}$core_reference -min 0 [get_ports m_axis_col_tready]
 
 # Scan
-set scan_budget 650
+# In function mode the scan ports carry nothing that is captured at speed,
+# so they get a small budget that keeps them constrained without shaping the
+# chains. Shift mode has the tester's budget.
+set scan_budget 200
 if {$mode eq "shift"} {
     set scan_budget 2250
 }

@@ -79,7 +79,10 @@ set_output_delay {*}$core_reference -max 533 [get_ports tok_*]
 set_output_delay {*}$core_reference -min 0 [get_ports tok_*]
 
 # Scan, chain 0 on in_clk and chains 1 to 3 on core_clk
-set scan_budget 650
+# In function mode the scan ports carry nothing that is captured at speed,
+# so they get a small budget that keeps them constrained without shaping the
+# chains. Shift mode has the tester's budget.
+set scan_budget 200
 if {$mode eq "shift"} {
     set scan_budget 2250
 }

@@ -102,9 +102,11 @@ Top level
 ~~~~~~~~~
 
 The stream budgets and the shift-mode scan budget come from the
-specification's limits. The function-mode scan budget is our own choice. It
-equals the stream budget, which keeps the scan ports ordinary paths in the
-flow.
+specification's limits. The function-mode scan budget is our own choice. In
+function mode the scan ports carry nothing that is captured at speed, so they
+get 200 ps, which keeps them constrained without pulling the chain ends
+toward the pins. In the flow the setup of paths from the scan controls is not
+timed, because they are static in function mode and switch at 10 ns in shift.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +231,9 @@ chain may have to reach the far end of the die, so scan gets 250 ps.
    * - both
      - ``scan_in``, ``scan_out``, ``scan_en``, function and flow
      - own chain's
-     - 650 ps
-     - 400 + 250
-     - 239 ps (``core_clk``), 350 ps (``in_clk``)
+     - 200 ps
+     - not at speed in function mode
+     - 689 ps (``core_clk``), 800 ps (``in_clk``)
    * - both
      - ``scan_in``, ``scan_out``, ``scan_en``, shift
      - own chain's

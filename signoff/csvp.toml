@@ -24,8 +24,8 @@ sdc = ["constraints/csvp.sdc"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 # Hardened partitions
 [[macro]]

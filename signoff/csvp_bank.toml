@@ -37,8 +37,8 @@ output_ns = [0.0, 0.550]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -41,8 +41,8 @@ output_ns = [0.0, 0.533]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["scan_*"]
