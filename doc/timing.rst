@@ -131,15 +131,15 @@ timed, because they are static in function mode and switch at 10 ns in shift.
      - 445 ps
    * - ``scan_in[1]``, ``scan_in[2]``, ``scan_out[1]``, ``scan_out[2]``
      - ``in_clk``
-     - 400 ps
+     - 200 ps
      - 2000 ps
    * - the other ``scan_in`` and ``scan_out`` bits
      - ``core_clk``
-     - 400 ps
+     - 200 ps
      - 2000 ps
    * - ``scan_en``, ``scan_mode``
      - both
-     - 400 ps
+     - 200 ps
      - 2000 ps
    * - ``core_rst_n``, ``in_rst_n``
      - asynchronous
