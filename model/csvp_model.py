@@ -126,6 +126,7 @@ class FileResult:
     columns: list = field(default_factory=lambda: [bytearray() for _ in range(COLUMNS)])
     status: list = field(default_factory=list)
     complete: bool = False
+    activates: bool = False
 
     def stream_of(self, column):
         return self.config.banks[column]
@@ -174,9 +175,10 @@ class Engine:
             self.pending = config
 
     def start_file(self):
-        if self.pending is not None:
+        activates = self.pending is not None
+        if activates:
             self.active, self.pending = self.pending, None
-        self.current = FileResult(self.active)
+        self.current = FileResult(self.active, activates=activates)
         self.files.append(self.current)
         self.quoted = False
         self.escaped = False

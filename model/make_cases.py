@@ -19,7 +19,7 @@ OP_END, OP_SEND, OP_PAUSE, OP_HOLD, OP_RANDOM, OP_RESET, OP_SEGMENT, OP_MEASURE 
 RESET_CORE, RESET_IN = 1, 2
 STATUS_STREAM, INPUT_STREAM = 1 << 4, 1 << 5
 ALL_STREAMS = 0x1F
-FIGURE_CHUNK_RATE, FIGURE_CONFLICT_RATE = 1, 2
+FIGURE_CHUNK_RATE, FIGURE_CONFLICT_RATE, EXACT_CYCLES = 1, 2, 3
 
 LETTERS = b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789 .-_"
 
@@ -73,14 +73,29 @@ class Case:
     def ready(self, streams, percent):
         self.program.append((OP_RANDOM, streams, percent))
 
-    def measure(self, figure, pattern, chunks, skip=256):
+    def measure(self, figure, pattern, chunks, repeat, skip=256):
         """Times the status words that close each repetition of `pattern`, from chunk `skip` on."""
         records = pattern.count(b"\n")
-        self.program.append((OP_MEASURE, figure, skip // chunks * records - 1, records, chunks))
+        base = self.status_words()
+        self.program.append((OP_MEASURE, figure, base + skip // chunks * records - 1, records, chunks,
+                             base + repeat * records - 1))
 
-    def reset(self, kind, after=0):
-        """after = 0 resets with the input idle, else once that many more beats are taken."""
-        self.program.append((OP_RESET, kind, after))
+    def expect_cycles(self, chunks, skip, stalls):
+        """The next `chunks` chunks give one status word each; from the word of chunk `skip`
+        on, they must take one cycle each plus `stalls`."""
+        base = self.status_words()
+        self.program.append((OP_MEASURE, EXACT_CYCLES, base + skip - 1, 1, 1, base + chunks - 1,
+                             stalls))
+
+    def status_words(self):
+        engine = Engine()
+        engine.run(self.segments[-1])
+        return len(engine.status)
+
+    def reset(self, kind, after=0, delay=0):
+        """after = 0 resets with the input idle, else once that many more beats are taken
+        and then `delay` in_clk cycles more, while the input goes on."""
+        self.program.append((OP_RESET, kind, after, delay))
 
     def segment(self, carried=()):
         """Starts the outputs expected after the next reset, parsing `carried` first."""
@@ -227,21 +242,69 @@ def case_workload():
 def case_throughput():
     case = Case(202)
     pattern = sustained_pattern(case.random, 64 * CHUNK_BYTES)
-    case.measure(FIGURE_CHUNK_RATE, pattern, 64)
+    case.measure(FIGURE_CHUNK_RATE, pattern, 64, 64)
     case.send(chunks(pattern), repeat=64)
     case.send([Beat.data(b"", last=True)])
     return case
 
 
+# Columns 0-7 fill bank 0, and each of banks 1 and 2 takes four of columns 8-15 with
+# one idle column in every write group. Bank 0 alone then meets conflicts, so its
+# stalls are not hidden behind another bank's.
+CONFLICT_MAP = (0,) * 8 + (1,) * 4 + (2,) * 4 + (1,) * 4 + (2,) * 4 + (3,) * 8
+
+
+def spread(rng, total, count, most):
+    sizes = [1] * count
+    for _ in range(total - count):
+        sizes[rng.choice([index for index in range(count) if sizes[index] < most])] += 1
+    return sizes
+
+
+def chance_conflicts(rng, files, length, quiet=16):
+    """Files of one-chunk records of 16 fields under the conflict map, the last record of
+    each without its terminator, so that every chunk gives one status word. Bank 0 takes
+    1 or 2 bytes a column and meets conflicts by chance, except in the first and last
+    `quiet` chunks. Returns the beats and the number of chunks with a conflict."""
+    beats, conflicts = [], 0
+    for _ in range(files):
+        fill = [0] * COLS_PER_BANK
+        for row in range(length):
+            calm = len(beats) < quiet or len(beats) >= files * length - quiet
+            while True:
+                low = [rng.choice((1, 2)) for _ in range(COLS_PER_BANK)]
+                high = spread(rng, CHUNK_BYTES - sum(low), 8, 8)
+                done = [fill[column] + low[column] >= 8 for column in range(COLS_PER_BANK)]
+                after = [(fill[column] + low[column]) % 8 for column in range(COLS_PER_BANK)]
+                clash = any(done[g] and done[g + 4] for g in range(4))
+
+                # seven bytes in both buffers of a group would force a conflict next chunk
+                if clash and calm or any(after[g] == after[g + 4] == 7 for g in range(4)):
+                    continue
+                if sum(high[:4]) <= 16 and sum(high[4:]) <= 16:
+                    break
+            conflicts += clash
+            fill = after
+            last = row == length - 1
+            text = b",".join(word(rng, size - 1, LETTERS[:62]) for size in low + high)
+            beats.append(Beat.data(text + (b"z" if last else b"\n"), last))
+    return beats, conflicts
+
+
 def case_conflict():
     case = Case(303)
     rng = case.random
-    banks = tuple(column // COLS_PER_BANK for column in range(COLUMNS))
-    case.config(Config(expected=16, banks=banks))
+    case.config(Config(expected=16, banks=CONFLICT_MAP))
     records = [b",".join(word(rng, 1, LETTERS[:62]) for _ in range(16)) + b"\n" for _ in range(64)]
-    case.measure(FIGURE_CONFLICT_RATE, b"".join(records), 64)
+    case.measure(FIGURE_CONFLICT_RATE, b"".join(records), 64, 16)
     case.send([Beat.data(record) for record in records], repeat=16)
     case.send([Beat.data(b"", last=True)])
+
+    # conflicts at random offsets and across file ends, counted exactly
+    case.config(Config(banks=CONFLICT_MAP))
+    beats, conflicts = chance_conflicts(rng, 8, 45)
+    case.expect_cycles(len(beats), 16, conflicts)
+    case.send(beats)
     return case
 
 
@@ -292,6 +355,44 @@ def case_quotes():
     return case
 
 
+def packing_text(rng, records, config=Config(), piece=CHUNK_BYTES):
+    """Records of 32 fields in which every column walks through passes of 3 to 8 bytes at
+    every word offset. No field crosses a `piece` boundary, so each field is one pass."""
+    delimiter, terminator = bytes([config.delimiter]), bytes([config.terminator])
+    offsets = [0] * COLUMNS
+    seen = [set() for _ in range(COLUMNS)]
+    position = 0
+    lines = []
+    for _ in range(records):
+        fields = []
+        for column in range(COLUMNS):
+            room = piece - position % piece
+            sizes = [size for size in range(3, 9) if size <= room and room - size not in (1, 2)]
+
+            # an unseen pass first, then one that leaves the most unseen passes next
+            def score(size):
+                after = (offsets[column] + size) % 8
+                ahead = sum((after, next_size) not in seen[column] for next_size in range(3, 9))
+                return (offsets[column], size) not in seen[column], ahead, rng.random()
+
+            size = max(sizes, key=score)
+            seen[column].add((offsets[column], size))
+            offsets[column] = (offsets[column] + size) % 8
+            position += size
+            fields.append(word(rng, size - 1, LETTERS[:62]))
+        lines.append(delimiter.join(fields) + terminator)
+    return b"".join(lines)
+
+
+def long_record(rng, config=Config()):
+    fields = [word(rng, rng.randint(9, 100), LETTERS[:62]) for _ in range(COLUMNS)]
+    return bytes([config.delimiter]).join(fields) + bytes([config.terminator])
+
+
+def block_map():
+    return tuple(column // COLS_PER_BANK for column in range(COLUMNS))
+
+
 def case_long_fields():
     case = Case(505)
     rng = case.random
@@ -313,6 +414,21 @@ def case_long_fields():
 
     tail = [b""] * 31 + [word(rng, 1000)]
     case.file(b",".join(tail) + b"\n")
+
+    # Every local buffer of every bank takes passes of 3 to 8 bytes at each word offset.
+    # Under the block map a chunk overfills one bank and goes as halves, so fields are
+    # kept inside halves there.
+    for banks, records, piece in ((Config().banks, 56, CHUNK_BYTES), (block_map(), 48, 16)):
+        config = Config(expected=32, banks=banks)
+        case.config(config)
+        case.file(packing_text(rng, records, config, piece) + long_record(rng))
+
+    # each buffer of bank 0 overfilled in turn while its stream is held
+    case.config(Config())
+    for column in range(0, COLUMNS, BANKS):
+        case.hold(1 << 0, 700)
+        case.file(b"," * column + word(rng, 600) + b"\n")
+        case.pause(800)
     return case
 
 
@@ -376,11 +492,69 @@ def case_config():
     case.config(late)
     case.file(mixed_text(rng, 600, late))
     case.file(b"a,b\n")
+
+    # map changes right behind tails of four beats in every column
+    for _ in range(2):
+        case.file(b",".join(word(rng, rng.randint(48, 62)) for _ in range(COLUMNS)) + b"\n")
+        case.config(Config(banks=random_map(rng)))
+        case.file(b",".join(word(rng, rng.randint(48, 62)) for _ in range(COLUMNS)) + b"\n")
+        case.config(Config())
+
+    # map changes while bank 0 holds its last beats, released at several points
+    for hold in (150, 300, 450, 700):
+        case.hold(1 << 0, hold)
+        case.file(packing_text(rng, 3))
+        case.config(Config(banks=random_map(rng)))
+        case.file(b"a,b\n")
+        case.config(Config())
+    case.file(b"a,b\n")
     return case
 
 
 def long_file(rng, length, config=Config()):
     return mixed_text(rng, length, config, long_share=0.0)
+
+
+def bank_zero_record(rng, length):
+    """Long fields in the columns of bank 0 under the reset map, one byte elsewhere."""
+    fields = [word(rng, length if column % BANKS == 0 else 1) for column in range(COLUMNS)]
+    return b",".join(fields) + b"\n"
+
+
+def held_drains(case, kind):
+    """Resets while column streams are held with blocks part sent, each followed at once
+    by a map change and a file."""
+    rng = case.random
+
+    # every column mid-block, input idle
+    case.hold(ALL_STREAMS, 0)
+    case.hold(1 << 0 | 1 << 2, 1200)
+    case.file(packing_text(rng, 12))
+    case.pause(150)
+    case.reset(kind)
+    case.segment()
+    moved = Config(banks=block_map())
+    case.config(moved)
+    case.file(packing_text(rng, 4, moved))
+    case.file(b"a,b\n")
+
+    # bank 0 buffers full and the input stalled, reset in mid-file
+    case.hold(ALL_STREAMS, 0)
+    case.config(Config())
+    case.file(b"a,b\n")
+    case.pause(300)
+    case.hold(1 << 0, 2500)
+    # The file must outlast the stall, so that the reset finds the input still on it and
+    # every beat after it falls behind the reset.
+    record = pad_to_chunks(bank_zero_record(rng, 300), rng)
+    case.reset(kind, after=40, delay=300)
+    case.send(chunks(record), repeat=6)
+    case.send([Beat.data(b"", last=True)])
+    case.segment()
+    shuffled = Config(banks=random_map(rng))
+    case.config(shuffled)
+    case.file(packing_text(rng, 4, shuffled))
+    case.file(b"x\n")
 
 
 def case_reset_core():
@@ -423,6 +597,7 @@ def case_reset_core():
     case.segment(carried)
     case.file(b"a,b,c\nd,e\n" + long_file(rng, 300))
     case.file(long_file(rng, 200))
+    held_drains(case, RESET_CORE)
     return case
 
 
@@ -455,6 +630,7 @@ def case_reset_in():
     case.reset(RESET_CORE | RESET_IN)
     case.segment()
     case.file(long_file(rng, 300))
+    held_drains(case, RESET_IN)
     return case
 
 
@@ -549,14 +725,14 @@ def prefix_function(sequence):
     return table
 
 
-def compress(sequence, tail_limit=256):
+def compress(sequence):
     """(period, tail, stored): sequence[i] = stored[i mod period] below len - tail, then the tail."""
     size = len(sequence)
     if size == 0:
         return 0, 0, sequence
     table = prefix_function(sequence)
     best = None
-    for tail in range(min(size, tail_limit) + 1):
+    for tail in range(size + 1):
         body = size - tail
         period = body - table[body - 1] if body else 0
         if best is None or period + tail < best[0] + best[1]:
@@ -579,7 +755,8 @@ def pack(*values):
 #   beats     tdata, tkeep in bits 287:256, tlast in bit 294, tuser in bit 295
 #   segments  first file, file count, and the status words as length, period,
 #             tail and offset into the status section; one for each reset period
-#   files     bank map (2 bits a column), first status word, file number
+#   files     bank map (2 bits a column), first status word, file number, and 1 when
+#             the file activates a pending configuration
 #   columns   one for each file and column: length, period, tail, byte offset
 #   bytes     32 bytes a word, byte i in bits 8i+7 to 8i
 #   status    one word each
@@ -609,7 +786,7 @@ def build(case):
         first = 0
         for result in engine.files:
             bank_map = sum(bank << (2 * column) for column, bank in enumerate(result.config.banks))
-            files.append(bank_map | pack(0, 0, first, number))
+            files.append(bank_map | pack(0, 0, first, number, int(result.activates)))
             first += len(result.status)
             number += 1
             for data in result.columns:

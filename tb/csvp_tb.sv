@@ -132,6 +132,9 @@ module csvp_tb;
   bit abandoned = 1'b0;
   int armed_kind = 0;
   int armed_left = 0;
+  int armed_delay = 0;
+  int delayed_kind = 0;
+  int delayed_cycles = 0;
   bit driver_done = 1'b0;
   int valid_percent = 100;
 
@@ -227,6 +230,17 @@ module csvp_tb;
       reset_request = 0;
     end
   end
+
+  // Delayed resets
+
+  always @(posedge in_clk)
+    if (delayed_kind != 0) begin
+      delayed_cycles--;
+      if (delayed_cycles == 0) begin
+        reset_request = delayed_kind;
+        delayed_kind = 0;
+      end
+    end
 
   // Reset windows: no transfer offered or accepted from the fourth edge
   // after a reset asserts through the eighth edge after both ports are high.
@@ -405,6 +419,23 @@ module csvp_tb;
     return field(files_base + file, 3);
   endfunction
 
+  // A file that activates a configuration is parsed only after every column has sent
+  // all of the earlier files, so none of its output may come sooner.
+  int order_reported = -1;
+
+  task automatic check_activation(int file, string what);
+    logic [31:0] flags = field(files_base + file, 4);
+    if (!flags[0] || order_reported == file) return;
+    for (int c = 0; c < COLUMNS; c++)
+      if (file_first + column_file[c] < file) begin
+        fail($sformatf("file %0d activates a configuration, but %s left while column %0d was at file %0d beat %0d",
+                       file_number(file), what, c, file_number(file_first + column_file[c]),
+                       column_beat[c]));
+        order_reported = file;
+        return;
+      end
+  endtask
+
   task automatic check_column(int stream, logic [127:0] data, logic [4:0] dest, logic [15:0] keep,
                               logic last, logic user);
     int column = int'(dest);
@@ -426,6 +457,7 @@ module csvp_tb;
 
     file = file_first + column_file[column];
     number = file_number(file);
+    check_activation(file, $sformatf("a beat of column %0d", column));
     bank_map = case_mem[files_base + file][63:0];
     if (bank_map[2 * column +: 2] != stream[1:0])
       fail($sformatf("file %0d column %0d: beat on m_axis_col%0d, expected m_axis_col%0d",
@@ -473,10 +505,11 @@ module csvp_tb;
     end
     want = field(status_base + status_offset +
                  stored_index(status_length, status_period, status_tail, status_index), 0);
+    file = file_first;
+    for (int f = file_first; f < file_first + file_count; f++)
+      if (field(files_base + f, 2) <= status_index) file = f;
+    check_activation(file, "a status word");
     if (word !== want) begin
-      file = file_first;
-      for (int f = file_first; f < file_first + file_count; f++)
-        if (field(files_base + f, 2) <= status_index) file = f;
       fail($sformatf("file %0d status word %0d: expected %08x seen %08x", file_number(file),
                      status_index - field(files_base + file, 2), want, word));
     end
@@ -487,30 +520,61 @@ module csvp_tb;
   // input queue is full, so we time the status words instead. Each repeat of
   // the case's pattern ends with a record, and the word closing it leaves at a
   // fixed latency after the engine reads the pattern's last chunk.
-  int measure_figure = 0;
-  int measure_first, measure_words, measure_chunks, measure_periods;
-  realtime measure_start, measure_end;
+  localparam int FIGURE_CHUNK_RATE = 1;
+  localparam int FIGURE_CONFLICT_RATE = 2;
+  localparam int EXACT_CYCLES = 3;
+  localparam int WINDOWS = 4;
+
+  int windows = 0;
+  int window_kind [WINDOWS];
+  int window_first [WINDOWS];
+  int window_words [WINDOWS];
+  int window_chunks [WINDOWS];
+  int window_last [WINDOWS];
+  int window_stalls [WINDOWS];
+  int window_periods [WINDOWS];
+  realtime window_start [WINDOWS];
+  realtime window_end [WINDOWS];
 
   task automatic note_status_time();
-    if (measure_figure == 0 || status_index < measure_first) return;
-    if ((status_index - measure_first) % measure_words != 0) return;
-    if (status_index == measure_first) measure_start = $realtime;
-    measure_periods = (status_index - measure_first) / measure_words;
-    measure_end = $realtime;
+    for (int w = 0; w < windows; w++) begin
+      if (status_index < window_first[w] || status_index > window_last[w]) continue;
+      if ((status_index - window_first[w]) % window_words[w] != 0) continue;
+      if (status_index == window_first[w]) window_start[w] = $realtime;
+      window_periods[w] = (status_index - window_first[w]) / window_words[w];
+      window_end[w] = $realtime;
+    end
   endtask
 
-  task automatic report_rate();
-    string name = measure_figure == 1 ? "chunk_rate_pct" : "conflict_rate_pct";
-    real cycles = (measure_end - measure_start) / core_period;
+  task automatic report_rate(int w);
+    string name = window_kind[w] == FIGURE_CHUNK_RATE ? "chunk_rate_pct" : "conflict_rate_pct";
+    real cycles = (window_end[w] - window_start[w]) / core_period;
+    int chunks = window_chunks[w] * window_periods[w];
     real rate;
-    if (measure_periods <= 0 || cycles <= 0.0) begin
-      fail($sformatf("%s: not measured", name));
+    if (window_periods[w] <= 0 || cycles <= 0.0 ||
+        window_first[w] + window_words[w] * window_periods[w] != window_last[w]) begin
+      fail($sformatf("rate window %0d: not measured to its end", w));
       return;
     end
-    rate = 100.0 * measure_chunks * measure_periods / cycles;
+    rate = 100.0 * chunks / cycles;
+    $display("rate window %0d: %0d chunks in %0.1f core cycles, %0.2f%%", w, chunks, cycles, rate);
+
+    // Every chunk within the limits takes one cycle, and a chunk with a write
+    // conflict one more, so some windows are held to an exact count.
+    if (window_kind[w] == EXACT_CYCLES) begin
+      if ($rtoi(cycles + 0.5) != chunks + window_stalls[w])
+        fail($sformatf("rate window %0d: %0d chunks with %0d write conflicts took %0.1f core cycles, expected %0d",
+                       w, chunks, window_stalls[w], cycles, chunks + window_stalls[w]));
+      return;
+    end
+
     $display("FIGURE %s %0.2f", name, rate);
-    $display("%0d chunks in %0.1f core cycles", measure_chunks * measure_periods, cycles);
-    if (measure_figure == 1 && rate < 99.9) fail($sformatf("chunk rate %0.2f%% is below 99.9%%", rate));
+    if (window_kind[w] == FIGURE_CHUNK_RATE && (rate < 99.9 || rate > 100.001))
+      fail($sformatf("chunk rate %0.2f%% is outside 99.9%% to 100%%", rate));
+
+    // The base revision stalls one cycle for the four conflicts of every fourth chunk.
+    if (window_kind[w] == FIGURE_CONFLICT_RATE && (rate < 79.5 || rate > 80.5))
+      fail($sformatf("conflict rate %0.2f%% is outside 79.5%% to 80.5%%", rate));
   endtask
 
   int idle_cycles = 0;
@@ -557,7 +621,11 @@ module csvp_tb;
     if (armed_kind != 0) begin
       armed_left--;
       if (armed_left == 0) begin
-        reset_request = armed_kind;
+        if (armed_delay == 0) reset_request = armed_kind;
+        else begin
+          delayed_kind = armed_kind;
+          delayed_cycles = armed_delay;
+        end
         armed_kind = 0;
       end
     end
@@ -632,6 +700,7 @@ module csvp_tb;
           if (b != 0) begin
             armed_kind = a;
             armed_left = b;
+            armed_delay = c;
           end else begin
             quiet_input();
             reset_request = a;
@@ -640,11 +709,16 @@ module csvp_tb;
             if ((a & RESET_IN) != 0) abandoned = 1'b1;
           end
         OP_SEGMENT: ;
-        OP_MEASURE: begin
-          measure_figure = a;
-          measure_first = b;
-          measure_words = c;
-          measure_chunks = field(pc, 4);
+        OP_MEASURE: if (windows == WINDOWS) fail("case: too many rate windows");
+        else begin
+          window_kind[windows] = a;
+          window_first[windows] = b;
+          window_words[windows] = c;
+          window_chunks[windows] = field(pc, 4);
+          window_last[windows] = field(pc, 5);
+          window_stalls[windows] = field(pc, 6);
+          window_periods[windows] = 0;
+          windows++;
         end
         default: begin
           fail($sformatf("case: unknown operation %0d at word %0d", op, pc));
@@ -668,7 +742,7 @@ module csvp_tb;
   // Run
 
   task automatic finish(bit complete);
-    if (measure_figure != 0) report_rate();
+    for (int w = 0; w < windows; w++) report_rate(w);
     $display("FIGURE cycles %0d", core_cycles);
     $display("run %s: %0d resets, %0d taken in the first ready cycle, %0d input beats",
              test, epoch - 1, first_cycle_transfers, accepted);

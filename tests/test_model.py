@@ -66,6 +66,17 @@ def test_tail(length, shape):
     assert b"".join(beat.data for beat in beats) == bytes(range(64 + length))
 
 
+def test_configuration_waits_for_next_file():
+    semicolon = Config(delimiter=ord(";"))
+    beats = [*split_file(b"a;b\n"), Beat.config(semicolon), *split_file(b"c;d\n"),
+             *split_file(b"e;f\n")]
+    first, second, third = run(beats)
+    assert [result.activates for result in (first, second, third)] == [False, True, False]
+    assert first.status == [1, END_OF_FILE]
+    assert second.status == [2, END_OF_FILE]
+    assert third.status == [2, END_OF_FILE]
+
+
 def test_rejected_configuration_flags_next_word():
     clash = Config(delimiter=0x22)
     assert clash.problem()
