@@ -117,9 +117,17 @@ module csvp_bank_output
     .gated_clk(output_clk)
   );
 
+  // The beat's flags are control outputs, so reset clears them; tdata and
+  // the rest of the beat are data and are not reset.
   always_ff @(posedge output_clk) begin
     m_axis_col_tdata <= {entry_high[head], entry_low[head]};
-    {m_axis_col_tdest, m_axis_col_tkeep, m_axis_col_tlast, m_axis_col_tuser} <= entry_meta[head];
+    {m_axis_col_tdest, m_axis_col_tkeep} <= entry_meta[head][META_BITS-1:2];
+    if (reset) begin
+      m_axis_col_tlast <= 1'b0;
+      m_axis_col_tuser <= 1'b0;
+    end else begin
+      {m_axis_col_tlast, m_axis_col_tuser} <= entry_meta[head][1:0];
+    end
   end
 
 endmodule
