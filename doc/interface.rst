@@ -358,7 +358,13 @@ Latency
 Without bank conflicts, every byte is written into its column buffer at most
 18 core cycles after the engine reads its chunk from the input queue. A bank
 conflict is a cycle in which both buffers of a write group want the group's
-write port, for a full word or a partial one.
+write port, for a full word or a partial one. Every stall holds the whole
+pipeline behind it, so the bound counts the cycles from the read to the write
+less those in which the stage holding the byte was held by a stall of any
+source: a bank conflict, an extra crossbar pass or record-end cycle, a held
+pass in any bank, column or status backpressure, or a configuration change. A
+byte that waits in its packer for a free port is not held, and those cycles
+count.
 
 Reset
 -----

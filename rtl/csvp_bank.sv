@@ -363,18 +363,28 @@ module csvp_bank
   );
 
   // Idle
+  // The internal state is registered first and bank_in_valid joins it at the
+  // last gate, because the input arrives late. The extra register needs the
+  // previous cycle's bank_in_valid too, so that a pass still in the skid is
+  // never reported idle.
+  logic state_idle;
+  logic in_valid_seen;
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
+      state_idle <= 1'b0;
+      in_valid_seen <= 1'b0;
       bank_idle <= 1'b0;
     end else begin
-      bank_idle <= !skid_valid
-                && !pass_valid
-                && packer_empty == '1
-                && write_enable == '0
-                && drain_idle
-                && !head_valid
-                && output_idle
-                && !bank_in_valid;
+      state_idle <= !skid_valid
+                 && !pass_valid
+                 && packer_empty == '1
+                 && write_enable == '0
+                 && drain_idle
+                 && !head_valid
+                 && output_idle;
+      in_valid_seen <= bank_in_valid;
+      bank_idle <= state_idle && !in_valid_seen && !bank_in_valid;
     end
   end
 
