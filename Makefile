@@ -1,0 +1,135 @@
+# Physical-design flow of the three levels, one build folder per level and variant
+
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+PARTITIONS = csvp_bank csvp_tokenizer
+LEVELS = $(PARTITIONS) csvp
+BUILD_DIR := $(CURDIR)/build
+FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4
+# has no scan twin, and the clock gates come from the RTL.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+run_dir = $(BUILD_DIR)/$(1)/$(FLOW_VARIANT)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(call run_dir,$(1)) \
+	RESULTS_DIR=$(call run_dir,$(1))/results \
+	LOG_DIR=$(call run_dir,$(1))/logs \
+	REPORTS_DIR=$(call run_dir,$(1))/reports \
+	OBJECTS_DIR=$(call run_dir,$(1))/objects \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: help ci ci-flow floorplan-files abstracts check-floorplan-bad
+help:
+	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL   LEVEL in $(LEVELS)"
+	@echo "make check-floorplan-LEVEL [STAGE=3_place]         floorplan and scan targets"
+	@echo "make check-floorplan-bad                            the check on a broken bank"
+	@echo "make image-LEVEL [STAGE=3_place]                   placement picture in reports/"
+	@echo "make ci-flow                                        csvp_bank through global placement"
+
+ci: ci-flow
+
+# Floorplan numbers
+FLOORPLAN_FILES = $(FLOORPLAN_DIR)/floorplan.json \
+  $(foreach level,$(LEVELS),$(FLOORPLAN_DIR)/$(level).tcl $(FLOORPLAN_DIR)/$(level).mk)
+
+floorplan-files: $(FLOORPLAN_FILES)
+
+$(FLOORPLAN_FILES) &: flow/scripts/floorplan.py rtl/csvp_pkg.sv
+	$(PYTHON) flow/scripts/floorplan.py --out $(FLOORPLAN_DIR)
+
+# Clock-only constraints for a level whose own file is not written yet
+$(BUILD_DIR)/%/clocks.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name core_clk -period 889 [get_ports core_clk]' \
+	  'if {[llength [get_ports -quiet in_clk]]} {' \
+	  '  create_clock -name in_clk -period 1000 [get_ports in_clk]' \
+	  '  set_clock_groups -asynchronous -group core_clk -group in_clk' \
+	  '}' > $@
+
+level_inputs = floorplan-files $(if $(wildcard constraints/$(1).sdc),,$(BUILD_DIR)/$(1)/clocks.sdc)
+
+# Stages
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) global-place-$(1) check-floorplan-$(1)
+synth-$(1): $(call level_inputs,$(1))
+	$(call orfs,$(1)) synth
+floorplan-$(1): $(call level_inputs,$(1))
+	$(call orfs,$(1)) floorplan
+global-place-$(1): $(call level_inputs,$(1))
+	$(call orfs,$(1)) 3_3_place_gp
+place-$(1): $(call level_inputs,$(1))
+	$(call orfs,$(1)) place
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top reads each partition as a hardened block, from views of its
+# placed database. Each view is written in a session with its corner alone,
+# because with both loaded the fast view gets the slow clock-to-output. A
+# placed block has no clock tree yet, so its views get an ideal clock.
+define abstract_rules
+.PHONY: abstract-$(1)
+abstract-$(1): place-$(1)
+	@if [ ! -f $(call run_dir,$(1))/results/$(1)_fast.lib ] || \
+	    [ $(call run_dir,$(1))/results/3_place.odb -nt $(call run_dir,$(1))/results/$(1)_fast.lib ]; then \
+	  for corner in slow fast; do \
+	    $(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$$$corner CSVP_VIEW=1 && \
+	    $(PYTHON) flow/scripts/ideal_clock_view.py $(call run_dir,$(1))/results/$(1)_$$$$corner.lib || exit 1; \
+	  done; \
+	fi
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+abstracts: $(foreach level,$(PARTITIONS),abstract-$(level))
+synth-csvp floorplan-csvp global-place-csvp place-csvp: abstracts
+
+# Floorplan and scan check
+STAGE ?= 3_place
+check_odb = $(call run_dir,$(1))/results/$(STAGE).odb
+SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CORNERS ASAP7_USE_VT DONT_USE_CELLS
+
+define check_rules
+.PHONY: image-$(1)
+image-$(1):
+	$(OPENROAD) -exit -no_init -python flow/scripts/layout_boxes.py $(call check_odb,$(1)) \
+	  $(call run_dir,$(1))/objects/$(STAGE)_boxes.json
+	klayout -b -r flow/scripts/save_layout.py -rd boxes_file=$(call run_dir,$(1))/objects/$(STAGE)_boxes.json \
+	  -rd png_file=$(call run_dir,$(1))/reports/$(STAGE).png
+
+check-floorplan-$(1): floorplan-files
+	$(call orfs,$(1)) $(foreach name,$(SETTINGS),print-$(name)) > $(call run_dir,$(1))/settings.txt
+	$(OPENROAD) -exit -python scripts/check_floorplan.py --level $(1) \
+	  --odb $(call check_odb,$(1)) --settings $(call run_dir,$(1))/settings.txt \
+	  --floorplan $(FLOORPLAN_DIR)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# The check must fail on a bank whose floorplan and chains were broken on purpose
+BAD_DIR = $(BUILD_DIR)/csvp_bank/bad
+check-floorplan-bad: floorplan-files
+	mkdir -p $(BAD_DIR)
+	rm -f $(BAD_DIR)/broken.odb $(BAD_DIR)/check.json
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	  -python tests/cases/floorplan_bad/break.py \
+	  $(call run_dir,csvp_bank)/results/3_3_place_gp.odb $(BAD_DIR)/broken.odb
+	$(call orfs,csvp_bank) $(foreach name,$(SETTINGS),print-$(name)) > $(BAD_DIR)/settings.txt
+	sed -i 's/^MAX_ROUTING_LAYER: .*/MAX_ROUTING_LAYER: M7/' $(BAD_DIR)/settings.txt
+	! $(OPENROAD) -exit -python scripts/check_floorplan.py --level csvp_bank \
+	  --odb $(BAD_DIR)/broken.odb --settings $(BAD_DIR)/settings.txt \
+	  --synchronizers $(call run_dir,csvp_bank)/results/synchronizers.txt \
+	  --floorplan $(FLOORPLAN_DIR) --json $(BAD_DIR)/check.json
+	$(PYTHON) tests/cases/floorplan_bad/expect.py $(BAD_DIR)/check.json
+
+# Continuous integration: the bank through global placement, then its check
+ci-flow:
+	$(MAKE) global-place-csvp_bank
+	$(MAKE) check-floorplan-csvp_bank STAGE=3_3_place_gp
+	$(MAKE) check-floorplan-bad

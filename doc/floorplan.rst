@@ -1,0 +1,411 @@
+Floorplan
+=========
+
+The engine is one rectangle of 349.488 by 209.79 um, and its data flows from
+west to east. The tokenizer is a full-height strip on the west side, the
+spine in the middle holds the top level's own cells (crossbar, checker,
+configuration decode and status queue), and the four banks are stacked in the
+east column with bank 0 at the north. The input stream enters on the west
+edge, each column stream leaves on the east edge beside its bank, and the
+status stream, scan and the core clock and reset are on the north edge.
+
+Every number on this page comes from ``flow/scripts/floorplan.py``, which
+writes the outlines, macro positions, keep-outs, pin positions and grid
+pitches that the flow reads. Change a number there, never in a generated
+file.
+
+Outlines
+--------
+
+Coordinates are in um from the die's lower-left corner. Each partition's core
+is its outline less 0.54 um on every side, so that the outer M1 and M2 rails
+stay inside the block. The top's core is its die, because the partitions
+reach the die's edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - origin
+     - width
+     - height
+   * - die (``csvp``)
+     - 0, 0
+     - 349.488
+     - 209.79
+   * - ``u_tokenizer``
+     - 6.048, 0
+     - 41.742
+     - 203.58
+   * - spine
+     - 47.79, 0
+     - 68.85
+     - 209.79
+   * - ``u_bank0``
+     - 116.64, 162.0
+     - 226.746
+     - 47.79
+   * - ``u_bank1``
+     - 116.64, 108.0
+     - 226.746
+     - 47.79
+   * - ``u_bank2``
+     - 116.64, 54.0
+     - 226.746
+     - 47.79
+   * - ``u_bank3``
+     - 116.64, 0
+     - 226.746
+     - 47.79
+
+Rows are 0.27 um and sites 0.054 um, and every outline is a whole number of
+both. A partition's origin must also put its own pin tracks on the top's, so
+x is a multiple of 0.432 um (site and M5 pitch) and y a multiple of 2.16 um
+(row and M4 pitch). That is why the banks step by 54.0 um and the bank
+height is 47.79 um rather than the 48.6 um of the first plan.
+
+Sizes
+-----
+
+We sized each partition from its first synthesis of the complete RTL (flat,
+``CORNER = WC``, LVT first with RVT and SLVT). The target is 52% utilization
+of the routed partition, counting standard cells with taps and the macros
+over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area (um2)
+     - flops
+     - scan area (um2)
+     - routed cell area (um2)
+   * - ``csvp_tokenizer``
+     - 16,839
+     - 2,508.2
+     - 5,075
+     - 367.9
+     - 3,261.5
+   * - ``csvp_bank``
+     - 30,132
+     - 3,786.2
+     - 3,693
+     - 269.2
+     - 4,300.8
+   * - ``csvp``
+     - 54,598
+     - 6,660.9
+     - 7,906
+     - 575.5
+     - 7,902.1
+
+The scan area is 0.0729 um2 for every flop that the swap turns into an SDFH
+(SDFHx1 against DFFHQNx1), so the synchronizer flops are left out. From the
+scanned netlist, the first placement grew the tokenizer by 8% and the bank by
+1%, because placement removes the buffers that ABC left and adds fewer of its
+own. The top is taken at 4%, their mean. We allow 5% more for the clock tree,
+the hold buffers and repair after routing. The routed cell area is the scanned
+area times both factors.
+
+The tokenizer is as tall as the die less its north channel, so only its width
+follows from the area. Its core has to hold 3,261.5 um2 of cells, 79.3 um2 of
+taps and 936.3 um2 of macros at 52%, which is 8,234 um2 and a width of
+41.742 um. The bank's height is fixed by the four strips, and 4,300.8 um2 of
+cells, 55.6 um2 of taps and 1,123.6 um2 of macros need a core of 10,541 um2,
+so the bank is 226.746 um wide. The spine is sized so that the top's cells
+fill 55% of it, which gives 68.85 um after the bank's origin is rounded to
+its grid. The top's cells may also use the channels.
+
+The first plan assumed about half the top's cells and two thirds of the
+bank's, so the die is 44% wider than the 242 um of that plan.
+
+Channels
+--------
+
+The channels are plain rows of the top level, with no partition in them.
+Only the edge channels take cells (see Keep-outs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - size (um)
+     - use
+   * - west edge
+     - 6.048 wide
+     - input port buffers
+   * - north of the tokenizer
+     - 6.21 high
+     - ``in_clk``, ``in_rst_n`` and the reset nets from the west edge to the
+       spine, and the tokenizer's scan and clock pins
+   * - between banks
+     - 6.21 high
+     - the top's east-west wiring past the banks
+   * - east edge
+     - 6.102 wide
+     - column-stream port buffers
+
+M7 is vertical, so the top crosses a partition only from north to south. All
+east-west wiring of the top runs in the spine and the channels.
+
+Macros
+------
+
+Both register files have every pin on their left edge, on M4, with
+obstructions on M1 to M4. They are placed mirrored at most and never
+rotated. The flow keeps a halo of 2 um free of cells around each one.
+
+In the tokenizer the four ``fakeregfile_64x64`` macros sit 5.4 um from the
+west edge, one in each quarter of the strip, with byte lanes 0 to 7 in the
+north quarter and lanes 24 to 31 in the south quarter. Their pins face the
+input pins. We mirror them about the x axis (MX) so that bit 0 is at the
+north end of each macro and the bits run north to south like the lanes. A
+mirrored macro's pins sit 0.108 um below its top edge, so its origin is
+0.008 um above an M4 track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tokenizer macro
+     - lanes
+     - origin
+   * - ``u_input_queue.g_macro[0]``
+     - 0 to 7
+     - 5.4, 164.12
+   * - ``u_input_queue.g_macro[1]``
+     - 8 to 15
+     - 5.4, 113.24
+   * - ``u_input_queue.g_macro[2]``
+     - 16 to 23
+     - 5.4, 62.36
+   * - ``u_input_queue.g_macro[3]``
+     - 24 to 31
+     - 5.4, 11.432
+
+Each bank has its four ``fakeregfile_128x64`` macros in one row along its
+south edge, as two facing pairs. Memory 0 is mirrored about the y axis (MY)
+so that its pins face memory 1 across a 16.2 um channel, and memories 2 and
+3 do the same. Each channel holds the write registers and read logic of its
+two memories. The space west of the first pair is left to the input skid and
+the packers, and the space east of the second pair to the drain and the
+output queue, so the data still flows west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank macro
+     - origin
+     - orientation
+   * - ``g_memory[0]``
+     - 85.536, 0.576
+     - MY
+   * - ``g_memory[1]``
+     - 110.052, 0.576
+     - R0
+   * - ``g_memory[2]``
+     - 146.772, 0.576
+     - MY
+   * - ``g_memory[3]``
+     - 171.288, 0.576
+     - R0
+
+Keep-outs
+~~~~~~~~~
+
+The ECO replaces the bank's write arbiter, about 400 cells, beside the
+memories' write-enable pins. We keep a hard placement blockage in each pair
+channel, at the height of those pins (31.98 um above the bank's origin) and
+1 um clear of each halo. At 0.1 um2 a cell and 50% density, the
+two together hold 80 um2. The ECO removes them before it places its cells.
+
+At the top, the rows stop 0.54 um short of each partition, which keeps the
+partitions' edge pins clear of the top's cells. The channels between the
+banks and the one north of the tokenizer are hard placement blockages, so
+that they carry only wiring. A crossbar cell placed there pulls its nets
+across the partitions, where the top has no horizontal layer. The edge
+channels stay open for the port buffers.
+
+Pins
+----
+
+Every pin is placed by ``place_pin`` at a position computed from the data
+flow, on a track of its edge, and no pin is left to the pin placer. East and
+west pins are on M4 at a pitch of at least 0.144 um, north pins on M5. The
+orders below run from north to south on the east and west edges, and from
+west to east on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - edge
+     - order
+   * - tokenizer
+     - west
+     - ``s_axis_tvalid``, ``tready``, ``tuser`` and ``tlast``, then for each
+       lane from 0 to 31 its 8 bits of ``s_axis_tdata`` and its bit of
+       ``s_axis_tkeep``, each group of eight lanes beside its macro
+   * - tokenizer
+     - east
+     - ``cfg_apply``, ``xbar_stall``, ``tok_drain_request``, ``tok_valid``,
+       ``tok_config``, ``tok_last``, ``tok_open_quote``, the configuration
+       bytes and ``tok_field_carry``, then for each lane from 0 to 31 its
+       byte, column, valid, delimiter and terminator bits
+   * - tokenizer
+     - north
+     - ``in_clk``, ``in_reset``, scan chain 0, ``scan_en``, ``core_clk``,
+       ``core_reset``, scan chains 1 to 3
+   * - bank
+     - west
+     - ``bank_in_valid``, ``bank_in_last``, slots 0 to 7 (byte, column and
+       valid bit each), ``core_clk``, ``core_reset``, ``scan_en`` and both
+       chains, slots 8 to 15, ``bank_stall``, ``bank_idle``, ``cfg_columns``
+   * - bank
+     - east
+     - ``tvalid``, ``tready``, ``tlast``, ``tuser``, ``tdest``, then for each
+       byte from 0 to 15 its 8 bits of ``tdata`` and its bit of ``tkeep``
+   * - top
+     - west
+     - the tokenizer's west pins at the same heights, and ``in_rst_n`` and
+       ``in_clk`` in the north channel
+   * - top
+     - east
+     - each bank's east pins at the same heights, as
+       ``m_axis_col{k}_*``
+   * - top
+     - north
+     - over the tokenizer, the tokenizer's chains (``scan_in[2]`` to
+       ``scan_in[5]`` with their outputs), then over the spine ``scan_en``,
+       ``scan_mode``, ``core_rst_n``, ``core_clk``, the status stream and the
+       top's and banks' chains
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails on every row, M5 and M6 straps, and its
+supply pins on M6. The macros' M4 rails join the M5 straps. The top adds
+rails and M5 and M6 straps in its own rows, and M7, M8 and M9 straps over the
+whole die. M7 meets the partitions' M6 pins. Above M6 the via arrays have a
+cut pitch of 0.078 um (M6 to M8) and 0.114 um (M8 to M9), which keeps them
+inside the deck's spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+     - levels
+   * - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - 0
+     - all, on the rows
+   * - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+     - all
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+     - all
+   * - M7
+     - 0.544
+     - 0.512
+     - 10.8
+     - 2.0
+     - top
+   * - M8
+     - 1.6
+     - 23.4
+     - 50.0
+     - 24.2
+     - top
+   * - M9
+     - 1.6
+     - 23.4
+     - 50.0
+     - 24.2
+     - top
+
+The pitch is that of a VDD and VSS pair. On M8 and M9 the VDD straps are
+centred at 25 um plus multiples of 50 um and the VSS straps 25 um beyond
+them, so the bumps sit where a rail's M8 and M9 straps cross. VDD bumps are
+at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, 50 um
+apart for each rail and staggered by 25 um.
+
+Routing layers
+--------------
+
+The partitions route on M1 to M6. The top routes on M1 to M7 and keeps every
+third M7 track for the chip's ring, which crosses every engine on M7. We do
+that in the top's track grid, which has two M7 patterns with a step of
+0.192 um at x offsets of 0.016 and 0.080 um, so the router never sees the
+tracks at 0.144 um plus multiples of 0.192 um.
+
+Scan
+----
+
+After the floorplan, the flow swaps every DFFHQN flop for the SDFH of the
+same size and flavour by rebuilding it under its own name, and connects its
+SE to ``scan_en``. The synchronizers (every ``csvp_sync``, which synthesis
+lists) keep their plain flops. The swap runs just before the power grid,
+because the floorplan's SDC names the flops and a rebuilt flop would leave
+its old exceptions empty in a step that writes the SDC.
+
+After global placement the flow stitches the chains by location. Each
+clock's flops are split among its chains along the edge that holds the scan
+ports, and each chain runs out from its ports along one half of its strip and
+back along the other, in serpentine bands of 5.4 um. Both ends are then next
+to the ports. The RTL ties ``scan_out`` low, and the flow replaces the tie by
+a buffer beside the chain's last flop, so the wire to the port never loads a
+functional net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+     - flops at placement
+   * - tokenizer
+     - 0
+     - ``in_clk``
+     - 2,482
+   * - tokenizer
+     - 1 to 3
+     - ``core_clk``
+     - 855 each
+   * - bank
+     - 0 and 1
+     - ``core_clk``
+     - 1,994 each
+   * - top
+     - 0
+     - ``core_clk``
+     - see the run record
+   * - top
+     - 1
+     - ``in_clk``
+     - see the run record
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed or routed database and the flow
+settings to this page. It checks the outlines, the utilization (reported at
+placement, held to 52 plus or minus 2 points once routed), each macro's
+position and orientation and that its pins are on M4 tracks, the keep-outs
+and halos, each pin's edge, layer and track, the chain count and clocks by
+tracing every chain from ``scan_in`` to ``scan_out``, the routing layers with
+the free M7 tracks, and the share of SLVT cells (at most 32%). ``make
+check-floorplan-bad`` breaks a placed bank on purpose and passes only if the
+check fails on each break.

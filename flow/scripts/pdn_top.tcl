@@ -1,0 +1,29 @@
+# Top grid: rails and M5/M6 straps where the top has rows, M7 to M9 over the
+# whole die, and the partitions' M6 pins joined from M7
+source $::env(CSVP_FLOORPLAN)
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+  lassign [dict get $csvp_grid $layer] width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset
+}
+
+# Cut pitches above M6 keep the via arrays inside the deck's spacing
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {csvp_tokenizer csvp_bank}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
