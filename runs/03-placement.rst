@@ -1,0 +1,104 @@
+Placement of the three levels
+=============================
+
+Runs: ``make place-csvp_bank``, ``make place-csvp_tokenizer`` and
+``make place-csvp`` (``NUM_CORES = 4``), at the slow corner with ideal clocks,
+scan flops swapped in and stitched, 5% derates and the specification's
+uncertainty. Figures are from each level's ``reports/3_detailed_place.rpt``.
+The partitions' utilization counts standard cells with taps and the
+register files over the core.
+
+Bank
+----
+
+The first placement missed by 207 ps, all of it on one path:
+
+::
+
+   Startpoint: scan_en (input port clocked by core_clk)
+   Endpoint: g_memory[0].data[5]$_DFF_P_
+                   650.00  650.00 v input external delay
+    55   68.29   76.95   66.35  895.97 v place4181/Y (BUFx10_ASAP7_75t_L)
+                                -207.46   slack (VIOLATED)
+
+The flow leaves ``scan_en`` free so that repair sees the shift paths, and it
+then timed the scan-enable tree against the function period. Neither
+sign-off mode has that path (``scan_en`` is a constant in function mode and
+switches at 10 ns in shift). The flow's constraints now leave the setup of the
+scan controls untimed and keep their hold. The next run missed by 132 ps on a
+chain's last flop driving ``scan_out[1]`` against a 650 ps output delay, a
+budget that function mode does not need. The scan ports now have 200 ps in
+function mode. The third run missed by 89 ps on ``bank_in_valid`` (input
+delay 356 ps), which synthesis had put first in a ten-input AND that forms
+``bank_idle``. The RTL now registers the internal idle state first and joins
+``bank_in_valid`` at the last gate (commit after ``08f2f3a``). That placement
+has not been run again. The next path is the register files' data setup at
+-11 ps.
+
+Tokenizer
+---------
+
+The worst path, -59 ps, is the escape carry: from the first-beat flag through
+the 32-lane escape-run prefix to ``u_escape.escape_carry``, 16 cells. The RTL
+already selects between the carry-out for carry 0 and for carry 1, but the
+first-beat flag clears the carry and also enters the lanes' validity, so the
+flag starts the whole prefix. This is open.
+
+Top
+---
+
+The top placed at 78% of its free area with partitions as hardened blocks.
+Its timing is not usable yet. The partitions' timing views were written from
+placed databases, and the top reads a clock insertion of -1,281 ps into the
+bank and a clock-to-output of -1,225 ps out of it, so every path across a
+partition edge shows a miss of about 1.2 ns. The views must come from
+databases with a clock tree, or with the clock latency set to zero, before the
+top's timing means anything. The picture also shows the placer filling the
+6 um plain channels between the banks with spine logic, which the floorplan
+keeps for port buffers and stitching. Both are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - WNS (ps)
+     - TNS (ps)
+     - hold misses (ideal clock)
+     - utilization
+     - cause of the worst path
+   * - bank
+     - 1
+     - -207.5
+     - -535,386
+     -
+     - 51%
+     - scan-enable tree timed at the function period
+   * - bank
+     - 2
+     - -132.1
+     - -247
+     -
+     - 51%
+     - scan_out against a 650 ps budget
+   * - bank
+     - 3
+     - -89.0
+     - -92
+     - 152
+     - 51%
+     - ``bank_in_valid`` first in the idle AND (fixed in RTL, not rerun)
+   * - tokenizer
+     - 1
+     - -58.6
+     - -160
+     -
+     - 51%
+     - escape carry through the 32-lane prefix
+   * - top
+     - 1
+     - -1,164
+     - -860,207,000
+     - 2,037
+     - 78% of the spine
+     - partition views with a wrong clock insertion
