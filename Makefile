@@ -133,3 +133,13 @@ ci-flow:
 	$(MAKE) global-place-csvp_bank
 	$(MAKE) check-floorplan-csvp_bank STAGE=3_3_place_gp
 	$(MAKE) check-floorplan-bad
+
+# Own scripts without layout
+.PHONY: latency reset-x
+latency:
+	$(PYTHON) scripts/latency/run_latency.py
+
+reset-x:
+	$(PYTHON) scripts/reset_x/run_reset_x.py
+
+include ci.mk
