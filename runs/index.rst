@@ -1,0 +1,90 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner with ideal clocks, in ps. Overflow and DRC are empty where the
+run stopped before global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold misses
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 30,018 cells of the engine
+     - 01-first-synthesis.rst
+   * - bank 1
+     - ``csvp_bank``
+     - detailed placement
+     - -207.5
+     - -535,386
+     -
+     -
+     -
+     - 5,341 at 51%
+     - 03-placement.rst
+   * - bank 2
+     - ``csvp_bank``
+     - detailed placement
+     - -132.1
+     - -247
+     -
+     -
+     -
+     - 5,341 at 51%
+     - 03-placement.rst
+   * - bank 3
+     - ``csvp_bank``
+     - detailed placement
+     - -89.0
+     - -92
+     - 152
+     -
+     -
+     - 5,341 at 51%
+     - 03-placement.rst
+   * - tokenizer 1
+     - ``csvp_tokenizer``
+     - detailed placement
+     - -58.6
+     - -160
+     -
+     -
+     -
+     - 4,161 at 51%
+     - 03-placement.rst
+   * - top 1
+     - ``csvp``
+     - detailed placement
+     - -1,164 (partition views)
+     - -860,207,000
+     - 2,037
+     -
+     -
+     - 60,979 at 78%
+     - 03-placement.rst
+   * - bank mutants
+     - ``csvp_bank``
+     - function
+     -
+     -
+     -
+     -
+     -
+     -
+     - 02-bank-yosys-read.rst

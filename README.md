@@ -1,0 +1,110 @@
+# Dungannon-CSVP
+
+Dungannon-CSVP is the CSV and delimited-record parser engine of a data-lake
+ingest accelerator. It takes 32-byte chunks of text on a 256-bit AXI4-Stream,
+finds quotes, fields and records, and writes every byte of every field into a
+buffer for its column. Column buffers leave as 64-byte blocks on four 128-bit
+column streams, and one 32-bit status word per record gives its field count
+and faults. It is built in ASAP7 at 1.125 GHz as a top level that holds the
+crossbar, with two hardened partitions: the tokenizer, placed once, and the
+column bank, placed four times. Together they hold 20 register-file macros.
+
+![The engine after placement: tokenizer on the west, the spine, four banks on the east](doc/images/csvp_place.png)
+
+The picture is the top level after detailed placement, written by
+`make image-csvp` from `build/csvp/base/results/3_place.odb` (commit
+`08f2f3a`). Partitions are drawn as blocks.
+
+## Status
+
+This is the trial netlist. The whole engine is built at full size and every
+level is placed on a designed floorplan. It is **not signed off**: no level is
+routed yet, so the layout, timing and deck checks of sign-off have not run.
+RTL freeze has not been declared. Open items stand in `signoff/pending`.
+
+Closed:
+
+- specification, interface, floorplan, timing and review documents (`doc/`)
+- reference model and generated cases (`model/`, `tests/cases/`)
+- RTL of all three levels, `COLS_PER_BANK` = 8 (`rtl/`)
+- top-level bench, 11 runs, all passing; coverage and mutant checks of every
+  level passing
+- constraints for both modes at every level, and the early constraint check
+  passing at every level
+- floorplan, macro and pin placement, power grids, scan swap and stitching,
+  and placement of every level
+
+Open:
+
+- placed timing is not yet within 5% of the period: tokenizer -58.6 ps, bank
+  -89.0 ps (fixed in RTL, not placed again), top not measurable because its
+  partition views carry a wrong clock insertion
+- the top's own cell count is over the size bar (58,022 against 45,000)
+- the latency script measures stalled cycles too and fails (max 21 cycles on
+  the sparse case); its stall-excluding measure is not in yet
+- the placer fills the plain channels between banks with spine logic
+- clock trees, routing, GDS, the full sign-off run, the scan shift
+  simulation, flat timing and the ECO revision
+
+## Targets and results
+
+Figures name their run record in `runs/`; "bench" figures are from
+`signoff run signoff/csvp.toml --only bench` at commit `9a1adb0` and after.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | placed WNS: tokenizer -58.6 ps, bank -89.0 ps, top not measurable | runs/03-placement.rst |
+| in_clk | 1,000 ps, uncertainty 30 ps | inside the tokenizer's placed figure | runs/03-placement.rst |
+| hold at FF | met | not run (no clock tree) | |
+| throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
+| write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
+| latency | at most 18 core cycles | pipeline 17 cycles, 18 for bytes spilling past a word; script not yet passing | doc/verification.rst |
+| cells | about 107,000 | 201,860 at first synthesis | runs/01-first-synthesis.rst |
+| utilization | 52% per partition | 51% placed (tokenizer, bank) | runs/03-placement.rst |
+| SLVT share | at most 32% | bank 26.0% placed | `make check-floorplan-csvp_bank` |
+| channels | at most 12 um | 6 um between banks and at the die edges, 6.2 um across the tokenizer's north end | doc/floorplan.rst |
+| layers | partitions M1-M6, top M1-M7 | flow settings, checked at placement | `make check-floorplan-csvp_bank` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | not run | |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | top pass, tokenizer pass, bank 28 of 30 and 16 of 20 | `signoff run ... --only mutants` |
+
+## Building and testing
+
+The project needs these installed tools: the machine's `signoff` command,
+which is the project's sign-off (only SIGNOFF PASS is signed off);
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform; Yosys with
+`read_slang`; OpenROAD; KLayout; Verilator; Icarus Verilog; Python 3 with
+pytest (`.ci/run` installs pytest where it is missing).
+
+The test command, which CI runs from a clean checkout:
+
+    make -j4 ci
+
+It runs the model's tests, the function checks of sign-off at every level
+(design, bench, coverage, mutants), the bank through global placement with
+the floorplan check (and the same check failing on a deliberately broken
+bank), the early constraint check of every level, and the four-state reset
+run. It takes about 40 minutes on 15 cores, over the 20 minutes aimed at,
+because the top's synthesis alone takes about 19 minutes.
+
+Other targets: `make synth-LEVEL`, `make place-LEVEL` and
+`make check-floorplan-LEVEL` for LEVEL in `csvp_bank`, `csvp_tokenizer` and
+`csvp`; `make latency`; `make reset-x`; `make image-LEVEL`. Results go under
+`build/LEVEL/base/`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `macros/` | behavioural models of the register-file macros |
+| `tb/` | the top-level testbench |
+| `model/` | reference model and case generator |
+| `tests/` | model tests, generated cases, the floorplan check's bad case |
+| `constraints/` | SDC of each level, both modes |
+| `flow/` | ORFS configuration and hooks, floorplan generation |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `designs/` | design files of the hardened partitions |
+| `doc/` | specification and notes |
+| `runs/` | run records |
