@@ -65,6 +65,7 @@ synth-$(1): $(call level_inputs,$(1))
 floorplan-$(1): $(call level_inputs,$(1))
 	$(call orfs,$(1)) floorplan
 global-place-$(1): $(call level_inputs,$(1))
+	$(call orfs,$(1)) floorplan
 	$(call orfs,$(1)) 3_3_place_gp
 place-$(1): $(call level_inputs,$(1))
 	$(call orfs,$(1)) place
