@@ -173,32 +173,41 @@ bit, and bubbles are not squeezed out inside a partition.
    * - 13
      - B1
      - bank
-     - skid head; each slot's rank within its local buffer
+     - skid entry, with each slot's local buffer matched on the way in
    * - 14
      - B2
      - bank
-     - packers append their column's bytes to 16-byte staging
+     - pass register, with each slot's rank within its local buffer
    * - 15
      - B3
      - bank
+     - packers append their column's bytes to 16-byte staging
+   * - 16
+     - B4
+     - bank
      - write arbiter grants each memory's port; address, data and mask
        registered
-   * - 16
+   * - 17
      - W
      - memory
      - SRAM write
 
-That is 16 cycles from the input-queue read to the SRAM write, against the
+That is 17 cycles from the input-queue read to the SRAM write, against the
 limit of 18. The crossbar's lookup and its compaction each took one more
-register than first planned, to meet the period. The local-buffer match
-happens on the way into the bank's skid. A partial word is written under byte
-mask in the first cycle in which no other word of its write group wants the
-port, and bytes that spill past a word that has just filled are written in
-the next cycle, so without a bank conflict a byte waits at most one cycle at
-B3 and is written by cycle 17. A bank conflict is a cycle in which both
-buffers of a write group want the port. One cycle is left for a repeater
-stage that closure may need. The bound holds for every byte, not only for the
-byte that fills a word.
+register than first planned, and the bank one more, to meet the period. A
+partial word is written under byte mask in the first cycle in which no other
+word of its write group wants the port. Bytes that spill past a word that has
+just filled are written in the next cycle, at 18. No cycle is left for a
+repeater stage, so closure must do without one. The bound holds for every
+byte, not only for the byte that fills a word.
+
+Latency is counted as the Interface document defines it: the cycles from the
+read of a byte's chunk to the write that stores it, less those in which the
+stage holding the byte was held by a stall. A beat in the second entry of a
+skid counts as held, because it is there only because the stall was decided
+a cycle after it was sent. A byte that waits in its packer while the port is
+free of its group's other buffer is not held. The latency script measures
+this for every byte (see the Verification document).
 
 Carries
 ~~~~~~~

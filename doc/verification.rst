@@ -6,15 +6,18 @@ The top-level testbench (``csvp_tb``) drives the engine from the cases in
 reference model. Two checks of our own look at what the ports cannot show:
 the latency of every byte from the input queue to its column buffer, and the
 state of the control outputs after a power-up reset in four-state simulation.
-Both build in ``/var/cache/csvp/lat`` and reuse a build while no source has
+Both build under ``build/`` and reuse a build while no source has
 changed. Each exits with a non-zero status when it fails or cannot run.
 
 Latency
 -------
 
-The rule is the one in the Specification, section Pipeline, Latency: without
-bank conflicts, every byte is written into its column buffer at most 18 core
-cycles after its chunk is read from the input queue.
+The rule is the one in the Specification, section Pipeline: every byte is
+written into its column buffer at most 18 core cycles after its chunk is read
+from the input queue. A byte's latency counts the cycles from the read to the
+write, less every cycle in which the stage holding the byte was held by a
+stall of any source. While a byte waits at the write port, its write group
+stands for the stage.
 
 .. code-block:: sh
 
@@ -24,32 +27,96 @@ cycles after its chunk is read from the input queue.
 
 The harness (``csvp_latency``) instantiates the testbench as it is and is
 built with Verilator, with the kit's clock-gate model and the macro models.
-At every falling edge of ``core_clk`` it samples what the next rising edge
-will take:
+It keeps a model of the pipeline in which every chunk, and from T5 on every
+byte, sits in one register. At every falling edge of ``core_clk`` it samples
+the stage enables that the next rising edge will use, and moves the model by
+them:
 
-- each read that the input queue issues (``read_issue``), with its edge
-  number,
-- each tokenizer beat that the crossbar takes (``tok_valid`` without
-  ``xbar_stall``). Beats leave the tokenizer in read order, so each takes the
-  oldest read, and every valid lane joins a queue for its engine column,
-- each write of the four register files of every bank, at the macro pins.
+.. list-table::
+   :header-rows: 1
 
-A write is traced back to its local buffer from the memory and the address
-(buffer *g* + 4 x (address div 64) for memory *g*), and to its engine column
-through the bank's ``cfg_columns``. A packer writes a word under a byte mask
-that always runs from byte 0, and each later write of the same word repeats
-the bytes already written, so only the bytes above the last write's mask are
-new. Each new byte is taken from its column's queue and must equal the byte
-that the tokenizer sent.
+   * - stage
+     - register (in ``csvp``)
+     - a byte leaves it when
+   * - F0, F1
+     - input-queue read register, ``u_tokenizer.f1_data``
+     - ``fetch_advance`` is high (``xbar_stall`` low and no configuration
+       hold)
+   * - T1 to T5
+     - ``out_byte`` of the five tokenizer stages
+     - ``advance`` is high (``xbar_stall`` low)
+   * - X0
+     - ``u_xbar_lookup.u_skid``
+     - its beat is the skid head and ``x2_load`` is high
+   * - X1
+     - ``u_xbar_lookup.lane_byte``
+     - ``x2_load`` is high
+   * - X2
+     - ``u_xbar_rank.pass_byte``
+     - the pass that carries its lane (``pass_carried``) moves on
+       ``x_advance``
+   * - X3a, X3b
+     - ``first`` and ``second`` of each ``u_xbar_compact``
+     - ``x_advance`` is high
+   * - X4
+     - ``g_bank[k].u_xbar_edge.bank_in_byte``
+     - ``bank_in_valid`` is high and ``bank_stall`` low
+   * - B1
+     - ``u_bank{k}.u_skid``
+     - its pass is the skid head and the bank's ``hold`` is low
+   * - B2
+     - ``u_bank{k}.pass_byte``
+     - ``hold`` is low
+   * - staging
+     - ``stage`` of each packer
+     - its word is granted the port
+   * - B3
+     - ``u_bank{k}.g_memory[g].data``
+     - always, into the SRAM write
 
-The latency of a byte is the number of edges from the read to the write,
-less the cycles between them in which both buffers of its write group wanted
-the port (``full_want`` or ``partial_want`` at the arbiter). The run reports
-the maximum, a histogram and the number of bytes over the limit. It fails
-when a byte is over the limit, when the testbench fails, when no byte was
-measured, when a write cannot be matched to a byte or a byte is never
-written. The harness also counts the bytes whose window saw no stall of any
-kind and gives their maximum, which shows the depth of the pipeline itself.
+Every cycle in which a byte does not leave its register is a held cycle and
+is subtracted, with one exception at staging. There a cycle is held only when
+the byte's buffer is full (the packer's ``blocked``), or when its packer
+wants the port and the other buffer of its write group has it, which is a
+bank conflict. Any other cycle in staging is latency, for example the cycle
+that a byte spilled past a word waits while that word is written. Because
+every other cycle moves a byte by one register, its latency is the number of
+registers from F0 to W plus its waits at staging.
+
+A beat that waits behind the head of a skid also counts as held. It is in
+the skid's second entry only because the skid took one more beat in the
+cycle in which the stall was decided (Specification, section Stalls), and it
+is delayed by exactly the length of that stall. A lane that waits in X2 for a
+later pass of its chunk is held by the extra pass.
+
+Each cycle, the model must agree with the design: the tokenizer's valid bits
+(``fetch_valid``, ``f1_valid``, ``t1_valid`` to ``t4_valid``,
+``tok_valid``), the fill of both skids, ``x1_valid``, ``x2_valid``, the valid
+bits of the compaction registers, ``bank_in_valid`` and the bank's
+``pass_valid``. The bytes of a chunk are taken from the T5 register as it
+leaves the tokenizer, and each byte's value and column are checked again in
+X1, X2, X4 and B2.
+
+At the write port, each write of the four register files of every bank is
+read at the macro pins. It is traced back to its local buffer from the memory
+and the address (buffer *g* + 4 x (address div 64) for memory *g*), and to its
+engine column through the bank's ``cfg_columns``. A packer writes a word under
+a byte mask that always runs from byte 0, and each later write of the same
+word repeats the bytes already written, so only the bytes above the last
+write's mask are new. Each new byte is taken from its column's bytes in
+staging and must equal the byte that the tokenizer sent.
+
+For every case the run prints the maximum and the histogram of the latency,
+the raw figure (read to write with nothing subtracted) with its maximum and
+histogram, how many bytes were held in the tokenizer, the crossbar, the bank,
+at the write port and by a full buffer, and how many waited at staging. It
+then gives, for bytes that were never held, the cycle at which they reach
+each register, with F0 (the read) as cycle 0, which is the pipeline table of
+the Specification as built. The run fails when a byte is over the limit, when
+the testbench fails, when no byte was measured, when the model and the design
+disagree, when a write cannot be matched to a byte or a byte is never
+written, when no byte went through without a held cycle, and when a line of
+the harness's output cannot be read.
 
 ``tests/cases/latency_sparse.hex`` is written by
 ``python3 scripts/latency/make_sparse.py``. Its three files are made of short
@@ -59,14 +126,10 @@ chunk is taken in one pass under the reset map. In the third, columns 1 and
 
 Limits of the check:
 
-- Only the bytes' own write group is excused. A conflict between two full
-  words holds the whole crossbar, so it also delays bytes of other groups and
-  banks, and those cycles are counted.
-- A full word that wins the port still has its group's conflict cycles
-  subtracted.
-- Stalls of every other kind (extra passes, a full status queue, column
-  backpressure, a configuration drain) are counted, because the rule names
-  only bank conflicts.
+- Every held cycle is excused, so the check says nothing about how long or
+  how often stages are held. That is covered by the testbench's chunk rate.
+- The model knows the list of registers. A register added to the pipeline
+  shows as a disagreement and fails the run until the harness learns it.
 - Bytes in flight at a reset are dropped from the count.
 - The simulation is two-state.
 

@@ -53,7 +53,7 @@ def main():
     parser.add_argument("--reset-ns", type=float, help="how long both resets are held low from power-up")
     parser.add_argument("--direct", action="store_true",
                         help="compile the RTL itself instead of its yosys translation")
-    parser.add_argument("--build", type=Path, default=Path("/var/cache/csvp/lat/reset_x"))
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "reset_x")
     arguments = parser.parse_args()
 
     for tool in ("yosys", "iverilog", "vvp"):
