@@ -50,9 +50,9 @@ ci-early-csvp: floorplan-files
 	  --early $(call run_dir,csvp)/results/1_2_yosys.v \
 	  -j $(SIGNOFF_CORES) --out $(CI_SIGNOFF)/ci-early-csvp
 
-# The project's own scripts that need no layout. The latency script is run
-# by the sign-off target instead, while its miss stands open.
+# The project's own scripts that need no layout
 ci-scripts:
+	$(MAKE) latency
 	$(MAKE) reset-x
 
 # The floorplan files are written once, before the parallel flows start

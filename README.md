@@ -40,8 +40,8 @@ Open:
   -89.0 ps (fixed in RTL, not placed again), top not measurable because its
   partition views carry a wrong clock insertion
 - the top's own cell count is over the size bar (58,022 against 45,000)
-- the latency script measures stalled cycles too and fails (max 21 cycles on
-  the sparse case); its stall-excluding measure is not in yet
+- the pipeline meets the 18-cycle latency with no cycle to spare, so closure
+  cannot add a repeater stage
 - the placer fills the plain channels between banks with spine logic
 - clock trees, routing, GDS, the full sign-off run, the scan shift
   simulation, flat timing and the ECO revision
@@ -58,7 +58,7 @@ Figures name their run record in `runs/`; "bench" figures are from
 | hold at FF | met | not run (no clock tree) | |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
-| latency | at most 18 core cycles | pipeline 17 cycles, 18 for bytes spilling past a word; script not yet passing | doc/verification.rst |
+| latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
 | cells | about 107,000 | 201,860 at first synthesis | runs/01-first-synthesis.rst |
 | utilization | 52% per partition | 51% placed (tokenizer, bank) | runs/03-placement.rst |
 | SLVT share | at most 32% | bank 26.0% placed | `make check-floorplan-csvp_bank` |
@@ -83,8 +83,8 @@ The test command, which CI runs from a clean checkout:
 It runs the model's tests, the function checks of sign-off at every level
 (design, bench, coverage, mutants), the bank through global placement with
 the floorplan check (and the same check failing on a deliberately broken
-bank), the early constraint check of every level, and the four-state reset
-run. It takes about 40 minutes on 15 cores, over the 20 minutes aimed at,
+bank), the early constraint check of every level, the latency script and the
+four-state reset run. It takes about 40 minutes on 15 cores, over the 20 minutes aimed at,
 because the top's synthesis alone takes about 19 minutes.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` and
