@@ -58,16 +58,22 @@ $(BUILD_DIR)/%/clocks.sdc:
 level_inputs = floorplan-files $(if $(wildcard constraints/$(1).sdc),,$(BUILD_DIR)/$(1)/clocks.sdc)
 
 # Stages
+# ORFS declares no rule for the floorplan step's SDC, so a clean build makes
+# the step's database first, which writes the SDC beside it.
+first_floorplan = $(call orfs,$(1)) $(call run_dir,$(1))/results/2_1_floorplan.odb
+
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) global-place-$(1) check-floorplan-$(1)
 synth-$(1): $(call level_inputs,$(1))
 	$(call orfs,$(1)) synth
 floorplan-$(1): $(call level_inputs,$(1))
+	$(call first_floorplan,$(1))
 	$(call orfs,$(1)) floorplan
 global-place-$(1): $(call level_inputs,$(1))
-	$(call orfs,$(1)) floorplan
+	$(call first_floorplan,$(1))
 	$(call orfs,$(1)) 3_3_place_gp
 place-$(1): $(call level_inputs,$(1))
+	$(call first_floorplan,$(1))
 	$(call orfs,$(1)) place
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
