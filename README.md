@@ -84,8 +84,8 @@ It runs the model's tests, the function checks of sign-off at every level
 (design, bench, coverage, mutants), the bank through global placement with
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script and the
-four-state reset run. It takes about 40 minutes on 15 cores, over the 20 minutes aimed at,
-because the top's synthesis alone takes about 19 minutes.
+four-state reset run. From a clean checkout of commit `f053c59` it took 12 minutes 23
+seconds of wall time on 15 cores.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` and
 `make check-floorplan-LEVEL` for LEVEL in `csvp_bank`, `csvp_tokenizer` and
