@@ -99,8 +99,8 @@ First review
        23,000 cells, not 15,000.
      - high
      - The crossbar is a five-stage 2:1 compaction network for each bank, the
-       spine is the top's own region sized from the first synthesis, and only
-       the plain channels are held to 12 um.
+       spine is the top's own region sized from the first synthesis (68.9 um
+       wide for 58,022 cells), and only the plain channels are held to 12 um.
      - first-synthesis cell counts; top placement with utilization and
        global-route overflow; own floorplan check of channel widths
    * - R10
@@ -160,8 +160,9 @@ Second review
        first repeater stage or a tie of two partial words gives 19.
      - medium
      - No waiting time. A partial word is written in the first cycle that no
-       full word of its group wants the port, so it waits at most one cycle
-       for a tie, which leaves three cycles for repeaters.
+       other word of its group wants the port. The built pipeline writes a
+       byte at cycle 17, or 18 when it spills past a word, so the bound holds
+       but no cycle is left for a repeater stage (open).
      - latency script on the workload and on a sparse-column case
    * - 5
      - The full-height tokenizer cuts the west port channel off from the
