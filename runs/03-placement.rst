@@ -31,9 +31,9 @@ budget that function mode does not need. The scan ports now have 200 ps in
 function mode. The third run missed by 89 ps on ``bank_in_valid`` (input
 delay 356 ps), which synthesis had put first in a ten-input AND that forms
 ``bank_idle``. The RTL now registers the internal idle state first and joins
-``bank_in_valid`` at the last gate (commit after ``08f2f3a``). That placement
-has not been run again. The next path is the register files' data setup at
--11 ps.
+``bank_in_valid`` at the last gate (commit ``5e27680``). In the fourth run
+that path has +27 ps, and the worst path is the register files' data setup
+at -11.2 ps, which is within 2% of the period.
 
 Tokenizer
 ---------
@@ -48,14 +48,34 @@ Top
 ---
 
 The top placed at 78% of its free area with partitions as hardened blocks.
-Its timing is not usable yet. The partitions' timing views were written from
-placed databases, and the top reads a clock insertion of -1,281 ps into the
-bank and a clock-to-output of -1,225 ps out of it, so every path across a
-partition edge shows a miss of about 1.2 ns. The views must come from
-databases with a clock tree, or with the clock latency set to zero, before the
-top's timing means anything. The picture also shows the placer filling the
-6 um plain channels between the banks with spine logic, which the floorplan
-keeps for port buffers and stitching. Both are open.
+In its first run the partitions' timing views came from placed databases with
+a clock insertion of -1,281 ps into the bank and a clock-to-output of
+-1,225 ps out of it, so every path across a partition edge missed by about
+1.2 ns. The views are now written with an ideal clock
+(``flow/scripts/ideal_clock_view.py``), and the second run reads them
+correctly. Its two worst paths are our own:
+
+::
+
+   Startpoint: u_port_stage.core_port_open$_SDFFE_PP0N_
+   Endpoint: m_axis_col0_tvalid (output port clocked by core_clk)
+                 173.26   56.83  360.84 v wire9329/A (BUFx16f_ASAP7_75t_R)
+                         -400.00  462.00   output external delay
+                                 -256.77   slack (VIOLATED)
+
+   Endpoint: u_config_decode.bank_columns[71]$_SDFF_PP0_
+                                 -141.36   slack (VIOLATED)
+
+The port gate ``core_port_open`` sits in the spine and drives the tvalid AND
+of every stream across the die, about 300 um, against the 400 ps output
+budget. The fix is a copy of the gate flop beside each stream's port (kept
+from merging), or the gate registered inside each bank beside its output
+flop. The second path is the configuration decode's column lists under
+reset. TNS is -1.6 ns, so few endpoints miss. Neither is fixed yet. The
+picture also shows the placer filling the 6 um plain channels between the
+banks with spine logic, which the floorplan keeps for port buffers and
+stitching, and the floorplan check of the top fails there (soft blockages
+missing, the M7 track rule, pin sides of the column streams). These are open.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +108,13 @@ keeps for port buffers and stitching. Both are open.
      - 152
      - 51%
      - ``bank_in_valid`` first in the idle AND (fixed in RTL, not rerun)
+   * - bank
+     - 4
+     - -11.2
+     - 0
+     - 162
+     - 51%
+     - register-file data setup
    * - tokenizer
      - 1
      - -58.6
@@ -102,3 +129,10 @@ keeps for port buffers and stitching. Both are open.
      - 2,037
      - 78% of the spine
      - partition views with a wrong clock insertion
+   * - top
+     - 2
+     - -256.8
+     - -1,633
+     - 0
+     - 78% of the free area
+     - port gate driving the column streams' tvalid across the die

@@ -58,6 +58,16 @@ run stopped before global routing.
      -
      - 5,341 at 51%
      - 03-placement.rst
+   * - bank 4
+     - ``csvp_bank``
+     - detailed placement
+     - -11.2
+     - 0
+     - 162
+     -
+     -
+     - 5,341 at 51%
+     - 03-placement.rst
    * - tokenizer 1
      - ``csvp_tokenizer``
      - detailed placement
@@ -77,6 +87,16 @@ run stopped before global routing.
      -
      -
      - 60,979 at 78%
+     - 03-placement.rst
+   * - top 2
+     - ``csvp``
+     - detailed placement
+     - -256.8
+     - -1,633
+     - 0
+     -
+     -
+     - 60,973 at 78%
      - 03-placement.rst
    * - bank mutants
      - ``csvp_bank``
