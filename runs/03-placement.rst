@@ -71,11 +71,12 @@ of every stream across the die, about 300 um, against the 400 ps output
 budget. The fix is a copy of the gate flop beside each stream's port (kept
 from merging), or the gate registered inside each bank beside its output
 flop. The second path is the configuration decode's column lists under
-reset. TNS is -1.6 ns, so few endpoints miss. Neither is fixed yet. The
-picture also shows the placer filling the 6 um plain channels between the
-banks with spine logic, which the floorplan keeps for port buffers and
-stitching, and the floorplan check of the top fails there (soft blockages
-missing, the M7 track rule, pin sides of the column streams). These are open.
+reset. TNS is -1.6 ns, so few endpoints miss. Neither is fixed yet. In the
+first run the placer filled the 6 um plain channels between the banks with
+spine logic. The second run keeps them free with placement blockages (the
+magenta strips of the README's picture). The floorplan check of the top was
+not run on the second database with the floorplan that made it, so the top's
+channels, pin sides and M7 track rule are not yet held by a passing check.
 
 .. list-table::
    :header-rows: 1

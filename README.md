@@ -11,9 +11,10 @@ column bank, placed four times. Together they hold 20 register-file macros.
 
 ![The engine after placement: tokenizer on the west, the spine, four banks on the east](doc/images/csvp_place.png)
 
-The picture is the top level after detailed placement, written by
-`make image-csvp` from `build/csvp/base/results/3_place.odb` (commit
-`08f2f3a`). Partitions are drawn as blocks.
+The picture is the top level after detailed placement in its second run
+(runs/03-placement.rst), written by `make image-csvp` from
+`build/csvp/base/results/3_place.odb`. Partitions are drawn as blocks, and the
+magenta strips are the placement blockages that keep the plain channels free.
 
 ## Status
 
