@@ -43,7 +43,8 @@ Open:
 - the top's own cell count is over the size bar (58,022 against 45,000)
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
-- the placer fills the plain channels between banks with spine logic
+- the top's floorplan check (pin sides of the column streams, the M7 track
+  rule) does not pass yet
 - clock trees, routing, GDS, the full sign-off run, the scan shift
   simulation, flat timing and the ECO revision
 
