@@ -14,6 +14,10 @@ FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
 # has no scan twin, and the clock gates come from the RTL.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# The platform sets its own tracks the same way. The top's leave every third
+# M7 track to the chip.
+orfs_args_csvp = MAKE_TRACKS=$(CURDIR)/flow/scripts/make_tracks_top.tcl
+
 run_dir = $(BUILD_DIR)/$(1)/$(FLOW_VARIANT)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -24,7 +28,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(call run_dir,$(1))/logs \
 	REPORTS_DIR=$(call run_dir,$(1))/reports \
 	OBJECTS_DIR=$(call run_dir,$(1))/objects \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(orfs_args_$(1))
 
 .PHONY: help ci ci-flow floorplan-files abstracts check-floorplan-bad
 help:

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The engine is one rectangle of 349.488 by 209.79 um, and its data flows from
+The engine is one rectangle of 406.512 by 209.79 um, and its data flows from
 west to east. The tokenizer is a full-height strip on the west side, the
 spine in the middle holds the top level's own cells (crossbar, checker,
 configuration decode and status queue), and the four banks are stacked in the
@@ -31,7 +31,7 @@ reach the die's edges.
      - height
    * - die (``csvp``)
      - 0, 0
-     - 349.488
+     - 406.512
      - 209.79
    * - ``u_tokenizer``
      - 6.048, 0
@@ -39,22 +39,22 @@ reach the die's edges.
      - 203.58
    * - spine
      - 47.79, 0
-     - 68.85
+     - 125.874
      - 209.79
    * - ``u_bank0``
-     - 116.64, 162.0
+     - 173.664, 162.0
      - 226.746
      - 47.79
    * - ``u_bank1``
-     - 116.64, 108.0
+     - 173.664, 108.0
      - 226.746
      - 47.79
    * - ``u_bank2``
-     - 116.64, 54.0
+     - 173.664, 54.0
      - 226.746
      - 47.79
    * - ``u_bank3``
-     - 116.64, 0
+     - 173.664, 0
      - 226.746
      - 47.79
 
@@ -113,12 +113,20 @@ follows from the area. Its core has to hold 3,261.5 um2 of cells, 79.3 um2 of
 taps and 936.3 um2 of macros at 52%, which is 8,234 um2 and a width of
 41.742 um. The bank's height is fixed by the four strips, and 4,300.8 um2 of
 cells, 55.6 um2 of taps and 1,123.6 um2 of macros need a core of 10,541 um2,
-so the bank is 226.746 um wide. The spine is sized so that the top's cells
-fill 55% of it, which gives 68.85 um after the bank's origin is rounded to
-its grid. The top's cells may also use the channels.
+so the bank is 226.746 um wide.
+
+The spine is sized by its wiring rather than its cells. The crossbar brings
+all 32 lanes from the full height of the tokenizer to each bank's 48 um, so
+the top needs vertical tracks far more than area. With the spine at 55%
+(68.85 um) global placement did not settle. At 40% (94.3 um) it settled, but
+two rounds of global routing left M3 at 87% of its capacity and an overflow
+of 349,000. At 30% the spine is 125.874 um, M3 is at 68%, and the overflow
+falls to 104,000 in the same two rounds, with 49% of all routing resources
+used. The top's cells fill 30% of the spine, and the
+edge channels take the port buffers.
 
 The first plan assumed about half the top's cells and two thirds of the
-bank's, so the die is 44% wider than the 242 um of that plan.
+bank's, so the die is 68% wider than the 242 um of that plan.
 
 Channels
 --------
@@ -404,7 +412,8 @@ Checks
 settings to this page. It checks the outlines, the utilization (reported at
 placement, held to 52 plus or minus 2 points once routed), each macro's
 position and orientation and that its pins are on M4 tracks, the keep-outs
-and halos, each pin's edge, layer and track, the chain count and clocks by
+and halos (hard keep-outs must be empty once legalized, soft ones only
+exist), each pin's edge, layer and track, the chain count and clocks by
 tracing every chain from ``scan_in`` to ``scan_out``, the routing layers with
 the free M7 tracks, and the share of SLVT cells (at most 32%). ``make
 check-floorplan-bad`` breaks a placed bank on purpose and passes only if the

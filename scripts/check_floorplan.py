@@ -11,9 +11,9 @@ import odb
 
 ALLOWED_ORIENTS = {"R0", "MX", "MY"}
 TOP_SIDES = [
-    ("west", re.compile(r"^(s_axis_\w+|in_clk|in_rst_n)$")),
-    ("east", re.compile(r"^m_axis_col\d+_\w+$")),
-    ("north", re.compile(r"^(m_axis_status_\w+|scan_\w+|core_clk|core_rst_n)$")),
+    ("west", re.compile(r"^(s_axis_\w+|in_clk|in_rst_n)(\[\d+\])?$")),
+    ("east", re.compile(r"^m_axis_col\d+_\w+(\[\d+\])?$")),
+    ("north", re.compile(r"^(m_axis_status_\w+|scan_\w+|core_clk|core_rst_n)(\[\d+\])?$")),
 ]
 SLVT_SHARE = 0.32
 UTILIZATION_TOLERANCE = 0.02
@@ -241,18 +241,21 @@ def check_macros(report, block, plan, dbu):
 
 
 def check_keepouts(report, block, plan, targets, dbu, legalized):
-    blockages = {(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
-                 for b in block.getBlockages() if not b.isSoft()}
+    blockages = {(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax(),
+                  "soft" if b.isSoft() else "hard") for b in block.getBlockages()}
     cells = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and inst.isPlaced()]
     for box in plan["keepouts"]:
-        corners = tuple(round(value * dbu) for value in box)
+        *outline, kind = box
+        corners = tuple(round(value * dbu) for value in outline)
         target = odb.Rect(*corners)
-        if corners not in blockages:
-            report.failed("keepouts", f"{box}", "no placement blockage there")
+        if corners + (kind,) not in blockages:
+            report.failed("keepouts", f"{box}", f"no {kind} placement blockage there")
             continue
         inside = [inst.getName() for inst in cells if overlaps(inst.getBBox(), target)]
-        if inside and not legalized:
+        if kind == "soft":
+            report.passed("keepouts", f"{box}", f"soft, {len(inside)} repair cells inside")
+        elif inside and not legalized:
             report.note("keepouts", f"{box}", f"{len(inside)} cells inside before legalization")
         elif inside:
             report.failed("keepouts", f"{box}", f"{len(inside)} cells inside, e.g. {inside[0]}")

@@ -16,7 +16,6 @@ BLOCK_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block
 BLOCK_FAST_LIBS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_fast.lib)
 
 export MAX_ROUTING_LAYER = M7
-export MAKE_TRACKS = $(CSVP_SCRIPTS)/make_tracks_top.tcl
 export PDN_TCL = $(CSVP_SCRIPTS)/pdn_top.tcl
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk

@@ -23,7 +23,7 @@ STEP_Y = 2.16
 
 # Targets
 UTILIZATION = 0.52
-SPINE_UTILIZATION = 0.40
+SPINE_UTILIZATION = 0.30
 PLACE_DENSITY_MARGIN = 0.04
 CHANNEL = 6.0
 EDGE_CHANNEL = 6.0
@@ -280,7 +280,7 @@ class Floorplan:
             centre = macro_y + WRITE_ENABLE_PIN["fakeregfile_128x64"]
             bottom = snap_down(centre - keepout_height / 2, ROW)
             keepouts.append([snap_up(left, SITE), bottom, snap_down(right, SITE),
-                             round(bottom + keepout_height, 4)])
+                             round(bottom + keepout_height, 4), "hard"])
 
         west = ["bank_in_valid", "bank_in_last"]
         for slot in range(self.slots):
@@ -349,12 +349,14 @@ class Floorplan:
         pins += self.edge_pins("north", north_spine, self.spine_x + 0.5, self.bank_x - 0.5, width, height)
 
         # The channels beside the partitions carry the top's wiring, and its
-        # cells would only pull nets across the partitions, so they are kept
-        # out. The edge channels stay open for the port buffers.
-        keepouts = [[self.tokenizer_x, self.tokenizer_height, self.spine_x, height]]
+        # cells would only pull nets across the partitions, so the global
+        # placer is kept out. The blockages are soft, because repair buffers
+        # on the nets through the channels must still find a row there. The
+        # edge channels stay open for the port buffers.
+        keepouts = [[self.tokenizer_x, self.tokenizer_height, self.spine_x, height, "soft"]]
         for index in range(1, self.banks):
             keepouts.append([self.bank_x, round(self.bank_y[index] + self.bank_height, 4),
-                             round(self.bank_x + self.bank_width, 4), self.bank_y[index - 1]])
+                             round(self.bank_x + self.bank_width, 4), self.bank_y[index - 1], "soft"])
 
         # The partitions reach the die's edges, so the top's core is its die
         return {

@@ -35,7 +35,10 @@ dict for {master names} $by_master {
 
 # Keep-outs
 foreach box $csvp_keepouts {
-  lassign $box x0 y0 x1 y1
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  lassign $box x0 y0 x1 y1 kind
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  if {$kind eq "soft"} {
+    $blockage setSoft
+  }
 }

@@ -8,7 +8,7 @@ failed = {(item["check"], item["item"]) for item in items if item["status"] == "
 expected = {
     "macros": "orientation R90",
     "pins": "on the wrong side",
-    "keepouts": "no placement blockage",
+    "keepouts": "placement blockage there",
     "scan": "chain 1",
     "routing": "layers",
 }
