@@ -93,7 +93,7 @@ Port budgets
 
 A port budget is the time that the other side of the port uses. It counts
 from the mean clock arrival at the level's own registers (``at_mean_arrival``
-of the sign-off SDC helper). Before the clock tree is built this is the clock
+from the sign-off command's SDC procedures). Before the clock tree is built this is the clock
 source, and afterwards a register near the mean. The minimum delay is 0 on
 every port, so each level fixes hold at its own ports whatever the other side
 does.
