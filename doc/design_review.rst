@@ -99,8 +99,8 @@ First review
        23,000 cells, not 15,000.
      - high
      - The crossbar is a five-stage 2:1 compaction network for each bank, the
-       spine is the top's own region sized from the first synthesis (68.9 um
-       wide for 58,022 cells), and only the plain channels are held to 12 um.
+       spine is the top's own region sized from the first synthesis (125.9 um
+       wide, set by the wiring rather than the 58,022 cells), and only the plain channels are held to 12 um.
      - first-synthesis cell counts; top placement with utilization and
        global-route overflow; own floorplan check of channel widths
    * - R10

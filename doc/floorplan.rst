@@ -224,15 +224,17 @@ Keep-outs
 The ECO replaces the bank's write arbiter, about 400 cells, beside the
 memories' write-enable pins. We keep a hard placement blockage in each pair
 channel, at the height of those pins (31.98 um above the bank's origin) and
-1 um clear of each halo. At 0.1 um2 a cell and 50% density, the
-two together hold 80 um2. The ECO removes them before it places its cells.
+1 um clear of each halo. At 0.1 um2 a cell and 50% density, the two together
+hold 80 um2. The ECO removes them before it places its cells.
 
 At the top, the rows stop 0.54 um short of each partition, which keeps the
 partitions' edge pins clear of the top's cells. The channels between the
-banks and the one north of the tokenizer are hard placement blockages, so
-that they carry only wiring. A crossbar cell placed there pulls its nets
-across the partitions, where the top has no horizontal layer. The edge
-channels stay open for the port buffers.
+banks and the one north of the tokenizer are soft placement blockages. A
+crossbar cell that global placement puts there pulls its nets across the
+partitions, where the top has no horizontal layer, so the global placer is
+kept out. The blockages are soft because the repair buffers on the nets that
+run through the channels must still find a row there. The edge channels stay
+open for the port buffers.
 
 Pins
 ----
@@ -395,15 +397,15 @@ functional net.
    * - bank
      - 0 and 1
      - ``core_clk``
-     - 1,994 each
+     - 1,995 each
    * - top
      - 0
      - ``core_clk``
-     - see the run record
+     - 10,510
    * - top
      - 1
      - ``in_clk``
-     - see the run record
+     - 8
 
 Checks
 ------

@@ -539,7 +539,7 @@ All bank ports are on ``core_clk``.
 Scan
 ----
 
-Scan is full scan with ASAP7 SDFH flops (QN only, so chains invert), swapped in
+Scan is full scan with ASAP7 SDFH flops (QN only, which the kit's models define as the captured value, so chains do not invert), swapped in
 by the flow after floorplan and stitched by location after global placement.
 Reset synchronizers and the input-queue pointer synchronizers stay out of the
 chains, and no chain mixes clocks. Clock gates are ICG cells behind

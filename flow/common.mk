@@ -66,7 +66,10 @@ CSVP_STAGE_SETTINGS_floorplan = DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_
 CSVP_STAGE_SETTINGS_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 
+# Views and queries run with settings of their own (one corner, for one), so
+# they leave the stamps alone.
 ifneq ($(OBJECTS_DIR),)
+ifeq ($(filter do-generate_abstract print-%,$(MAKECMDGOALS)),)
 csvp_settings = $(foreach name,$(CSVP_STAGE_SETTINGS_$(1)),$(name)=$(strip $($(name))))
 csvp_settings_file = $(OBJECTS_DIR)/settings_$(1).txt
 $(shell mkdir -p $(OBJECTS_DIR))
@@ -80,4 +83,5 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(CSVP_FLOORPLAN) $(MACRO_PLACEMENT_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(CSVP_FLOORPLAN) $(PDN_TCL) $(PRE_PDN_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(call csvp_settings_file,place) $(POST_GLOBAL_PLACE_TCL) $(CSVP_PLACE_REPORT)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+endif
 endif

@@ -71,12 +71,16 @@ of every stream across the die, about 300 um, against the 400 ps output
 budget. The fix is a copy of the gate flop beside each stream's port (kept
 from merging), or the gate registered inside each bank beside its output
 flop. The second path is the configuration decode's column lists under
-reset. TNS is -1.6 ns, so few endpoints miss. Neither is fixed yet. In the
+reset. TNS is -1.6 ns, so few endpoints miss. Neither is fixed yet. A third run, with the spine widened to 125.9 um
+(30% of its area, because at 40% global routing overflowed by 349,000 and M3
+reached 87%), soft blockages in the channels between banks and the top's own
+M7 tracks, misses by 119.3 ps on the same port-gate path, with TNS -695 ps
+over 24 endpoints. Global routing of that database still overflows by
+104,000 after two rounds, with M3 at 68%. The floorplan check passes on all
+three placed databases of that flow. In the
 first run the placer filled the 6 um plain channels between the banks with
 spine logic. The second run keeps them free with placement blockages (the
-magenta strips of the README's picture). The floorplan check of the top was
-not run on the second database with the floorplan that made it, so the top's
-channels, pin sides and M7 track rule are not yet held by a passing check.
+magenta strips of the README's picture). The floorplan check of the top passes on the third run's database.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +141,10 @@ channels, pin sides and M7 track rule are not yet held by a passing check.
      - 0
      - 78% of the free area
      - port gate driving the column streams' tvalid across the die
+   * - top
+     - 3
+     - -119.3
+     - -695
+     -
+     - spine 34.3%
+     - the same port-gate path; global route overflow 104,000

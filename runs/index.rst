@@ -98,6 +98,16 @@ run stopped before global routing.
      -
      - 60,973 at 78%
      - 03-placement.rst
+   * - top 3
+     - ``csvp``
+     - detailed placement, two global-route rounds
+     - -119.3
+     - -695
+     -
+     - 104,000
+     -
+     - spine at 34.3%
+     - 03-placement.rst
    * - bank mutants
      - ``csvp_bank``
      - function

@@ -1,4 +1,4 @@
-# Routing tracks of the top: the platform's, with every third M7 track left to the chip
+# Top routing tracks, every third M7 track left to the chip
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]

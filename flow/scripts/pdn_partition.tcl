@@ -1,4 +1,4 @@
-# Partition grid: M1 and M2 rails, M5 and M6 straps, pins on M6
+# Power grid of a partition, with its supply pins on M6
 source $::env(CSVP_FLOORPLAN)
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -1,5 +1,4 @@
-# Top grid: rails and M5/M6 straps where the top has rows, M7 to M9 over the
-# whole die, and the partitions' M6 pins joined from M7
+# Power grid of the top, with its supply pins on M9
 source $::env(CSVP_FLOORPLAN)
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

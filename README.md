@@ -38,13 +38,13 @@ Closed:
 Open:
 
 - placed timing is within 5% of the period in the bank (-11.2 ps) but not yet
-  in the tokenizer (-58.6 ps, the escape carry) or the top (-256.8 ps, the
+  in the tokenizer (-58.6 ps, the escape carry) or the top (-119.3 ps, the
   port gate driving every column stream's tvalid across the die)
 - the top's own cell count is over the size bar (58,022 against 45,000)
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
-- the top's floorplan check (pin sides of the column streams, the M7 track
-  rule) does not pass yet
+- the top's global route overflows (104,000 after two rounds), and the die
+  grew to 406.5 x 209.8 um because the spine is sized by its wiring
 - clock trees, routing, GDS, the full sign-off run, the scan shift
   simulation, flat timing and the ECO revision
 
@@ -55,7 +55,7 @@ Figures name their run record in `runs/`; "bench" figures are from
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | placed WNS: tokenizer -58.6 ps, bank -11.2 ps, top -256.8 ps | runs/03-placement.rst |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | placed WNS: tokenizer -58.6 ps, bank -11.2 ps, top -119.3 ps | runs/03-placement.rst |
 | in_clk | 1,000 ps, uncertainty 30 ps | inside the tokenizer's placed figure | runs/03-placement.rst |
 | hold at FF | met | not run (no clock tree) | |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
