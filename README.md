@@ -86,7 +86,7 @@ It runs the model's tests, the function checks of sign-off at every level
 (design, bench, coverage, mutants), the bank through global placement with
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script and the
-four-state reset run. From a clean checkout of commit `838be07` it took 11 minutes 38
+four-state reset run. From a clean checkout of commit `c3ba4df` it took 10 minutes 52
 seconds of wall time on 15 cores.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` and
