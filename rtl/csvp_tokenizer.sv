@@ -218,6 +218,7 @@ module csvp_tokenizer #(
     .in_config(t1_config),
     .in_last(t1_last),
     .in_first(t1_first),
+    .next_first(f1_first),
     .out_valid(t2_valid),
     .out_byte(t2_byte),
     .out_lane_valid(t2_lane_valid),

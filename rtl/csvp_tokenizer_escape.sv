@@ -2,7 +2,9 @@
 // maps the pending-escape state before it to the state after it (toggle for
 // an escape byte, clear for any other byte, keep for an absent byte), and a
 // log-depth prefix of these maps gives every lane's state for both values of
-// the carry. The escape carry then picks one of the two masks.
+// the carry. The carry into the beat then picks one of the two masks. That
+// carry is registered with the first-beat flag of the beat that T1 takes at
+// the same edge, so the flag never starts the prefix.
 module csvp_tokenizer_escape
   import csvp_pkg::*;
 (
@@ -21,6 +23,7 @@ module csvp_tokenizer_escape
   input  logic               in_config,
   input  logic               in_last,
   input  logic               in_first,
+  input  logic               next_first,
 
   output logic               out_valid,
   output logic [8*LANES-1:0] out_byte,
@@ -60,15 +63,16 @@ module csvp_tokenizer_escape
   logic             escape_carry;
   logic             carry_in;
   logic             carry_out;
+  logic             carry_next;
   logic [LANES-1:0] escaped_if_clear;
   logic [LANES-1:0] escaped_if_set;
   logic [LANES-1:0] escaped;
 
   assign escaped_if_clear = {from_clear[LEVELS][LANES-2:0], 1'b0};
   assign escaped_if_set = {from_set[LEVELS][LANES-2:0], 1'b1};
-  assign carry_in = escape_carry && !in_first;
   assign escaped = carry_in ? escaped_if_set : escaped_if_clear;
   assign carry_out = carry_in ? from_set[LEVELS][LANES-1] : from_clear[LEVELS][LANES-1];
+  assign carry_next = in_valid && !in_config ? carry_out : escape_carry;
 
   // Stage register and escape carry
   logic stage_clk;
@@ -84,11 +88,11 @@ module csvp_tokenizer_escape
     if (reset) begin
       out_valid <= 1'b0;
       escape_carry <= 1'b0;
+      carry_in <= 1'b0;
     end else begin
       out_valid <= in_valid;
-      if (in_valid && !in_config) begin
-        escape_carry <= carry_out;
-      end
+      escape_carry <= carry_next;
+      carry_in <= carry_next && !next_first;
     end
     out_byte <= in_byte;
     out_lane_valid <= in_lane_valid;
