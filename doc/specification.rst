@@ -78,9 +78,11 @@ the domain's reset (``core_reset``, ``in_reset``, active high) stays high while
 either port is low and for 8 cycles after both are high. The partitions take
 these as synchronous inputs and register them once more at their edge.
 
-The top's port stage holds two gate flops. ``in_port_open`` (on ``in_clk``)
+The top's port stage holds the port gates. ``in_port_open`` (on ``in_clk``)
 gates ``s_axis_tready``, and ``core_port_open`` (on ``core_clk``) gates every
-output ``tvalid`` and the matching ``tready`` seen by the logic. A gate closes
+output ``tvalid`` and the matching ``tready`` seen by the logic. The core gate
+is five equal flops, one for each column stream and one for the status
+stream, so that each sits beside its own ports. A gate closes
 on the edge at which its domain's reset rises, which is one edge ahead of the
 partitions' own registered reset. It opens only two cycles after its own
 domain's reset has fallen and the other domain's reset, synchronized back, is

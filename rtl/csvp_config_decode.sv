@@ -74,6 +74,17 @@ module csvp_config_decode
     return value;
   endfunction
 
+  // Local reset
+  // The decode holds over a thousand flops across the spine, so it takes the
+  // core reset through a register of its own. The reset lasts at least eight
+  // cycles and the ports open two cycles after it, so the decode leaving
+  // reset one cycle later is never seen.
+  logic decode_reset;
+
+  always_ff @(posedge clk) begin
+    decode_reset <= reset;
+  end
+
   // Capture
   logic    captured_valid;
   fields_t captured;
@@ -81,13 +92,13 @@ module csvp_config_decode
 
   csvp_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(load || reset),
+    .enable(load || decode_reset),
     .test_enable(test_enable),
     .gated_clk(capture_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (decode_reset) begin
       captured_valid <= 1'b0;
     end else begin
       captured_valid <= load;
@@ -148,13 +159,13 @@ module csvp_config_decode
 
   csvp_clock_gate u_counted_gate (
     .clk(clk),
-    .enable(captured_valid || reset),
+    .enable(captured_valid || decode_reset),
     .test_enable(test_enable),
     .gated_clk(counted_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (decode_reset) begin
       counted_valid <= 1'b0;
     end else begin
       counted_valid <= captured_valid;
@@ -201,13 +212,13 @@ module csvp_config_decode
 
   csvp_clock_gate u_checked_gate (
     .clk(clk),
-    .enable(counted_valid || reset),
+    .enable(counted_valid || decode_reset),
     .test_enable(test_enable),
     .gated_clk(checked_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (decode_reset) begin
       checked_valid <= 1'b0;
     end else begin
       checked_valid <= counted_valid;
@@ -255,7 +266,7 @@ module csvp_config_decode
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (decode_reset) begin
       pending_valid <= 1'b0;
     end else if (checked_valid && !config_reject) begin
       pending_valid <= 1'b1;
@@ -279,7 +290,7 @@ module csvp_config_decode
               && !apply_done;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (decode_reset) begin
       empty_cycles <= '0;
       apply_done <= 1'b0;
       cfg_apply <= 1'b0;
@@ -304,13 +315,13 @@ module csvp_config_decode
 
   csvp_clock_gate u_active_gate (
     .clk(clk),
-    .enable((apply && pending_valid) || reset),
+    .enable((apply && pending_valid) || decode_reset),
     .test_enable(test_enable),
     .gated_clk(active_clk)
   );
 
   always_ff @(posedge active_clk) begin
-    if (reset) begin
+    if (decode_reset) begin
       active <= reset_config();
     end else begin
       active <= pending;

@@ -67,19 +67,31 @@ module csvp_port_stage
     end
   end
 
-  // Output gate
-  logic core_port_open;
-  logic core_settled;
+  // Output gates
+  // Each bank's streams and the status stream get a gate of their own,
+  // placed beside their ports, because one gate in the spine cannot reach
+  // every port within the output budget. Each copy's enable is its own
+  // state, so synthesis keeps the copies apart.
+  logic [BANKS:0] core_port_open;
+  logic           core_settled;
 
   always_ff @(posedge core_clk) begin
     if (core_reset_next) begin
-      core_port_open <= 1'b0;
       core_settled <= 1'b0;
     end else if (core_reset || in_reset_seen) begin
       core_settled <= 1'b0;
-    end else if (!core_port_open) begin
-      core_port_open <= core_settled;
+    end else if (!core_port_open[BANKS]) begin
       core_settled <= 1'b1;
+    end
+  end
+
+  for (genvar port = 0; port <= BANKS; port++) begin : g_core_gate
+    always_ff @(posedge core_clk) begin
+      if (core_reset_next) begin
+        core_port_open[port] <= 1'b0;
+      end else if (!(core_reset || in_reset_seen) && !core_port_open[port]) begin
+        core_port_open[port] <= core_settled;
+      end
     end
   end
 
@@ -114,9 +126,9 @@ module csvp_port_stage
   assign tok_tvalid = s_axis_tvalid && in_port_open && !(discard && !s_axis_tuser);
 
   // Output handshakes
-  assign col_tvalid = bank_tvalid & {BANKS{core_port_open}};
-  assign bank_tready = col_tready & {BANKS{core_port_open}};
-  assign status_tvalid = queue_tvalid && core_port_open;
-  assign queue_tready = status_tready && core_port_open;
+  assign col_tvalid = bank_tvalid & core_port_open[BANKS-1:0];
+  assign bank_tready = col_tready & core_port_open[BANKS-1:0];
+  assign status_tvalid = queue_tvalid && core_port_open[BANKS];
+  assign queue_tready = status_tready && core_port_open[BANKS];
 
 endmodule

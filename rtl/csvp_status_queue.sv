@@ -32,10 +32,16 @@ module csvp_status_queue
   logic [COUNT_BITS-1:0]             count;
   logic [COUNT_BITS-1:0]             claimed;
   logic [COUNT_BITS-1:0]             claimed_next;
+  logic [COUNT_BITS-1:0]             claimed_kept;
+  logic [COUNT_BITS-1:0]             claimed_read;
   logic                              read;
 
+  // Both counts are formed ahead of read, which comes late from the port's
+  // tready.
   assign read = count != '0 && (!out_valid || out_ready);
-  assign claimed_next = claimed + COUNT_BITS'(round_words) - COUNT_BITS'(read);
+  assign claimed_kept = claimed + COUNT_BITS'(round_words);
+  assign claimed_read = claimed_kept - 1'b1;
+  assign claimed_next = read ? claimed_read : claimed_kept;
 
   // Pointers and counts
   always_ff @(posedge clk) begin
@@ -51,7 +57,7 @@ module csvp_status_queue
       read_pointer <= read_pointer + POINTER_BITS'(read);
       count <= count + COUNT_BITS'(push_first) + COUNT_BITS'(push_second) - COUNT_BITS'(read);
       claimed <= claimed_next;
-      nearly_full <= claimed_next > COUNT_BITS'(ENTRIES - 4);
+      nearly_full <= read ? claimed_read > COUNT_BITS'(ENTRIES - 4) : claimed_kept > COUNT_BITS'(ENTRIES - 4);
       if (read) begin
         out_valid <= 1'b1;
       end else if (out_ready) begin
