@@ -8,9 +8,10 @@ export SYNTH_BLACKBOXES = csvp_tokenizer csvp_bank
 # The partitions' register files, which slang resolves inside the black boxes
 export MACROS = fakeregfile_64x64 fakeregfile_128x64
 
-# Partitions from their placed databases
+# Partitions as hardened blocks, from the base variant of each
 PARTITIONS = csvp_tokenizer csvp_bank
-partition_results = $(CSVP_BUILD)/$(1)/$(FLOW_VARIANT)/results
+PARTITION_VARIANT ?= base
+partition_results = $(CSVP_BUILD)/$(1)/$(PARTITION_VARIANT)/results
 export ADDITIONAL_LEFS += $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block).lef)
 BLOCK_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_slow.lib)
 BLOCK_FAST_LIBS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_fast.lib)
