@@ -80,7 +80,8 @@
       "+test=reset_in",
       "+test=backpressure +seed=2",
       "+test=eof",
-      "+test=fields"
+      "+test=fields",
+      "+test=reset_core +in_period_ns=0.4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -76,6 +76,7 @@
       "+test=long_fields",
       "+test=config",
       "+test=reset_core",
+      "+test=reset_core +in_period_ns=0.4",
       "+test=reset_in",
       "+test=backpressure +seed=2",
       "+test=eof",

@@ -186,3 +186,214 @@ Limits of the check:
 - Only the power-up reset with both ports together is run, not a reset in
   traffic or on one port alone.
 - Scan shift is not run.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants from all of a level's RTL and 20 more from its
+control logic, and runs the whole bench on each one. The partitions are
+mutated inside the top, as ``u_tokenizer`` and ``u_bank0``. A mutant that
+every run passes is a survivor. We answer a survivor with a run that fails
+on it where the Interface makes its change visible at the ports. Where it
+cannot be seen, the reason is given in the table below.
+
+These bench checks and stimuli were added for the survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - what it does
+   * - reset window
+     - every run, and ``reset_core`` with ``in_clk`` at 0.4 ns
+     - ``s_axis_tready`` and every ``tvalid`` must stay low until both
+       clocks have had 8 rising edges with both reset ports high (Interface,
+       section Reset). With ``in_clk`` 2.2 times faster than ``core_clk``,
+       the ``in_clk`` domain finishes its own 8 cycles long before the
+       ``core_clk`` domain does.
+   * - conflicts in every bank
+     - ``conflict``
+     - Banks 1 to 3 in turn take columns 0 to 7, with four files of 45
+       chunks each. Every write group of every bank meets at least one
+       write conflict, and each window must take exactly one cycle a chunk
+       plus one a conflict (Interface, section Throughput).
+   * - escape at every lane
+     - ``quotes``
+     - A run of one escape byte, and then of two, starts at each of the 32
+       lanes and is followed by a plain byte and a delimiter.
+   * - full input queue at every entry
+     - ``backpressure``
+     - 64 files of 70 beats each wait behind a configuration change while
+       column stream 0 is held, so the 64-beat queue fills up with its
+       oldest beat at a different entry each time and covers all 64.
+       Neighbouring beats carry 1 and 2 bytes, so a beat that was given
+       another's tkeep shows in the data.
+
+The bench now has 12 runs, the most that sign-off allows.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Numbers and locations are as sign-off prints them. "Killed" names the run
+that fails. "Equivalent" means that nothing the Interface defines can differ
+at the ports, for any input and any reset that it allows. "Open" means that
+the ports can differ, but only in timing that the Interface does not fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - location
+     - verdict
+     - test or reason
+   * - top
+     - 7 (all)
+     - ``rtl/csvp_bank_write_arbiter.sv:66``, ``conflict`` of
+       ``u_bank1`` stuck at 0
+     - killed
+     - ``test=conflict,in_period_ns=0.8``: bank 1's window of 164 chunks
+       with 16 conflicts takes 168 cycles, where 180 are expected.
+   * - top
+     - 25 (all)
+     - ``rtl/csvp_port_stage.sv:92``, ``in_reset_seen`` stuck at 0 in
+       the core gates' hold
+     - equivalent
+     - The gates differ only when ``core_settled`` is high while the
+       synchronized ``in_reset`` is high and ``core_reset`` low.
+       ``core_settled`` is set only in a cycle in which both are low. A new
+       reset on either port reaches ``core_reset_next`` through the core
+       synchronizers no later than ``in_reset`` comes back through three
+       ``in_clk`` flops and two ``core_clk`` flops, and
+       ``core_reset_next`` clears ``core_settled`` and closes the gates.
+   * - top
+     - 29 (all)
+     - ``rtl/csvp_sync.sv:13``, ``u_core_reset_sync.stage2`` stuck at 0
+     - killed
+     - ``test=reset_core,in_period_ns=0.4``: ``s_axis_tready`` rises
+       13 ``in_clk`` edges (5.2 ns) after both ports are high, while the
+       ``core_clk`` domain is still in reset.
+   * - top
+     - 90 (control)
+     - ``rtl/csvp_config_decode.sv:300``, ``empty_cycles`` counts past 2
+     - open
+     - The count wraps, so an activation waits for the next cycle in which
+       it is 2 again, up to 3 cycles later. The drain, the order of files
+       and every byte stay the same. The Interface gives no cycle count
+       for an activation, so no check can be derived from it.
+   * - top
+     - 96 (control)
+     - ``rtl/csvp_port_stage.sv:93``, ``core_settled`` stuck at 1
+     - equivalent
+     - Every core gate opens one cycle early. The banks and the status
+       queue were emptied by the reset and nothing can reach them before
+       ``s_axis_tready`` rises, so every ``tvalid`` is low in that cycle
+       either way.
+   * - top
+     - 98 (control)
+     - ``rtl/csvp_port_stage.sv:92``, ``core_port_open[4]`` stuck at 0 in
+       the status gate's hold
+     - equivalent
+     - The status gate then follows ``core_settled`` in every cycle out of
+       reset, which changes it only if ``core_settled`` is low while the
+       gate is open. Both are cleared together by ``core_reset_next``, and
+       as for mutant 25 no allowed reset reaches the synchronized
+       ``in_reset`` first.
+   * - top
+     - 103 (control)
+     - ``rtl/csvp_config_decode.sv:293``, ``empty_cycles`` reset to 1
+     - equivalent
+     - An activation needs a drain request, which needs a configuration
+       beat to have passed F1 since the reset. That beat then passes T5,
+       the X0 skid and X1, where ``pipeline_empty`` is low and clears
+       ``empty_cycles``, so the reset value is never used.
+   * - tokenizer
+     - 20 (all)
+     - ``rtl/csvp_tokenizer_escape.sv:53``, ``from_set`` of lane 6
+       inverted in the first prefix level
+     - killed
+     - ``test=quotes``: an escape byte at lane 5 escapes lane 6 and the
+       delimiter at lane 7 is lost.
+   * - tokenizer
+     - 96 (control)
+     - ``rtl/csvp_tokenizer.sv:142``, ``tok_drain_request`` reset to 1
+     - equivalent
+     - ``tok_drain_request`` is then high in the first cycle after the
+       tokenizer leaves reset. The decode leaves reset at the same edge
+       with ``empty_cycles`` at 0 and applies only at 2, so no activation
+       follows and the request is gone a cycle later.
+   * - tokenizer
+     - 97 (control)
+     - ``rtl/csvp_input_queue.sv:138``, sideband entry 16 written without
+       a beat
+     - killed
+     - ``test=backpressure,seed=2``: with the queue full and its write
+       pointer at entry 16, the oldest beat takes the tkeep of the newest.
+   * - bank
+     - 23 (all)
+     - ``rtl/csvp_bank_drain.sv:372``, ``lane_busy[1]`` ignored by
+       ``idle``
+     - equivalent
+     - The drain looks idle with lane 1 busy only in the cycle after lane 1
+       takes a job, before its first read. Later in the job a read is in
+       flight every cycle, or the output queue holds beats. A job only
+       starts while its file end is still at the head of the file-end
+       queue, which keeps ``bank_idle`` low in that cycle. ``bank_idle``
+       is used only by an activation, so it never rises early there.
+   * - bank
+     - 24 (all)
+     - ``rtl/csvp_bank_packer.sv:145``, packer 1 writes partial words with
+       every byte enabled
+     - equivalent
+     - The extra bytes are written again by the word's later writes, whose
+       masks run from byte 0, or lie above a file's last byte in its
+       column. There they appear only in a tail's last beat, above the last
+       kept byte, which the Interface leaves unspecified (section Column
+       streams).
+   * - bank
+     - 91 (control)
+     - ``rtl/csvp_bank_write_arbiter.sv:65``, toggle updated on every
+       grant
+     - open
+     - Only which word of a write group goes first at a tie changes.
+       Conflicts depend on when words fill, not on grants, so the stall
+       count is the same. A block can be ready a cycle earlier or later,
+       and the Interface fixes neither that cycle nor the order across
+       columns.
+   * - bank
+     - 98 (control)
+     - ``rtl/csvp_bank_packer.sv:106``, packer 2 takes its first-word
+       count from the pass while the word is closed
+     - open
+     - A pass taken while packer 2 still holds the closed partial word of
+       a file end makes that word count as full. It is written with bytes
+       above the file's last byte (unspecified) and wins the port over a
+       partial word. An extra conflict stall needs a full word in packer 6
+       at the same time. The next file's first pass cannot give packer 6 a
+       full word, because column order puts packer 2's bytes first and a
+       pass carries at most 8 bytes a group. So the extra stall needs a
+       full buffer, where the Interface fixes no cycle count.
+   * - bank
+     - 103 (control)
+     - ``rtl/csvp_bank.sv:266``, memory 1's write registers load every
+       cycle
+     - equivalent
+     - The memory is written only when ``write_enable``, registered from
+       the same grant, is high, and the registers then hold the granted
+       word as before. Only the idle write pins change.
+   * - bank
+     - 106 (control)
+     - ``rtl/csvp_bank.sv:374``, ``state_idle`` reset to 1
+     - equivalent
+     - ``bank_idle`` rises one cycle earlier after a reset, when the bank
+       is empty anyway. It is used only by an activation, which needs a
+       configuration beat to cross the pipeline first.
+   * - bank
+     - 108 (control)
+     - ``rtl/csvp_bank_drain.sv:285``, lane 0's ``lane_entry`` loads in
+       every cycle
+     - equivalent
+     - The register is read only for the second word of a beat, in the
+       cycle right after the first read, and at that first read both
+       versions load the same entry.

@@ -254,6 +254,12 @@ def case_throughput():
 CONFLICT_MAP = (0,) * 8 + (1,) * 4 + (2,) * 4 + (1,) * 4 + (2,) * 4 + (3,) * 8
 
 
+def busy_bank_map(bank):
+    """The conflict map with banks 0 and `bank` swapped."""
+    swap = {0: bank, bank: 0}
+    return tuple(swap.get(home, home) for home in CONFLICT_MAP)
+
+
 def spread(rng, total, count, most):
     sizes = [1] * count
     for _ in range(total - count):
@@ -305,6 +311,13 @@ def case_conflict():
     beats, conflicts = chance_conflicts(rng, 8, 45)
     case.expect_cycles(len(beats), 16, conflicts)
     case.send(beats)
+
+    # the same in banks 1 to 3, each taking columns 0-7 in turn
+    for bank in range(1, BANKS):
+        case.config(Config(banks=busy_bank_map(bank)))
+        beats, conflicts = chance_conflicts(rng, 4, 45)
+        case.expect_cycles(len(beats), 16, conflicts)
+        case.send(beats)
     return case
 
 
@@ -352,6 +365,14 @@ def case_quotes():
     case.file(mixed_text(rng, 400, other), ragged=True, aligned=pad_to_chunks(text, rng))
     case.config(Config())
     case.file(b'a\\,b,"c\\"d",e\n' + mixed_text(rng, 200))
+
+    # runs of one and two escape bytes starting at every lane, then a delimiter
+    case.config(escaped)
+    text = b""
+    for snippet in (b"\\x,y\n", b"\\\\x,y\n"):
+        for lane in range(CHUNK_BYTES):
+            text += b"f" * ((lane - len(text)) % CHUNK_BYTES) + snippet
+    case.file(text)
     return case
 
 
@@ -649,7 +670,20 @@ def case_backpressure():
         case.file(mixed_text(rng, 400))
     case.ready(ALL_STREAMS, 100)
     case.ready(INPUT_STREAM, 100)
+    queue_sweep(case)
     return case
+
+
+def queue_sweep(case):
+    """Fills the input queue while a configuration waits for bank 0's held tails. Each file
+    is 70 beats, so the oldest waiting beat moves by 7 entries a file and takes every entry
+    in 64 files. Neighbouring beats differ in tkeep."""
+    for _ in range(64):
+        case.hold(1 << 0, 150)
+        case.config(Config())
+        case.send([Beat.data(b"k,")])
+        case.send([Beat.data(b"x"), Beat.data(b"y,")], repeat=34)
+        case.send([Beat.data(b"z\n", last=True)])
 
 
 def case_eof():

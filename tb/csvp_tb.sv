@@ -243,7 +243,9 @@ module csvp_tb;
     end
 
   // Reset windows: no transfer offered or accepted from the fourth edge
-  // after a reset asserts through the eighth edge after both ports are high.
+  // after a reset asserts until both clocks have had eight edges with both
+  // ports high, because each domain stays in reset for at least eight of its
+  // own cycles and every port waits for both domains.
 
   bit in_window = 1'b0;
   bit core_window = 1'b0;
@@ -265,7 +267,7 @@ module csvp_tb;
       if (started && s_axis_tready !== 1'b0)
         fail($sformatf("reset: s_axis_tready high %0d in_clk edges after both resets released",
                        in_since_release));
-      if (in_since_release >= 8) begin
+      if (in_since_release >= 8 && core_since_release >= 8) begin
         in_window = 1'b0;
         in_first_open = 1'b1;
       end
@@ -287,7 +289,7 @@ module csvp_tb;
     end else if (core_window) begin
       core_since_release++;
       if (started) check_outputs_idle("released", core_since_release);
-      if (core_since_release >= 8) core_window = 1'b0;
+      if (core_since_release >= 8 && in_since_release >= 8) core_window = 1'b0;
     end
   end
 
@@ -523,7 +525,7 @@ module csvp_tb;
   localparam int FIGURE_CHUNK_RATE = 1;
   localparam int FIGURE_CONFLICT_RATE = 2;
   localparam int EXACT_CYCLES = 3;
-  localparam int WINDOWS = 4;
+  localparam int WINDOWS = 8;
 
   int windows = 0;
   int window_kind [WINDOWS];
