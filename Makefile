@@ -154,3 +154,4 @@ reset-x:
 	$(PYTHON) scripts/reset_x/run_reset_x.py
 
 include ci.mk
+include scan.mk

@@ -403,8 +403,9 @@ Scan
 ----
 
 In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 100 MHz
-and every flop but the reset synchronizers is on one of the 14 chains. Each scan flop gives only QN, which the
-kit's models define as the captured value, so a chain shifts without
-inverting. The chain table in the specification gives their order and
-length. A flush through every chain has not been run yet. ``scan_mode`` = 1 holds the
-engine's internal resets inactive so that shifting does not disturb them.
+and every flop but the reset synchronizers is on one of the 14 chains. Each
+scan flop gives only QN, the complement of the bit it takes from its scan
+input, so a chain with an odd number of flops returns its stream inverted.
+The chain table in the specification gives their order and length.
+``scan_mode`` = 1 holds the engine's internal resets inactive so that
+shifting does not disturb them.

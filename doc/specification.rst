@@ -541,7 +541,7 @@ All bank ports are on ``core_clk``.
 Scan
 ----
 
-Scan is full scan with ASAP7 SDFH flops (QN only, which the kit's models define as the captured value, so chains do not invert), swapped in
+Scan is full scan with ASAP7 SDFH flops (QN only, so every flop inverts and a chain of odd length returns its stream inverted), swapped in
 by the flow after floorplan and stitched by location after global placement.
 Reset synchronizers and the input-queue pointer synchronizers stay out of the
 chains, and no chain mixes clocks. Clock gates are ICG cells behind
