@@ -54,6 +54,7 @@ ci-early-csvp: floorplan-files
 ci-scripts:
 	$(MAKE) latency
 	$(MAKE) reset-x
+	$(MAKE) scan-shift-bad
 
 # The floorplan files are written once, before the parallel flows start
 ci-flow: floorplan-files
