@@ -21,4 +21,10 @@ export PDN_TCL = $(CSVP_SCRIPTS)/pdn_top.tcl
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# Spine cells out of the die-edge channels before the chains are stitched
+export POST_GLOBAL_PLACE_TCL = $(CSVP_SCRIPTS)/top_global_place.tcl
+ifneq ($(OBJECTS_DIR),)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+endif
+
 $(RESULTS_DIR)/1_synth.odb: $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)

@@ -82,8 +82,9 @@ proc csvp_bands {flops band reverse} {
     set bin [expr {$depth / $band}]
     lappend keyed [list $bin [expr {$bin % 2 ? -$along : $along}] $inst]
   }
+  # Tcl's sort is stable, so the band, the first key, is sorted last
   set order {}
-  set sorted [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   if {$reverse} {
     set sorted [lreverse $sorted]
   }
