@@ -36,6 +36,7 @@ help:
 	@echo "make check-floorplan-LEVEL [STAGE=3_place]         floorplan and scan targets"
 	@echo "make check-floorplan-bad                            the check on a broken bank"
 	@echo "make image-LEVEL [STAGE=3_place]                   placement picture in reports/"
+	@echo "make timing-modes-LEVEL [STAGE=3_place]            setup in each mode at the slow corner"
 	@echo "make ci-flow                                        csvp_bank through global placement"
 
 ci: ci-flow
@@ -108,12 +109,19 @@ check_odb = $(call run_dir,$(1))/results/$(STAGE).odb
 SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CORNERS ASAP7_USE_VT DONT_USE_CELLS
 
 define check_rules
-.PHONY: image-$(1)
+.PHONY: image-$(1) timing-modes-$(1)
 image-$(1):
 	$(OPENROAD) -exit -no_init -python flow/scripts/layout_boxes.py $(call check_odb,$(1)) \
 	  $(call run_dir,$(1))/objects/$(STAGE)_boxes.json
 	klayout -b -r flow/scripts/save_layout.py -rd boxes_file=$(call run_dir,$(1))/objects/$(STAGE)_boxes.json \
 	  -rd png_file=$(call run_dir,$(1))/reports/$(STAGE).png
+
+# Setup in each sign-off mode on a placed or routed database
+timing-modes-$(1):
+	for mode in func shift; do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_timing.tcl CSVP_TIMING_STAGE=$(STAGE) \
+	    CSVP_TIMING_MODE=$$$$mode RUN_LOG_NAME_STEM=$(STAGE)_$$$$mode || exit 1; \
+	done
 
 check-floorplan-$(1): floorplan-files
 	$(call orfs,$(1)) $(foreach name,$(SETTINGS),print-$(name)) > $(call run_dir,$(1))/settings.txt
