@@ -118,3 +118,73 @@ run stopped before global routing.
      -
      -
      - 02-bank-yosys-read.rst
+   * - tokenizer 2
+     - ``csvp_tokenizer``
+     - detailed placement
+     - -14.9
+     - -15
+     -
+     -
+     -
+     - 4,107 at 48%
+     - 05-placed-timing-and-wiring.rst
+   * - bank 5
+     - ``csvp_bank``
+     - detailed placement
+     - +27.2
+     - 0
+     -
+     -
+     -
+     - 5,307 at 50%
+     - 05-placed-timing-and-wiring.rst
+   * - top 4
+     - ``csvp``
+     - detailed placement, global route
+     - -16.5
+     - -78
+     -
+     - 162,034
+     -
+     - spine at 34%
+     - 05-placed-timing-and-wiring.rst
+   * - top fence
+     - ``csvp``
+     - detailed placement, global route
+     - -54.8
+     - -247
+     -
+     - 146,982
+     -
+     - spine at 34%
+     - 05-placed-timing-and-wiring.rst
+   * - tokenizer 3
+     - ``csvp_tokenizer``
+     - detailed placement
+     - +66.0
+     - 0
+     -
+     -
+     -
+     - 3,960 at 48.1%
+     - 05-placed-timing-and-wiring.rst
+   * - bank 6
+     - ``csvp_bank``
+     - detailed placement
+     - +27.3
+     - 0
+     -
+     -
+     -
+     - 5,307 at 50.3%
+     - 05-placed-timing-and-wiring.rst
+   * - top 5
+     - ``csvp``
+     - detailed placement, global route
+     - -49.0
+     - -181
+     -
+     - 3,289
+     -
+     - spine at 32.2%
+     - 05-placed-timing-and-wiring.rst

@@ -11,42 +11,52 @@ column bank, placed four times. Together they hold 20 register-file macros.
 
 ![The engine after placement: tokenizer on the west, the spine, four banks on the east](doc/images/csvp_place.png)
 
-The picture is the top level after detailed placement in its second run
-(runs/03-placement.rst), written by `make image-csvp` from
+The picture is the top level after detailed placement in its fifth run
+(runs/05-placed-timing-and-wiring.rst), written by `make image-csvp` from
 `build/csvp/base/results/3_place.odb`. Partitions are drawn as blocks, and the
 magenta strips are the placement blockages that keep the plain channels free.
+The placed tokenizer and bank are in `doc/images/`.
 
 ## Status
 
 This is the trial netlist. The whole engine is built at full size and every
-level is placed on a designed floorplan. It is **not signed off**: no level is
-routed yet, so the layout, timing and deck checks of sign-off have not run.
-RTL freeze has not been declared. Open items stand in `signoff/pending`.
+level is placed on a designed floorplan. It is **not signed off**: the
+back end of the partitions is being brought up and the top is not routed,
+so the layout, timing and deck checks of sign-off have not passed at any
+level. RTL freeze has not been declared. Open items stand in
+`signoff/pending`.
 
 Closed:
 
 - specification, interface, floorplan, timing and review documents (`doc/`)
 - reference model and generated cases (`model/`, `tests/cases/`)
 - RTL of all three levels, `COLS_PER_BANK` = 8 (`rtl/`)
-- top-level bench, 11 runs, all passing; coverage and mutant checks of every
-  level passing
+- top-level bench, 12 runs, all passing; coverage and mutant checks of every
+  level passing, with each surviving mutant killed or argued in
+  doc/verification.rst
 - constraints for both modes at every level, and the early constraint check
   passing at every level
 - floorplan, macro and pin placement, power grids, scan swap and stitching,
-  and placement of every level
+  and placement of every level; placed timing at the slow corner of
+  +66.0 ps (tokenizer), +27.3 ps (bank) and -49.0 ps (top, 5.5% of the
+  period)
+- the scan shift simulation of all 20 chains (`make scan-shift`,
+  doc/scan.rst)
 
 Open:
 
-- placed timing is within 5% of the period in the bank (-11.2 ps) but not yet
-  in the tokenizer (-58.6 ps, the escape carry) or the top (-119.3 ps, the
-  port gate driving every column stream's tvalid across the die)
+- the top's placed miss of 49.0 ps is the core reset crossing the die to the
+  column streams' port gates, left to the repair after the clock tree
 - the top's own cell count is over the size bar (58,022 against 45,000)
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
-- the top's global route overflows (104,000 after two rounds), and the die
-  grew to 406.5 x 209.8 um because the spine is sized by its wiring
-- clock trees, routing, GDS, the full sign-off run, the scan shift
-  simulation, flat timing and the ECO revision
+- the top's global route still overflows by 3,289 over the tokenizer, from
+  inverters and buffers left in the west channel; the spine, widened to
+  125.9 um while the chains were misordered, can now be narrowed
+- three surviving mutants (top 90, bank 91 and 98) change only timing that
+  the interface does not fix
+- clock trees, routing, GDS and the full sign-off run of every level, flat
+  timing and the ECO revision
 
 ## Targets and results
 
@@ -55,20 +65,20 @@ Figures name their run record in `runs/`; "bench" figures are from
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | placed WNS: tokenizer -58.6 ps, bank -11.2 ps, top -119.3 ps | runs/03-placement.rst |
-| in_clk | 1,000 ps, uncertainty 30 ps | inside the tokenizer's placed figure | runs/03-placement.rst |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | placed WNS: tokenizer +66.0 ps, bank +27.3 ps, top -49.0 ps | runs/05-placed-timing-and-wiring.rst |
+| in_clk | 1,000 ps, uncertainty 30 ps | placed WNS: tokenizer +189.5 ps, top +232.5 ps | runs/05-placed-timing-and-wiring.rst |
 | hold at FF | met | not run (no clock tree) | |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
 | cells | about 107,000 | 201,860 at first synthesis | runs/01-first-synthesis.rst |
-| utilization | 52% per partition | 51% placed (tokenizer, bank) | runs/03-placement.rst |
-| SLVT share | at most 32% | bank 26.0% placed | `make check-floorplan-csvp_bank` |
+| utilization | 52% per partition | placed 48.1% (tokenizer), 50.3% (bank) | runs/05-placed-timing-and-wiring.rst |
+| SLVT share | at most 32% | placed: tokenizer 7.2%, bank 23.4%, top 8.0% | `make check-floorplan-LEVEL` |
 | channels | at most 12 um | 6 um between banks and at the die edges, 6.2 um across the tokenizer's north end | doc/floorplan.rst |
 | layers | partitions M1-M6, top M1-M7 | flow settings, checked at placement | `make check-floorplan-csvp_bank` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | not run | |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | top pass, tokenizer pass, bank 28 of 30 and 16 of 20 | `signoff run ... --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
 
 ## Building and testing
 
@@ -85,13 +95,14 @@ The test command, which CI runs from a clean checkout:
 It runs the model's tests, the function checks of sign-off at every level
 (design, bench, coverage, mutants), the bank through global placement with
 the floorplan check (and the same check failing on a deliberately broken
-bank), the early constraint check of every level, the latency script and the
-four-state reset run. From a clean checkout of commit `c3ba4df` it took 10 minutes 52
+bank), the early constraint check of every level, the latency script, the
+four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `c3ba4df` it took 10 minutes 52
 seconds of wall time on 15 cores.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` and
 `make check-floorplan-LEVEL` for LEVEL in `csvp_bank`, `csvp_tokenizer` and
-`csvp`; `make latency`; `make reset-x`; `make image-LEVEL`. Results go under
+`csvp`; `make latency`; `make reset-x`; `make scan-shift` and
+`make scan-shift-bad`; `make image-LEVEL`. Results go under
 `build/LEVEL/base/`.
 
 ## Layout of the repository
