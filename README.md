@@ -61,7 +61,7 @@ Open:
 ## Targets and results
 
 Figures name their run record in `runs/`; "bench" figures are from
-`signoff run signoff/csvp.toml --only bench` at commit `9a1adb0` and after.
+`signoff run signoff/csvp.toml --only bench` at commit `65a404c`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -96,8 +96,8 @@ It runs the model's tests, the function checks of sign-off at every level
 (design, bench, coverage, mutants), the bank through global placement with
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
-four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `c3ba4df` it took 10 minutes 52
-seconds of wall time on 15 cores.
+four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `65a404c` it took 14 minutes 0
+seconds of wall time on 15 cores, beside other runs.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` and
 `make check-floorplan-LEVEL` for LEVEL in `csvp_bank`, `csvp_tokenizer` and
