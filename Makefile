@@ -37,6 +37,8 @@ help:
 	@echo "make check-floorplan-bad                            the check on a broken bank"
 	@echo "make image-LEVEL [STAGE=3_place]                   placement picture in reports/"
 	@echo "make timing-modes-LEVEL [STAGE=3_place]            setup in each mode at the slow corner"
+	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | views-LEVEL"
+	@echo "make signoff-LEVEL                                  the whole sign-off run of a level"
 	@echo "make ci-flow                                        csvp_bank through global placement"
 
 ci: ci-flow
@@ -82,6 +84,47 @@ place-$(1): $(call level_inputs,$(1))
 	$(call orfs,$(1)) place
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Back end. The placed database stands as it is (make -o), because the top
+# reads views of it: a newer RTL or SDC must not rerun synthesis or placement
+# from here. Within the back end a target restarts from the first stage whose
+# own files or settings changed. grt-LEVEL stops after global routing, where
+# a run is judged.
+placed = $(call run_dir,$(1))/results/3_place
+orfs_backend = test -f $(call placed,$(1)).odb && $(call orfs,$(1)) \
+	-o $(call placed,$(1)).odb -o $(call placed,$(1)).sdc
+
+define backend_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) signoff-$(1)
+cts-$(1):
+	$(call orfs_backend,$(1)) cts
+grt-$(1):
+	$(call orfs_backend,$(1)) grt
+route-$(1):
+	$(call orfs_backend,$(1)) route
+finish-$(1):
+	$(call orfs_backend,$(1)) finish
+
+# Repair of the last misses on the routed database (flow/scripts/eco.tcl),
+# then the final report and the GDS again from its result
+eco-$(1):
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call orfs,$(1)) do-6_report do-gds
+
+# Views of the routed level in results/views/, one session a corner
+views-$(1):
+	test -f $(call run_dir,$(1))/results/6_final.odb
+	for corner in slow typical fast; do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
+	    CSVP_VIEW=1 CSVP_VIEW_CORNER=$$$$corner || exit 1; \
+	done
+
+# The whole sign-off run on the level's final files
+signoff-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -D variant=$(FLOW_VARIANT) -j $$(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/$(1)-$(FLOW_VARIANT)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
 
 # The top reads each partition as a hardened block, from views of its
 # placed database. Each view is written in a session with its corner alone,

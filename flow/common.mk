@@ -53,6 +53,43 @@ export POST_GLOBAL_PLACE_TCL = $(CSVP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CSVP_SCRIPTS)/place_report.tcl
 export CSVP_PLACE_REPORT = $(CSVP_SCRIPTS)/place_report.tcl
 
+# Clock tree. Repair waits for POST_CTS_TCL, which reads the SDC again so
+# that the port budgets count from the built tree. SDC_FILE is unset in
+# that stage, so the path goes under a name of our own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(CSVP_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(CSVP_SCRIPTS)/cts_post.tcl
+export CSVP_SDC = $(SDC_FILE)
+export CSVP_STAGE_REPORT = $(CSVP_SCRIPTS)/stage_report.tcl
+
+# Hold margin of the back end's repairs. The floorplan stage's settings hold
+# HOLD_SLACK_MARGIN, which only its setup repair reads, so the hooks pass
+# this value to the repairs after the tree and after global routing. Inside
+# the top, a block's hold reads 4 to 6 ps worse than alone.
+export CSVP_HOLD_MARGIN = 10
+
+# Register files clocked this much ahead of the registers' mean arrival, in
+# ps at the slow corner (cts_post.tcl)
+export CSVP_MACRO_CLOCK_LEAD = 80
+
+# Global and detailed routing, fill before detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(CSVP_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CSVP_SCRIPTS)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(CSVP_SCRIPTS)/route_pre.tcl
+
+# Finish, with the final SPEF read for each corner
+export POST_FINAL_REPORT_TCL = $(CSVP_SCRIPTS)/final_post.tcl
+
+# Views at the typical corner
+export CSVP_TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)
+
+# The back-end stages write reports of their own (stage_report.tcl), so the
+# stock metrics, which time every path again, are skipped there.
+ifneq ($(filter do-4_1_cts do-5_1_grt do-5_2_route do-6_report,$(MAKECMDGOALS)),)
+  export SKIP_REPORT_METRICS = 1
+endif
+
 # Restart a stage when its own files or settings change
 CSVP_STAGE_FILES_synth = $(SYNTH_CANONICALIZE_TCL)
 CSVP_STAGE_FILES_floorplan = $(CSVP_FLOORPLAN) $(IO_CONSTRAINTS) $(SDC_FILE)
@@ -65,6 +102,15 @@ CSVP_STAGE_SETTINGS_floorplan = DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_
   PDN_TCL MAKE_TRACKS
 CSVP_STAGE_SETTINGS_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+CSVP_STAGE_FILES_cts = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CSVP_STAGE_REPORT)
+CSVP_STAGE_FILES_grt = $(POST_GLOBAL_ROUTE_TCL) $(CSVP_STAGE_REPORT)
+CSVP_STAGE_FILES_route = $(PRE_DETAIL_ROUTE_TCL)
+CSVP_STAGE_FILES_final = $(POST_FINAL_REPORT_TCL) $(CSVP_STAGE_REPORT)
+CSVP_STAGE_SETTINGS_cts = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+  CTS_BUF_DISTANCE CSVP_HOLD_MARGIN CSVP_MACRO_CLOCK_LEAD
+CSVP_STAGE_SETTINGS_grt = CSVP_HOLD_MARGIN SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
+  GLOBAL_ROUTE_ARGS
+CSVP_STAGE_SETTINGS_route = FILL_CELLS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT
 
 # Views and queries run with settings of their own (one corner, for one), so
 # they leave the stamps alone.
@@ -73,7 +119,7 @@ ifeq ($(filter do-generate_abstract print-%,$(MAKECMDGOALS)),)
 csvp_settings = $(foreach name,$(CSVP_STAGE_SETTINGS_$(1)),$(name)=$(strip $($(name))))
 csvp_settings_file = $(OBJECTS_DIR)/settings_$(1).txt
 $(shell mkdir -p $(OBJECTS_DIR))
-$(foreach stage,synth floorplan place,\
+$(foreach stage,synth floorplan place cts grt route,\
   $(if $(filter-out $(file <$(call csvp_settings_file,$(stage))),$(call csvp_settings,$(stage)))$(filter-out $(call csvp_settings,$(stage)),$(file <$(call csvp_settings_file,$(stage)))),\
     $(file >$(call csvp_settings_file,$(stage)),$(call csvp_settings,$(stage)))))
 
@@ -83,5 +129,9 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(CSVP_FLOORPLAN) $(MACRO_PLACEMENT_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(CSVP_FLOORPLAN) $(PDN_TCL) $(PRE_PDN_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(call csvp_settings_file,place) $(POST_GLOBAL_PLACE_TCL) $(CSVP_PLACE_REPORT)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(call csvp_settings_file,cts) $(CSVP_STAGE_FILES_cts)
+$(RESULTS_DIR)/5_1_grt.odb: $(call csvp_settings_file,grt) $(CSVP_STAGE_FILES_grt)
+$(RESULTS_DIR)/5_2_route.odb: $(call csvp_settings_file,route) $(CSVP_STAGE_FILES_route)
+$(LOG_DIR)/6_report.log: $(CSVP_STAGE_FILES_final)
 endif
 endif

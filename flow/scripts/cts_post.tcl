@@ -1,0 +1,125 @@
+# Register files onto the register tree, then repair with the tree's port budgets
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Nets below a root that a chain of tree buffers drives, with no clock gate
+# in between, and the slow-corner arrival at each net's driver
+proc csvp_taps {root} {
+  set taps {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      lappend taps [list $next $arrival]
+      lappend queue $next
+    }
+  }
+  return $taps
+}
+
+proc csvp_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean slow-corner arrival at the registers of each clock
+set means [dict create]
+foreach clock [all_clocks] {
+  set times {}
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lappend times $arrival
+    }
+  }
+  foreach source [get_property $clock sources] {
+    dict set means [get_full_name $source] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+}
+
+# Each register-file clock pin gets a buffer of its own beside the macro, fed
+# from the ungated tree at the tap whose arrival is closest to the
+# registers' mean less CSVP_MACRO_CLOCK_LEAD (slow corner, the buffer's own
+# delay included). The macros' write pins need 50 ps of hold, and their
+# clock-to-output of 218 ps leaves the read side slack, so an early macro
+# clock saves hold buffers at every data pin.
+set lead $::env(CSVP_MACRO_CLOCK_LEAD)
+set buffer_delay 30
+set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set count 0
+foreach entry $::csvp_macro_clock_pins {
+  lassign $entry iterm root
+  if {![dict exists $means $root]} {
+    error "clock tree: no clock with its source on $root"
+  }
+  set target [expr {[dict get $means $root] - $lead - $buffer_delay}]
+  set best ""
+  foreach tap [csvp_taps [$block findNet $root]] {
+    lassign $tap net arrival
+    set distance [expr {abs($arrival - $target)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $arrival]
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no tree buffer below $root"
+  }
+  lassign $best distance parent arrival
+  set inst [$iterm getInst]
+  set buffer [odb::dbInst_create $block $master "csvp_macro_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "csvp_macro_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [csvp_center $iterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s/%s on %s (%.1f ps, register mean %.1f ps) by %s" \
+          [$inst getName] [[$iterm getMTerm] getName] [$parent getName] $arrival \
+          [dict get $means $root] [$buffer getName]]
+  incr count
+}
+
+set result [catch {detailed_placement} message]
+if {$result} {
+  error "Detailed placement failed after the register files' clock buffers: $message"
+}
+estimate_parasitics -placement
+foreach entry $::csvp_macro_clock_pins {
+  lassign $entry iterm root
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "Clock tree: %s at %.1f ps, register mean %.1f ps (slow)" [get_full_name $pin] \
+          [get_property $pin arrival_max_rise] [dict get $means $root]]
+}
+
+# Budgets from the built tree, then repair
+set ::clock_tree_built 1
+source $::env(CSVP_SDC)
+
+# The floorplan stage's settings stamp holds HOLD_SLACK_MARGIN, so the back
+# end's own margin is passed under its own name.
+set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
+repair_timing_helper
+
+set result [catch {detailed_placement} message]
+if {$result} {
+  error "Detailed placement failed after the clock tree: $message"
+}
+check_placement -verbose
+estimate_parasitics -placement
+
+set ::csvp_report_stage 4_1_cts
+source $::env(CSVP_STAGE_REPORT)

@@ -1,0 +1,43 @@
+# Hand-off views of a routed level at one corner (CSVP_VIEW_CORNER)
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner $::env(CSVP_VIEW_CORNER)
+set name $::env(DESIGN_NAME)
+set out $::env(RESULTS_DIR)/views
+file mkdir $out
+
+# This corner's libraries alone, because with several loaded every view gets
+# the slow corner's clock-to-output.
+set libraries [dict get {slow SLOW_LIB_FILES typical CSVP_TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]
+source_env_var_if_exists PLATFORM_TCL
+define_corners $corner
+foreach library $::env($libraries) {
+  read_liberty -corner $corner $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/${name}_$corner.spef
+read_spef -corner $corner $out/${name}_$corner.spef
+
+# The level's own constraints with the tree's budgets. CSVP_VIEW=1 leaves
+# the clock ports undriven, since write_timing_model would add the clock
+# driver to every arc.
+if {![info exists ::env(CSVP_VIEW)] || $::env(CSVP_VIEW) ne "1"} {
+  error "views: CSVP_VIEW must be 1"
+}
+set ::clock_tree_built 1
+source $::env(CSVP_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$name.lef
+  write_verilog -remove_cells [find_physical_only_masters] $out/$name.v
+  write_sdc -no_timestamp $out/$name.sdc
+}
