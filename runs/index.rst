@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Timing is at
-the slow corner with ideal clocks, in ps. Overflow and DRC are empty where the
+the slow corner in ps, with ideal clocks up to placement and the built tree
+after it. Overflow and DRC are empty where the
 run stopped before global routing.
 
 .. list-table::
@@ -188,3 +189,23 @@ run stopped before global routing.
      -
      - spine at 32.2%
      - 05-placed-timing-and-wiring.rst
+   * - bank back end 1
+     - ``csvp_bank``
+     - routed, whole sign-off run
+     - -46.7
+     - -2,661
+     - 3
+     - 0
+     - 0
+     - 4,794 at 56.7%
+     - 04-partitions-to-gds.rst
+   * - tokenizer back end 1
+     - ``csvp_tokenizer``
+     - clock tree; global route did not converge
+     - +1.8
+     - 0
+     - 0
+     - over 159,000
+     -
+     - 54.3%
+     - 04-partitions-to-gds.rst

@@ -20,10 +20,13 @@ The placed tokenizer and bank are in `doc/images/`.
 ## Status
 
 This is the trial netlist. The whole engine is built at full size and every
-level is placed on a designed floorplan. It is **not signed off**: the
-back end of the partitions is being brought up and the top is not routed,
-so the layout, timing and deck checks of sign-off have not passed at any
-level. RTL freeze has not been declared. Open items stand in
+level is placed on a designed floorplan. It is **not signed off**. The bank
+has been routed once, with no router DRC, and its first whole sign-off run
+passed drc, lvs, equivalence, antenna and power but missed setup by 46.7 ps,
+port skew and IR drop (runs/04-partitions-to-gds.rst). That run and the
+tokenizer's, whose global route did not converge, came before the chain fix
+of runs/05-placed-timing-and-wiring.rst, and both partitions are being
+routed again on the new placement. The top is not routed. RTL freeze has not been declared. Open items stand in
 `signoff/pending`.
 
 Closed:
