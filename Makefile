@@ -206,3 +206,4 @@ reset-x:
 
 include ci.mk
 include scan.mk
+include flat.mk
