@@ -111,13 +111,22 @@ eco-$(1):
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(call orfs,$(1)) do-6_report do-gds
 
-# Views of the routed level in results/views/, one session a corner
+# Views of the routed level for the top and sign-off, in views/ beside
+# results/, one session a corner. The set is written into views.new/ and
+# moved into place whole, because the top picks the views up as soon as they
+# appear. The router's last report must hold no violation.
 views-$(1):
-	test -f $(call run_dir,$(1))/results/6_final.odb
-	for corner in slow typical fast; do \
+	test -f $(call run_dir,$(1))/results/6_final.odb -a -f $(call run_dir,$(1))/results/6_final.gds
+	drc=`ls -t $(call run_dir,$(1))/reports/6_eco_drc.rpt $(call run_dir,$(1))/reports/5_route_drc.rpt 2>/dev/null | head -1`; \
+	  test -n "$$$$drc" && ! grep -q violation "$$$$drc" || { echo "views: router violations in $$$$drc"; exit 1; }
+	rm -rf $(call run_dir,$(1))/views.new
+	for corner in SS TT FF; do \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
-	    CSVP_VIEW=1 CSVP_VIEW_CORNER=$$$$corner || exit 1; \
+	    CSVP_VIEW=1 CSVP_VIEW_CORNER=$$$$corner CSVP_VIEW_DIR=$(call run_dir,$(1))/views.new || exit 1; \
 	done
+	cp $(call run_dir,$(1))/results/6_final.gds $(call run_dir,$(1))/views.new/$(1).gds
+	rm -rf $(call run_dir,$(1))/views
+	mv $(call run_dir,$(1))/views.new $(call run_dir,$(1))/views
 
 # The whole sign-off run on the level's final files
 signoff-$(1):

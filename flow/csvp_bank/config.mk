@@ -12,3 +12,6 @@ export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(CSVP_SCRIPTS)/pdn_partition.tcl
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Back end: M5 straps over the register files, at four pairs a macro
+export CSVP_MACRO_STRAP_PITCH = 2.16

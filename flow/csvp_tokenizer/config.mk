@@ -12,3 +12,14 @@ export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(CSVP_SCRIPTS)/pdn_partition.tcl
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Back end
+# Hold repair after the tree may use the platform's delay cells, and more
+# buffers than the resizer's default of 20% of the instances. The chains'
+# short links and the input queue's write pins need about 4,300 buffers
+# without them, which the default stops at (RSZ-0060).
+export CSVP_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+export CSVP_MAX_BUFFER_PERCENT = 35
+
+# M5 straps over the register files, at four pairs a macro
+export CSVP_MACRO_STRAP_PITCH = 2.16

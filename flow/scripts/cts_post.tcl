@@ -98,6 +98,62 @@ if {$result} {
   error "Detailed placement failed after the register files' clock buffers: $message"
 }
 estimate_parasitics -placement
+
+# Clock nets
+# Every net of the built tree is marked dont_touch, which the database keeps
+# for the later stages and the ECO. Repair after global routing once put two
+# buffers on a long leaf net, and the registers behind them were clocked
+# over 100 ps after the mean.
+proc csvp_clock_nets {root} {
+  set nets [dict create]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set root [$block findNet [get_full_name $source]]
+    if {$root eq "NULL"} {
+      error "clock tree: no net on the clock source [get_full_name $source]"
+    }
+    lappend clock_nets {*}[csvp_clock_nets $root]
+  }
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+set loose 0
+foreach pin [all_registers -clock_pins] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    incr loose
+  }
+}
+puts "Clock tree: [llength $clock_nets] clock nets set dont_touch"
+if {$loose} {
+  error "clock tree: $loose register clock pins are on nets outside the traced tree"
+}
+
 foreach entry $::csvp_macro_clock_pins {
   lassign $entry iterm root
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -112,7 +168,14 @@ source $::env(CSVP_SDC)
 # The floorplan stage's settings stamp holds HOLD_SLACK_MARGIN, so the back
 # end's own margin is passed under its own name.
 set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
-repair_timing_helper
+set hold_arguments {}
+if {[info exists ::env(CSVP_HOLD_CELLS)] && $::env(CSVP_HOLD_CELLS) ne ""} {
+  unset_dont_use $::env(CSVP_HOLD_CELLS)
+}
+if {[info exists ::env(CSVP_MAX_BUFFER_PERCENT)] && $::env(CSVP_MAX_BUFFER_PERCENT) ne ""} {
+  lappend hold_arguments -max_buffer_percent $::env(CSVP_MAX_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$hold_arguments
 
 set result [catch {detailed_placement} message]
 if {$result} {

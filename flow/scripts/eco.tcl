@@ -38,6 +38,7 @@ foreach inst $locked {
 }
 
 # Wires of every net on a new, moved or resized cell go, and are routed again
+set changed {}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -52,16 +54,79 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Nets of the cells within reach of a changed cell, in 10 um bins
+proc csvp_neighbour_nets {block changed reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {10 * $dbu}]
+  set margin [expr {round($reach * $dbu)}]
+  set bins [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+        dict lappend bins "$x $y" [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
+    if {![dict exists $bins $key]} {
+      continue
+    }
+    foreach area [dict get $bins $key] {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc csvp_destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
+
+csvp_destroy_wires $touched
+puts "ECO: [llength $changed] changed cells, [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1
+
+# Detailed routing. It can stop with DRT-1231 on a pin of an untouched net
+# whose wires block the access to it, so on a failure the wires of every
+# net within reach of a changed cell are taken up as well, wider each time.
+set attempt 0
+foreach reach {0 2 6} {
+  if {$reach > 0} {
+    set around [csvp_neighbour_nets $block $changed $reach]
+    csvp_destroy_wires $around
+    puts "ECO: routing again with [dict size $around] nets within $reach um of a changed cell"
+  }
+  incr attempt
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+                       -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
+  if {!$failed} {
+    break
+  }
+  puts "ECO: detailed routing attempt $attempt failed: $message"
+  if {$reach == 6} {
+    error "ECO: detailed routing failed after $attempt attempts: $message"
+  }
+}
 
 # Fill, supplies and the result in place of the routed database
 filler_placement $::env(FILL_CELLS)

@@ -3,12 +3,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 set corner $::env(CSVP_VIEW_CORNER)
 set name $::env(DESIGN_NAME)
-set out $::env(RESULTS_DIR)/views
+set out $::env(CSVP_VIEW_DIR)
 file mkdir $out
 
 # This corner's libraries alone, because with several loaded every view gets
 # the slow corner's clock-to-output.
-set libraries [dict get {slow SLOW_LIB_FILES typical CSVP_TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]
+set libraries [dict get {SS SLOW_LIB_FILES TT CSVP_TYPICAL_LIB_FILES FF FAST_LIB_FILES} $corner]
 source_env_var_if_exists PLATFORM_TCL
 define_corners $corner
 foreach library $::env($libraries) {
@@ -36,7 +36,7 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
 
-if {$corner eq "slow"} {
+if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
   write_verilog -remove_cells [find_physical_only_masters] $out/$name.v
   write_sdc -no_timestamp $out/$name.sdc
