@@ -8,23 +8,65 @@ export SYNTH_BLACKBOXES = csvp_tokenizer csvp_bank
 # The partitions' register files, which slang resolves inside the black boxes
 export MACROS = fakeregfile_64x64 fakeregfile_128x64
 
-# Partitions as hardened blocks, from the base variant of each
+# Partitions as hardened blocks, from the base variant of each. A partition
+# is read from its routed views once they exist (views/, with the insertion
+# delay of its own clock tree), and from the views of its placed database
+# until then (results/, with an ideal clock).
 PARTITIONS = csvp_tokenizer csvp_bank
 PARTITION_VARIANT ?= base
 partition_results = $(CSVP_BUILD)/$(1)/$(PARTITION_VARIANT)/results
-export ADDITIONAL_LEFS += $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block).lef)
-BLOCK_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_slow.lib)
-BLOCK_FAST_LIBS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_fast.lib)
+partition_views = $(CSVP_BUILD)/$(1)/$(PARTITION_VARIANT)/views
+partition_routed = $(wildcard $(call partition_views,$(1))/$(1)_SS.lib)
+partition_lef = $(if $(call partition_routed,$(1)),$(call partition_views,$(1)),$(call partition_results,$(1)))/$(1).lef
+partition_lib = $(if $(call partition_routed,$(1)),$(call partition_views,$(1))/$(1)_$(2).lib,$(call partition_results,$(1))/$(1)_$(3).lib)
+export ADDITIONAL_LEFS += $(foreach block,$(PARTITIONS),$(call partition_lef,$(block)))
+BLOCK_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call partition_lib,$(block),SS,slow))
+BLOCK_FAST_LIBS = $(foreach block,$(PARTITIONS),$(call partition_lib,$(block),FF,fast))
+BLOCK_TYPICAL_LIBS = $(foreach block,$(PARTITIONS),$(if $(call partition_routed,$(block)),$(call partition_views,$(block))/$(block)_TT.lib))
 
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(CSVP_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(CSVP_SCRIPTS)/top_pdn_pins.tcl
+
+# Clock nets on the layers that the tree's wires were estimated for
+# (grt_pre.tcl), as in the bank
+export CSVP_CLOCK_LAYERS = M4-M7
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Spine cells out of the die-edge channels before the chains are stitched
 export POST_GLOBAL_PLACE_TCL = $(CSVP_SCRIPTS)/top_global_place.tcl
 ifneq ($(OBJECTS_DIR),)
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 endif
 
 $(RESULTS_DIR)/1_synth.odb: $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+
+# Back end
+# cts_pre.tcl takes the partitions' clock pins off the net like register
+# files, and top_cts_post.tcl hangs each back on the register tree near the
+# pin, ahead of the registers' mean by the insertion delay of its view. New
+# views of a partition restart the back end from the clock tree.
+export POST_CTS_TCL = $(CSVP_SCRIPTS)/top_cts_post.tcl
+ifneq ($(OBJECTS_DIR),)
+$(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+endif
+
+# M8 and M9 have no resistance in the platform, which stops the final drop
+# analysis (PSM-0021)
+export PRE_FINAL_REPORT_TCL = $(CSVP_SCRIPTS)/top_final_pre.tcl
+
+# Partitions' layouts for the GDS merge. A partition that has no routed
+# layout yet is left empty in the top's GDS, with a warning, so that the
+# rest of the top can still be streamed and checked.
+PARTITION_GDS = $(foreach block,$(PARTITIONS),$(call partition_views,$(block))/$(block).gds)
+export ADDITIONAL_GDS += $(wildcard $(PARTITION_GDS))
+MISSING_GDS_BLOCKS = $(foreach block,$(PARTITIONS),\
+  $(if $(wildcard $(call partition_views,$(block))/$(block).gds),,$(block)))
+ifneq ($(strip $(MISSING_GDS_BLOCKS)),)
+  export GDS_ALLOW_EMPTY := $(GDS_ALLOW_EMPTY)|$(subst $(eval) ,|,$(strip $(MISSING_GDS_BLOCKS)))
+  ifneq ($(filter do-gds-merged gds finish,$(MAKECMDGOALS)),)
+    $(warning The top's GDS holds no layout of $(strip $(MISSING_GDS_BLOCKS)): no routed views)
+  endif
+endif
