@@ -209,3 +209,53 @@ run stopped before global routing.
      -
      - 54.3%
      - 04-partitions-to-gds.rst
+   * - tokenizer back end 2
+     - ``csvp_tokenizer``
+     - routed, whole sign-off run
+     - +31.7
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,574 at 54.8%
+     - 04-partitions-to-gds.rst
+   * - bank back end 2
+     - ``csvp_bank``
+     - global route; late clock branches
+     - -30.9
+     - -288
+     - 70
+     - 0
+     -
+     - 4,796 at 56.2%
+     - 04-partitions-to-gds.rst
+   * - top 6
+     - ``csvp``
+     - detailed placement, global route
+     - +41.9
+     - 0
+     -
+     - 4
+     -
+     - spine at 32.2%
+     - 06-top-to-gds.rst
+   * - top 6, tree by cts_post.tcl
+     - ``csvp``
+     - global route
+     - -82.1
+     - -754
+     - 0
+     - 0
+     -
+     - 72.1% of the die
+     - 06-top-to-gds.rst
+   * - top 6, partitions' clock pins aimed
+     - ``csvp``
+     - global route
+     - -0.9
+     - -1
+     - 0
+     - 0
+     -
+     - 72.0% of the die
+     - 06-top-to-gds.rst

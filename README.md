@@ -20,13 +20,16 @@ The placed tokenizer and bank are in `doc/images/`.
 ## Status
 
 This is the trial netlist. The whole engine is built at full size and every
-level is placed on a designed floorplan. It is **not signed off**. The bank
-has been routed once, with no router DRC, and its first whole sign-off run
-passed drc, lvs, equivalence, antenna and power but missed setup by 46.7 ps,
-port skew and IR drop (runs/04-partitions-to-gds.rst). That run and the
-tokenizer's, whose global route did not converge, came before the chain fix
-of runs/05-placed-timing-and-wiring.rst, and both partitions are being
-routed again on the new placement. The top is not routed. RTL freeze has not been declared. Open items stand in
+level is placed on a designed floorplan. It is **not signed off**. The
+tokenizer is routed with no router DRC and its whole sign-off run passes
+timing (setup +31.7 ps, hold +1.1 ps), drc, lvs, equivalence and IR drop,
+but misses clock-pin slew and three data slews (runs/04-partitions-to-gds.rst).
+The bank stops at global routing on two late clock branches (-30.9 ps); its
+first round, routed on the chains' old order, is in the same record. The top
+places at +41.9 ps, and after its clock tree and global routing misses by
+0.9 ps on one endpoint with no overflow (runs/06-top-to-gds.rst); its
+detailed routing has not finished, and it still reads the partitions' placed
+views. RTL freeze has not been declared. Open items stand in
 `signoff/pending`.
 
 Closed:
@@ -41,25 +44,24 @@ Closed:
   passing at every level
 - floorplan, macro and pin placement, power grids, scan swap and stitching,
   and placement of every level; placed timing at the slow corner of
-  +66.0 ps (tokenizer), +27.3 ps (bank) and -49.0 ps (top, 5.5% of the
-  period)
+  +66.0 ps (tokenizer), +27.3 ps (bank) and +41.9 ps (top)
 - the scan shift simulation of all 20 chains (`make scan-shift`,
   doc/scan.rst)
 
 Open:
 
-- the top's placed miss of 49.0 ps is the core reset crossing the die to the
-  column streams' port gates, left to the repair after the clock tree
 - the top's own cell count is over the size bar (58,022 against 45,000)
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
-- the top's global route still overflows by 3,289 over the tokenizer, from
-  inverters and buffers left in the west channel; the spine, widened to
-  125.9 um while the chains were misordered, can now be narrowed
+- the spine, widened to 125.9 um while the chains were misordered, can now
+  be narrowed
+- the bank's late clock branches, the tokenizer's clock-pin slew, and the
+  top's detailed routing, routed partition views and whole sign-off run
 - three surviving mutants (top 90, bank 91 and 98) change only timing that
   the interface does not fix
-- clock trees, routing, GDS and the full sign-off run of every level, flat
-  timing and the ECO revision
+- flat timing on routed databases (`make flat-timing` has run on the placed
+  ones only), `make signoff`, the hand-off views target, RTL freeze and the
+  ECO revision
 
 ## Targets and results
 
@@ -68,9 +70,9 @@ Figures name their run record in `runs/`; "bench" figures are from
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | placed WNS: tokenizer +66.0 ps, bank +27.3 ps, top -49.0 ps | runs/05-placed-timing-and-wiring.rst |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | placed WNS: tokenizer +66.0 ps, bank +27.3 ps, top +41.9 ps; tokenizer signed off at +31.7 ps | runs/05, runs/06, runs/04 |
 | in_clk | 1,000 ps, uncertainty 30 ps | placed WNS: tokenizer +189.5 ps, top +232.5 ps | runs/05-placed-timing-and-wiring.rst |
-| hold at FF | met | not run (no clock tree) | |
+| hold at FF | met | tokenizer +1.1 ps (sign-off); bank and top not routed | runs/04-partitions-to-gds.rst |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
@@ -79,7 +81,7 @@ Figures name their run record in `runs/`; "bench" figures are from
 | SLVT share | at most 32% | placed: tokenizer 7.2%, bank 23.4%, top 8.0% | `make check-floorplan-LEVEL` |
 | channels | at most 12 um | 6 um between banks and at the die edges, 6.2 um across the tokenizer's north end | doc/floorplan.rst |
 | layers | partitions M1-M6, top M1-M7 | flow settings, checked at placement | `make check-floorplan-csvp_bank` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | not run | |
+| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75% VDD, 0.72% VSS; bank and top not run on this placement | runs/04-partitions-to-gds.rst |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
 
@@ -105,7 +107,9 @@ seconds of wall time on 15 cores, beside other runs.
 Other targets: `make synth-LEVEL`, `make place-LEVEL` and
 `make check-floorplan-LEVEL` for LEVEL in `csvp_bank`, `csvp_tokenizer` and
 `csvp`; `make latency`; `make reset-x`; `make scan-shift` and
-`make scan-shift-bad`; `make image-LEVEL`. Results go under
+`make scan-shift-bad`; `make flat-timing` and `make flat-timing-bad`;
+`make timing-modes-LEVEL`; `make cts-LEVEL`, `grt-LEVEL`, `finish-LEVEL`,
+`views-LEVEL` and `signoff-LEVEL` for the partitions; `make image-LEVEL`. Results go under
 `build/LEVEL/base/`.
 
 ## Layout of the repository
