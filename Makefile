@@ -38,7 +38,10 @@ help:
 	@echo "make image-LEVEL [STAGE=3_place]                   placement picture in reports/"
 	@echo "make timing-modes-LEVEL [STAGE=3_place]            setup in each mode at the slow corner"
 	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | views-LEVEL"
+	@echo "make grt-views-LEVEL                               early views from global routing"
 	@echo "make signoff-LEVEL                                  the whole sign-off run of a level"
+	@echo "make signoff                                        every level to GDS, signed off and checked"
+	@echo "make handoff                                        hand-off views of every level in build/handoff"
 	@echo "make ci-flow                                        csvp_bank through global placement"
 
 ci: ci-flow
@@ -90,12 +93,16 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # from here. Within the back end a target restarts from the first stage whose
 # own files or settings changed. grt-LEVEL stops after global routing, where
 # a run is judged.
+# KEEP names further stages to stand as they are, for example KEEP='4_1_cts
+# 4_cts 5_1_grt' to route the top on a tree aimed at its partitions' early
+# views after their routed views have replaced them.
 placed = $(call run_dir,$(1))/results/3_place
 orfs_backend = test -f $(call placed,$(1)).odb && $(call orfs,$(1)) \
-	-o $(call placed,$(1)).odb -o $(call placed,$(1)).sdc
+	-o $(call placed,$(1)).odb -o $(call placed,$(1)).sdc \
+	$(foreach stage,$(KEEP),-o $(call run_dir,$(1))/results/$(stage).odb -o $(call run_dir,$(1))/results/$(stage).sdc)
 
 define backend_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) signoff-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) grt-views-$(1) signoff-$(1)
 cts-$(1):
 	$(call orfs_backend,$(1)) cts
 grt-$(1):
@@ -128,12 +135,26 @@ views-$(1):
 	rm -rf $(call run_dir,$(1))/views
 	mv $(call run_dir,$(1))/views.new $(call run_dir,$(1))/views
 
+# Early views of the globally routed level, in the same place and under the
+# same names (views/SOURCE says 5_1_grt), so that the top's tree can be
+# aimed at the level's insertion while the level is routed in detail. The
+# views-LEVEL target replaces them.
+grt-views-$(1):
+	test -f $(call run_dir,$(1))/results/5_1_grt.odb
+	rm -rf $(call run_dir,$(1))/views.new
+	for corner in SS TT FF; do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=5_views_$$$$corner \
+	    CSVP_VIEW=1 CSVP_VIEW_SOURCE=5_1_grt CSVP_VIEW_CORNER=$$$$corner CSVP_VIEW_DIR=$(call run_dir,$(1))/views.new || exit 1; \
+	done
+	rm -rf $(call run_dir,$(1))/views
+	mv $(call run_dir,$(1))/views.new $(call run_dir,$(1))/views
+
 # The whole sign-off run on the level's final files
 signoff-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml -D variant=$(FLOW_VARIANT) -j $$(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/$(1)-$(FLOW_VARIANT)
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
 # The top reads each partition as a hardened block, from views of its
 # placed database. Each view is written in a session with its corner alone,
@@ -216,3 +237,4 @@ reset-x:
 include ci.mk
 include scan.mk
 include flat.mk
+include release.mk

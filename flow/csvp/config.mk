@@ -9,8 +9,9 @@ export SYNTH_BLACKBOXES = csvp_tokenizer csvp_bank
 export MACROS = fakeregfile_64x64 fakeregfile_128x64
 
 # Partitions as hardened blocks, from the base variant of each. A partition
-# is read from its routed views once they exist (views/, with the insertion
-# delay of its own clock tree), and from the views of its placed database
+# is read from its views once they exist (views/, with the insertion delay
+# of its own clock tree, from the routed database or early from the global
+# route, as views/SOURCE says), and from the views of its placed database
 # until then (results/, with an ideal clock).
 PARTITIONS = csvp_tokenizer csvp_bank
 PARTITION_VARIANT ?= base
@@ -27,10 +28,6 @@ BLOCK_TYPICAL_LIBS = $(foreach block,$(PARTITIONS),$(if $(call partition_routed,
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(CSVP_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(CSVP_SCRIPTS)/top_pdn_pins.tcl
-
-# Clock nets on the layers that the tree's wires were estimated for
-# (grt_pre.tcl), as in the bank
-export CSVP_CLOCK_LAYERS = M4-M7
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
@@ -49,6 +46,16 @@ $(RESULTS_DIR)/1_synth.odb: $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 # pin, ahead of the registers' mean by the insertion delay of its view. New
 # views of a partition restart the back end from the clock tree.
 export POST_CTS_TCL = $(CSVP_SCRIPTS)/top_cts_post.tcl
+# Margin for the wire from the tree to a partition's clock pin, in ps, when
+# the top's registers are delayed to the partitions' insertion
+export CSVP_TOP_CLOCK_MARGIN = 30
+# Partitions' clock lines (top_cts_post.tcl): buffer, spacing in um and
+# delay a stage at the slow corner in ps. With BUFx12 every 40 um the first
+# run measured about 40 ps a stage, which put the banks' lines at 4 to 8
+# stages and 300 to 320 ps, and the top's registers 14 chain buffers late.
+export CSVP_TOP_LINE_BUFFER = BUFx16f_ASAP7_75t_L
+export CSVP_TOP_LINE_STEP = 80
+export CSVP_TOP_LINE_STAGE_DELAY = 40
 ifneq ($(OBJECTS_DIR),)
 $(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 endif

@@ -11,7 +11,16 @@ export MACROS = fakeregfile_64x64
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(CSVP_SCRIPTS)/pdn_partition.tcl
 
-include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+# Clock tree: small leaf clusters and buffered trunks, with clock wires
+# estimated on M3. With the builder's defaults (clusters by the buffer's
+# capacitance, wires on M5) the routed leaves of the input queue's gated
+# entries reached 77 ps of slew at the typical corner over 25 x 50 um, and
+# the bank's long branches came out 100 to 140 ps late after global routing
+# (run record "Partitions from placement to GDS").
+export CSVP_CLOCK_WIRE_LAYER = M3
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_BUF_DISTANCE = 40
 
 # Back end
 # Hold repair after the tree may use the platform's delay cells, and more
@@ -23,3 +32,7 @@ export CSVP_MAX_BUFFER_PERCENT = 35
 
 # M5 straps over the register files, at four pairs a macro
 export CSVP_MACRO_STRAP_PITCH = 2.16
+
+# The stage settings files are written as common.mk is read, so the
+# level's own settings come first.
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk

@@ -1,8 +1,9 @@
 # Clock wires and register files before the tree
 
-# The platform estimates clock wires at 51 ohm/um. The tree's trunks run on
-# M4 to M6, and M5 has 19.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The top's trunks run on
+# M4 to M6, and M5 has 19. In the partitions the router takes most of the
+# tree's wire below M4, so they estimate on M3 (36 ohm/um), CSVP_CLOCK_WIRE_LAYER.
+set_wire_rc -clock -layer $::env(CSVP_CLOCK_WIRE_LAYER)
 
 # The tree builder would put the register files on a macro tree of their
 # own, balanced apart from the registers. Their clock pins leave the net

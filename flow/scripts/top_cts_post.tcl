@@ -1,41 +1,13 @@
-# Partitions onto the register tree near their clock pins, then repair with the tree's port budgets
+# Partitions onto the clock tree by lines of their own, then repair with the tree's port budgets
 #
 # cts_pre.tcl has taken the partitions' clock pins off their nets. Each pin
-# gets a buffer of its own beside it, fed from the ungated tree, so that the
-# partition's registers are clocked at the top's mean arrival: the target at
-# the pin is the registers' mean less the insertion delay in the partition's
-# slow view (none in a placed view). A tap chosen by arrival alone can lie
-# across the die, and the wire to it made a partition 40 to 135 ps late, so
-# each tap is judged by its arrival plus the buffer and the wire from the
-# tap net's nearest pin, at about 0.5 ps/um for a BUFx12 on M5.
+# is fed so that the partition's registers are clocked at the top's register
+# mean: the target at the pin is the mean less the insertion delay in the
+# partition's slow view (none in a placed view). How, and why, is set out
+# below at "Partitions' clock lines".
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Nets below a root that a chain of tree buffers drives, with no clock gate
-# in between, and the slow-corner arrival at each net's driver
-proc csvp_top_taps {root} {
-  set taps {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set next [[$inst findITerm Y] getNet]
-      if {$next eq "NULL"} {
-        continue
-      }
-      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-      lappend taps [list $next $arrival]
-      lappend queue $next
-    }
-  }
-  return $taps
-}
 
 # Insertion delay of a clock pin in the partition's slow view, 0 if the view
 # has an ideal clock
@@ -61,132 +33,261 @@ proc csvp_view_insertion {master pin_name} {
   error "clock tree: no slow view of $master"
 }
 
-# Manhattan distance from a point to the nearest pin of a net
-proc csvp_net_distance {net x y} {
-  set best ""
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] pin_x pin_y
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-    }
-  }
-  return $best
-}
-
 proc csvp_top_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Mean slow-corner arrival at the registers of each clock
-set means [dict create]
-foreach clock [all_clocks] {
-  set times {}
-  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      lappend times $arrival
+proc csvp_register_means {} {
+  set means [dict create]
+  foreach clock [all_clocks] {
+    set times {}
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        lappend times $arrival
+      }
+    }
+    foreach source [get_property $clock sources] {
+      dict set means [get_full_name $source] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
   }
-  foreach source [get_property $clock sources] {
-    dict set means [get_full_name $source] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
+  return $means
 }
+set means [csvp_register_means]
 
 set dbu [$block getDbUnitsPerMicron]
-set buffer_delay 30
-set wire_delay 0.5
 set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
-# Taps of the tree as built, before any partition buffer joins it
-set taps_of [dict create]
-foreach entry $::csvp_macro_clock_pins {
-  set root [lindex $entry 1]
-  if {![dict exists $taps_of $root]} {
-    dict set taps_of $root [csvp_top_taps [$block findNet $root]]
+# Partitions' clock lines and the top's register delay
+#
+# Each partition clock pin is fed by a line of tree buffers of its own, from
+# the clock's root to the pin, one buffer every CSVP_TOP_LINE_STEP um along
+# the straight path. A single buffer beside the pin, fed from a tap across
+# the die, drove 50 to 160 um of wire and came out 100 to 150 ps off its
+# aim. A partition's registers are then clocked at the line's arrival plus
+# the insertion in its slow view. Where that is later than the top's own
+# register mean (the banks' trees take about 490 ps at the slow corner, and
+# the top's in_clk registers are clocked at about 75 ps), a chain of tree
+# buffers goes in at the root, ahead of everything the tree builder hung
+# there, so that the top's registers move later by the difference plus
+# CSVP_TOP_CLOCK_MARGIN (ps). Each line then starts from the chain tap whose
+# arrival brings its partition's registers nearest the new mean. At the slow
+# corner a BUFx12 driving the next one takes about 24 ps. The line's
+# buffer (CSVP_TOP_LINE_BUFFER), spacing (CSVP_TOP_LINE_STEP, um) and delay
+# a stage at the slow corner (CSVP_TOP_LINE_STAGE_DELAY, ps) are the level's.
+set chain_step 24.0
+set stage_delay $::env(CSVP_TOP_LINE_STAGE_DELAY)
+set line_step [expr {$::env(CSVP_TOP_LINE_STEP) * $dbu}]
+set line_master [[ord::get_db] findMaster $::env(CSVP_TOP_LINE_BUFFER)]
+if {$line_master eq "NULL"} {
+  error "clock tree: no cell $::env(CSVP_TOP_LINE_BUFFER)"
+}
+set margin $::env(CSVP_TOP_CLOCK_MARGIN)
+
+proc csvp_root_origin {net} {
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "clock tree: no driver on [$net getName]"
 }
 
-set count 0
-set hookups {}
+# Pins by root, with their lead, place and line length
+set pins_of [dict create]
 foreach entry $::csvp_macro_clock_pins {
   lassign $entry iterm root
   if {![dict exists $means $root]} {
     error "clock tree: no clock with its source on $root"
   }
   set lead [csvp_view_insertion [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
-  set target [expr {[dict get $means $root] - $lead}]
+  lassign [csvp_root_origin [$block findNet $root]] root_x root_y
   lassign [csvp_top_center $iterm] pin_x pin_y
-  set taps [dict get $taps_of $root]
-  if {![llength $taps]} {
-    error "clock tree: no tree buffer below $root"
-  }
+  set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+  set stages [expr {max(1, int(ceil($distance / double($line_step))))}]
+  dict lappend pins_of $root [list $iterm $lead $pin_x $pin_y $stages]
+}
 
+# Register delay at each root
+set chain_of [dict create]
+set chained 0
+dict for {root pins} $pins_of {
+  set net [$block findNet $root]
+  set start [get_property [lindex [get_pins -quiet -of_objects [get_nets $root] -filter "direction==input"] 0] arrival_max_rise]
+  if {$start eq "" || $start eq "INF"} {
+    set start 0.0
+  }
+  set latest 0.0
+  foreach pin $pins {
+    lassign $pin iterm lead pin_x pin_y stages
+    set latest [expr {max($latest, $start + $stages * $stage_delay + $lead)}]
+  }
+  set shortfall [expr {$latest + $margin - [dict get $means $root]}]
+  dict set chain_of $root [list $net]
+  if {$shortfall <= 0} {
+    puts [format "Clock tree: %s needs no register delay (register mean %.1f ps, partitions from %.1f ps)" \
+            $root [dict get $means $root] $latest]
+    continue
+  }
+  set count [expr {int(ceil($shortfall / $chain_step))}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "clock tree: nothing on $root to delay"
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set previous $net
+  set chain [list $net]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master "csvp_top_delay_${chained}_$i"]
+    set next [odb::dbNet_create $block "csvp_top_delay_${chained}_$i"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $next
+    lappend chain $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  dict set chain_of $root $chain
+  puts [format "Clock tree: %d buffers ahead of the tree on %s (register mean %.1f ps, partitions from %.1f ps, %.1f ps short)" \
+          $count $root [dict get $means $root] $latest $shortfall]
+  incr chained
+}
+if {$chained} {
+  set result [catch {detailed_placement} message]
+  if {$result} {
+    error "Detailed placement failed after the delay chains: $message"
+  }
+  estimate_parasitics -placement
+  set means [csvp_register_means]
+  dict for {root mean} $means {
+    puts [format "Clock tree: register mean on %s now %.1f ps" $root $mean]
+  }
+}
+
+# Arrival at the driver of each chain net (the root's own from its first load)
+proc csvp_chain_taps {chain} {
+  set taps {}
+  foreach net $chain {
+    set arrival ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      }
+    }
+    if {$arrival eq ""} {
+      set arrival 0.0
+    }
+    lappend taps [list $net $arrival]
+  }
+  return $taps
+}
+
+# Lines from the chosen tap to each pin
+proc csvp_best_tap {taps estimate_after target} {
   set best ""
   foreach tap $taps {
     lassign $tap net arrival
-    set distance [csvp_net_distance $net $pin_x $pin_y]
-    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance / $dbu}]
-    set cost [expr {abs($estimate - $target)}]
-    if {$best eq "" || $cost < [lindex $best 3]} {
-      set best [list $distance $net $arrival $cost]
+    set cost [expr {abs($arrival + $estimate_after - $target)}]
+    if {$best eq "" || $cost < [lindex $best 2]} {
+      set best [list $net $arrival $cost]
     }
   }
-  lassign $best distance parent arrival
-  lappend hookups [list $iterm $root $target $count]
+  return $best
+}
 
-  set inst [$iterm getInst]
-  set buffer [odb::dbInst_create $block $master "csvp_macro_clock_buffer_$count"]
-  set net [odb::dbNet_create $block "csvp_macro_clock_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s/%s on %s (%.1f ps, %.1f um away, register mean %.1f ps, insertion %.1f ps) by %s" \
-          [$inst getName] [[$iterm getMTerm] getName] [$parent getName] $arrival \
-          [expr {$distance / double($dbu)}] [dict get $means $root] $lead \
-          [$buffer getName]]
-  incr count
+set count 0
+set hookups {}
+dict for {root pins} $pins_of {
+  set taps [csvp_chain_taps [dict get $chain_of $root]]
+  lassign [csvp_root_origin [lindex [dict get $chain_of $root] end]] origin_x origin_y
+  foreach pin $pins {
+    lassign $pin iterm lead pin_x pin_y stages
+    set target [expr {[dict get $means $root] - $lead}]
+    lassign [csvp_best_tap $taps [expr {$stages * $stage_delay}] $target] parent arrival
+    set previous $parent
+    set first ""
+    for {set i 1} {$i <= $stages} {incr i} {
+      set buffer [odb::dbInst_create $block $line_master "csvp_macro_clock_buffer_${count}_$i"]
+      if {$first eq ""} {
+        set first $buffer
+      }
+      if {$i < $stages} {
+        set net [odb::dbNet_create $block "csvp_macro_clock_${count}_$i"]
+      } else {
+        set net [odb::dbNet_create $block "csvp_macro_clock_$count"]
+      }
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $net
+      set fraction [expr {double($i) / $stages}]
+      set x [expr {int($origin_x + ($pin_x - $origin_x) * $fraction)}]
+      set y [expr {int($origin_y + ($pin_y - $origin_y) * $fraction)}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set previous $net
+    }
+    $iterm connect $previous
+    lappend hookups [list $iterm $root $target $first $stages]
+    puts [format "Clock tree: %s/%s by %d buffers from %s (%.1f ps, register mean %.1f ps, insertion %.1f ps)" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $stages [$parent getName] $arrival \
+            [dict get $means $root] $lead]
+    incr count
+  }
 }
 
 set result [catch {detailed_placement} message]
 if {$result} {
-  error "Detailed placement failed after the partitions' clock buffers: $message"
+  error "Detailed placement failed after the partitions' clock lines: $message"
 }
 estimate_parasitics -placement
 
-# One correction: a pin more than 10 ps off its target moves to the tap that
-# the estimate puts nearest the target less that error. The estimate misses
-# most where the tap's driver is already heavily loaded.
+# One correction: a pin more than 10 ps off its target moves its line to the
+# chain tap that makes up the error
 set moved 0
 foreach hookup $hookups {
-  lassign $hookup iterm root target index
+  lassign $hookup iterm root target first stages
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set error [expr {[get_property $pin arrival_max_rise] - $target}]
   if {abs($error) <= 10} {
     continue
   }
-  set buffer [$block findInst "csvp_macro_clock_buffer_$index"]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set best ""
-  foreach tap [dict get $taps_of $root] {
-    lassign $tap net arrival
-    set distance [csvp_net_distance $net $buffer_x $buffer_y]
-    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance / $dbu}]
-    set cost [expr {abs($estimate - ($target - $error))}]
-    if {$best eq "" || $cost < [lindex $best 2]} {
-      set best [list $net $arrival $cost $distance]
+  set input [$first findITerm A]
+  set parent [$input getNet]
+  set taps [csvp_chain_taps [dict get $chain_of $root]]
+  set now ""
+  foreach tap $taps {
+    if {[[lindex $tap 0] getName] eq [$parent getName]} {
+      set now [lindex $tap 1]
     }
   }
-  lassign $best parent arrival cost distance
-  set input [$buffer findITerm A]
+  if {$now eq ""} {
+    error "clock tree: the line of [get_full_name $pin] is not on its chain"
+  }
+  lassign [csvp_best_tap $taps 0 [expr {$now - $error}]] better arrival
+  if {[$better getName] eq [$parent getName]} {
+    puts [format "Clock tree: %s %.1f ps off its target, no better tap" [get_full_name $pin] $error]
+    continue
+  }
   $input disconnect
-  $input connect $parent
-  puts [format "Clock tree: %s %.1f ps off its target, moved to %s (%.1f ps, %.1f um away)" \
-          [get_full_name $pin] $error [$parent getName] $arrival [expr {$distance / double($dbu)}]]
+  $input connect $better
+  puts [format "Clock tree: %s %.1f ps off its target, line moved to %s (%.1f ps)" \
+          [get_full_name $pin] $error [$better getName] $arrival]
   incr moved
 }
 if {$moved} {

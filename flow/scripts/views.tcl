@@ -1,4 +1,7 @@
-# Hand-off views of a routed level at one corner (CSVP_VIEW_CORNER)
+# Hand-off views of a routed level at one corner (CSVP_VIEW_CORNER). With
+# CSVP_VIEW_SOURCE=5_1_grt they are early views of the globally routed
+# database instead, with parasitics estimated from the global route and no
+# SPEF, for aiming the top's tree before the level is routed in detail.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set corner $::env(CSVP_VIEW_CORNER)
@@ -14,14 +17,26 @@ define_corners $corner
 foreach library $::env($libraries) {
   read_liberty -corner $corner $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+set source 6_final
+if {[info exists ::env(CSVP_VIEW_SOURCE)] && $::env(CSVP_VIEW_SOURCE) ne ""} {
+  set source $::env(CSVP_VIEW_SOURCE)
+}
+if {$source ni {6_final 5_1_grt}} {
+  error "views: CSVP_VIEW_SOURCE must be 6_final or 5_1_grt, not $source"
+}
+read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/${name}_$corner.spef
-read_spef -corner $corner $out/${name}_$corner.spef
+if {$source eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/${name}_$corner.spef
+  read_spef -corner $corner $out/${name}_$corner.spef
+} else {
+  estimate_parasitics -global_routing
+  puts "views: early views from $source, parasitics estimated from the global route"
+}
 
 # The level's own constraints with the tree's budgets. CSVP_VIEW=1 leaves
 # the clock ports undriven, since write_timing_model would add the clock
@@ -40,4 +55,7 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
   write_verilog -remove_cells [find_physical_only_masters] $out/$name.v
   write_sdc -no_timestamp $out/$name.sdc
+  set f [open $out/SOURCE w]
+  puts $f $source
+  close $f
 }

@@ -1,0 +1,58 @@
+# Release: every level from a clean checkout to GDS, the sign-off command on
+# each level, the project's own checks on the routed design, and the
+# hand-off views. Included by the Makefile.
+#
+#   make signoff   build, sign off and check everything (about 6 h at 4 threads)
+#   make handoff   copy each level's hand-off views into build/handoff/
+#
+# Order: the partitions are placed and their placed views written, the top
+# is synthesized and placed against those; then each partition is routed,
+# repaired on its routed database and its views written, and the top's back
+# end starts from the clock tree against them.
+
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+RELEASE_CHECKS = $(BUILD_DIR)/release
+
+.PHONY: signoff release-build release-checks handoff $(foreach level,$(LEVELS),release-$(level) handoff-$(level))
+
+signoff: release-build
+	$(MAKE) $(foreach level,$(LEVELS),signoff-$(level))
+	$(MAKE) release-checks
+
+release-build:
+	$(MAKE) place-csvp
+	$(MAKE) $(foreach level,$(PARTITIONS),release-$(level))
+	$(MAKE) release-csvp
+
+# Routed, repaired on the routed database, views written
+define release_rules
+release-$(1):
+	$(MAKE) finish-$(1)
+	$(MAKE) eco-$(1)
+	$(MAKE) views-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call release_rules,$(level))))
+
+# The project's own checks on the final databases
+release-checks:
+	$(MAKE) scan-shift
+	$(MAKE) flat-timing
+	$(MAKE) latency
+	$(MAKE) reset-x
+	$(MAKE) $(foreach level,$(LEVELS),check-floorplan-$(level)) STAGE=6_final
+
+# Hand-off views of each level: GDS, abstract LEF, Liberty at SS, TT and FF,
+# netlist, SPEF at each corner and SDC, from views-LEVEL
+define handoff_rules
+handoff-$(1):
+	test -f $(call run_dir,$(1))/views/$(1).gds -a -f $(call run_dir,$(1))/views/$(1)_FF.spef
+	test "`cat $(call run_dir,$(1))/views/SOURCE`" = 6_final
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(foreach file,$(1).gds $(1).lef $(1).v $(1).sdc \
+	  $(foreach corner,SS TT FF,$(1)_$(corner).lib $(1)_$(corner).spef),$(call run_dir,$(1))/views/$(file)) \
+	  $(HANDOFF_DIR)/$(1)/
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
