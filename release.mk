@@ -24,11 +24,15 @@ release-build:
 	$(MAKE) $(foreach level,$(PARTITIONS),release-$(level))
 	$(MAKE) release-csvp
 
-# Routed, repaired on the routed database, views written
+# Routed, views written. The repair on the routed database (eco-LEVEL) runs
+# only for the levels in RELEASE_ECO: on the tokenizer's third round it left
+# 550 router violations after a pin lost its access point (run record
+# "Third back-end round"), so no level takes it by default.
+RELEASE_ECO ?=
 define release_rules
 release-$(1):
 	$(MAKE) finish-$(1)
-	$(MAKE) eco-$(1)
+	$(if $(filter $(1),$(RELEASE_ECO)),$(MAKE) eco-$(1))
 	$(MAKE) views-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call release_rules,$(level))))

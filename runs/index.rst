@@ -259,3 +259,33 @@ run stopped before global routing.
      -
      - 72.0% of the die
      - 06-top-to-gds.rst
+   * - tokenizer back end 3
+     - ``csvp_tokenizer``
+     - routed, whole sign-off run
+     - +31.1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,514 at 55.0%
+     - 07-third-round.rst
+   * - bank back end 3
+     - ``csvp_bank``
+     - routed, whole sign-off run
+     - -48.2
+     - -465
+     - 0
+     - 0
+     - 0
+     - 4,644 at 55.2%
+     - 07-third-round.rst
+   * - top 7, partitions' early views, clock lines
+     - ``csvp``
+     - global route
+     - -67.1
+     - -972
+     - 3
+     - 0
+     -
+     - 72.2% of the die
+     - 07-third-round.rst

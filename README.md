@@ -15,22 +15,25 @@ The picture is the top level after detailed placement in its fifth run
 (runs/05-placed-timing-and-wiring.rst), written by `make image-csvp` from
 `build/csvp/base/results/3_place.odb`. Partitions are drawn as blocks, and the
 magenta strips are the placement blockages that keep the plain channels free.
-The placed tokenizer and bank are in `doc/images/`.
+The placed tokenizer and bank are in `doc/images/`, and so are the routed
+partitions of the third back-end round (`csvp_tokenizer_route.png`,
+`csvp_bank_route.png`, written by `make image-LEVEL STAGE=6_final`).
 
 ## Status
 
-This is the trial netlist. The whole engine is built at full size and every
-level is placed on a designed floorplan. It is **not signed off**. The
-tokenizer is routed with no router DRC and its whole sign-off run passes
-timing (setup +31.7 ps, hold +1.1 ps), drc, lvs, equivalence and IR drop,
-but misses clock-pin slew and three data slews (runs/04-partitions-to-gds.rst).
-The bank stops at global routing on two late clock branches (-30.9 ps); its
-first round, routed on the chains' old order, is in the same record. The top
-places at +41.9 ps, and after its clock tree and global routing misses by
-0.9 ps on one endpoint with no overflow (runs/06-top-to-gds.rst); its
-detailed routing has not finished, and it still reads the partitions' placed
-views. RTL freeze has not been declared. Open items stand in
-`signoff/pending`.
+This is the trial netlist in its first full pass. The whole engine is built
+at full size and every level is placed on a designed floorplan. It is **not
+signed off**. Both partitions are routed with no router violation and have
+had a whole sign-off run on their routed databases (runs/07-third-round.rst):
+the tokenizer passes timing (setup +31.1 ps, hold +0.4 ps), drc, lvs,
+equivalence, gate simulation and IR drop, and stays open on clock-pin slew
+(87.7 ps at TT against 60) and eleven data slews; the bank passes every
+check but setup (-48.2 ps on 44 endpoints), clock-pin slew, port skew and
+data slew. The top's tree is now built against the partitions' insertion
+delays, with its own registers delayed by a chain at each clock root; its
+global route has no overflow and misses setup by 67.1 ps on port paths, and
+its detailed routing had not finished at the commit of these figures. RTL
+freeze has not been declared. Open items stand in `signoff/pending`.
 
 Closed:
 
@@ -55,13 +58,20 @@ Open:
   cannot add a repeater stage
 - the spine, widened to 125.9 um while the chains were misordered, can now
   be narrowed
-- the bank's late clock branches, the tokenizer's clock-pin slew, and the
-  top's detailed routing, routed partition views and whole sign-off run
+- the partitions' clock-pin slew (leaves spread over up to 25 x 50 um),
+  the bank's setup (-48.2 ps) and port skew, data slews at both partitions,
+  and the repair on routed databases, which left 550 router violations on
+  the tokenizer and is off by default
+- the top's detailed routing, GDS with its partitions merged, whole sign-off
+  run and hand-off views; its port paths miss by up to 67 ps after global
+  routing
+- routed utilization of 55.0% (tokenizer) and 55.2% (bank) against the
+  plan's 52 +- 2 points
 - three surviving mutants (top 90, bank 91 and 98) change only timing that
   the interface does not fix
 - flat timing on routed databases (`make flat-timing` has run on the placed
-  ones only), `make signoff`, the hand-off views target, RTL freeze and the
-  ECO revision
+  ones only); `make signoff` and `make handoff` are written and have not run
+  from a clean checkout; RTL freeze and the ECO revision
 
 ## Targets and results
 
@@ -70,18 +80,18 @@ Figures name their run record in `runs/`; "bench" figures are from
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | placed WNS: tokenizer +66.0 ps, bank +27.3 ps, top +41.9 ps; tokenizer signed off at +31.7 ps | runs/05, runs/06, runs/04 |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +31.1 ps, bank -48.2 ps; top after global routing -67.1 ps | runs/07-third-round.rst |
 | in_clk | 1,000 ps, uncertainty 30 ps | placed WNS: tokenizer +189.5 ps, top +232.5 ps | runs/05-placed-timing-and-wiring.rst |
-| hold at FF | met | tokenizer +1.1 ps (sign-off); bank and top not routed | runs/04-partitions-to-gds.rst |
+| hold at FF | met | sign-off: tokenizer +0.4 ps, bank +2.7 ps; top not routed | runs/07-third-round.rst |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
 | cells | about 107,000 | 201,860 at first synthesis | runs/01-first-synthesis.rst |
-| utilization | 52% per partition | placed 48.1% (tokenizer), 50.3% (bank) | runs/05-placed-timing-and-wiring.rst |
+| utilization | 52% per partition | routed 55.0% (tokenizer), 55.2% (bank); placed 48.1% and 50.3% | runs/07-third-round.rst, runs/05 |
 | SLVT share | at most 32% | placed: tokenizer 7.2%, bank 23.4%, top 8.0% | `make check-floorplan-LEVEL` |
 | channels | at most 12 um | 6 um between banks and at the die edges, 6.2 um across the tokenizer's north end | doc/floorplan.rst |
 | layers | partitions M1-M6, top M1-M7 | flow settings, checked at placement | `make check-floorplan-csvp_bank` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75% VDD, 0.72% VSS; bank and top not run on this placement | runs/04-partitions-to-gds.rst |
+| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75% VDD, 0.72% VSS; bank 0.63% VDD, 0.94% VSS; top not run | runs/07-third-round.rst |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
 
@@ -109,8 +119,13 @@ Other targets: `make synth-LEVEL`, `make place-LEVEL` and
 `csvp`; `make latency`; `make reset-x`; `make scan-shift` and
 `make scan-shift-bad`; `make flat-timing` and `make flat-timing-bad`;
 `make timing-modes-LEVEL`; `make cts-LEVEL`, `grt-LEVEL`, `finish-LEVEL`,
-`views-LEVEL` and `signoff-LEVEL` for the partitions; `make image-LEVEL`. Results go under
-`build/LEVEL/base/`.
+`eco-LEVEL`, `grt-views-LEVEL`, `views-LEVEL` and `signoff-LEVEL` for every
+level (`KEEP='4_1_cts 4_cts 5_1_grt'` keeps stages as they stand);
+`make image-LEVEL`; `make signoff`, which builds every level from a clean
+checkout to GDS, runs the sign-off command on each and then the project's
+own checks on the routed design; `make handoff`, which copies each level's
+GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC into
+`build/handoff/`. Results go under `build/LEVEL/base/`.
 
 ## Layout of the repository
 
