@@ -85,7 +85,10 @@ is one RC network. Reading the top's SPEF after it replaces those networks and
 drops the partition's side. We saw this happen: in the wrong order 2,579
 drivers were partly unannotated and the partitions' port wires were missing
 from their drivers' load. After reading, ``report_parasitic_annotation`` must
-find no driver without parasitics and none with only some.
+find no driver without parasitics and none with only some. A driver whose pin
+has no net at all (the tree builder's dummy loads, ``clkload*``) is left out
+of that count and recorded as ``floating_drivers``; every listed driver is
+read, and a count that does not match the list fails the run.
 
 Constraints
 ~~~~~~~~~~~

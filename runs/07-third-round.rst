@@ -259,3 +259,119 @@ The project's floorplan check (``make check-floorplan-csvp_bank
 STAGE=6_final``) passes 24 of 25 items on the routed bank and fails
 utilization: 55.2% against the plan's 52 +- 2 points, from the tree's
 buffers and the hold buffers added after placement.
+
+Routed views against the early ones
+-----------------------------------
+
+The routed views give shorter insertion than the early views from global
+routing, so the top's tree, aimed at the early views, clocks the
+partitions' registers earlier than it meant to (maximum clock tree path in
+the slow views):
+
+::
+
+   pin                        early view   routed view   difference
+   csvp_tokenizer core_clk      275.5         251.3        -24.2 ps
+   csvp_tokenizer in_clk        296.4         272.4        -24.0 ps
+   csvp_bank core_clk           488.6         456.4        -32.2 ps
+
+Top: routed, final report and GDS
+---------------------------------
+
+``make finish-csvp KEEP='4_1_cts 4_cts 5_1_grt'`` routed the top in 1 h 33
+min over 14 iterations (20,398 violations after the first, 0 after the
+last) with a peak of 28 GB. Its final report stopped in the drop analysis:
+
+::
+
+   [WARNING PSM-0039] Unconnected instance FILLER_0_2893/VSS at location (156.249um, 0.000um).
+   ...
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+All 178 unconnected instances are in the bottom row. The top's core starts
+at y = 0 with no margin, so the bottom row's M1 and M2 rails lie on the die
+edge, 9 nm of them inside it, and pdngen put no via on them. VDD passes the
+same check. The fix is a core margin of half a rail at the floorplan, which
+means placing the top again; it was not made in this round. The top's
+``flow/scripts/top_final_pre.tcl`` now checks each supply net itself and,
+where one fails, leaves the report's own drop analysis out with a message,
+so that the report and GDS are written; the sign-off command's grid and IR
+checks judge the grid.
+
+The delay chains also gave each buffer and its output net the same name,
+which a Verilog netlist cannot hold: the sign-off command's Yosys read
+stopped ("Cannot add cell `\csvp_top_delay_0_0' because a signal with the
+same name was already created"), Verilator refused the scan shift build,
+and the flat timing found the chain nets without parasitics.
+``flow/scripts/top_cts_post.tcl`` now names the nets
+``csvp_top_delay_net_C_I``, and ``flow/scripts/top_rename_delay_nets.tcl``
+renamed the 25 nets of this run's ``6_1_fill.odb`` in place (names only),
+before the final report and GDS were written again with ORFS's
+``do-6_report`` and ``do-gds``.
+
+The routed top against the partitions' routed views, from
+``reports/6_final_timing.rpt``:
+
+::
+
+   stage 6_final
+   slow  setup wns    -64.7 ps  tns     -807.8 ps  failing endpoints 28
+   slow  hold  wns     -9.4 ps  tns      -24.2 ps  failing endpoints 3
+   fast  setup wns    181.5 ps  tns        0.0 ps  failing endpoints 0
+   fast  hold  wns     -0.2 ps  tns       -0.2 ps  failing endpoints 2
+   cells 76892 (taps included)  cell area 9696.3 um2  macros 51842.6 um2  utilization 72.2%
+
+   u_xbar_rank.u_stage_gate.u_icg/ENA          -64.72
+   u_xbar_lookup.u_stage_gate.u_icg/ENA        -60.32
+   g_bank[0].u_xbar_compact.u_second_gate.u_icg/ENA  -58.76
+   u_config_decode.u_capture_gate.u_icg/ENA    -56.78
+
+The worst setup paths are now the top's own clock-gate enables, and the
+hold misses are scan inputs of ``u_xbar_lookup``'s skid buffers, 6 to 9 ps.
+
+``make check-floorplan-csvp STAGE=6_final`` passes all its items on the
+routed top: outline, partition places, keep-outs, 972 pins on their planned
+sides and layers, both chains (10,515 flops on ``core_clk``, 8 on
+``in_clk``), layers M2 to M7 with every third M7 track left to the chip,
+and an SLVT share of 7.3%. The routed picture is
+``doc/images/csvp_route.png`` (``make image-csvp STAGE=6_final``).
+
+``make scan-shift`` on the final netlists of all three levels passes: 20
+of 20 chains shift, 19,561 flops on traced chains, in 182 s.
+
+Flat timing on the routed design
+--------------------------------
+
+``make flat-timing`` read each level's final netlist, the partitions' SPEF
+from their views and the top's from its final report, linked the top with
+five partition instances, and timed both modes at the slow and fast
+corners in sta; the top alone was timed with the same script against the
+partitions' Liberty views. Its first run failed on 2,271 drivers without
+parasitics: 2,246 are the tree builder's dummy loads (``clkload*``), whose
+outputs have no net, and 25 were the delay chains of the top, whose nets
+shared their buffers' names. The chains were renamed (above), and the
+script now leaves a driver with no net out of the count and records how
+many (``floating_drivers``), still failing on any other. From
+``build/flat_timing/report.txt``:
+
+::
+
+   mode   corner check  flat WNS   flat TNS  fail   top WNS    top TNS  fail delta WNS
+   func   slow   setup    -48.23   -2007.76   182    -49.88    -677.35    28     +1.65
+   func   slow   hold     -31.82     -69.69     8     -9.39     -24.22     3    -22.43
+   func   fast   setup    213.08       0.00     0    183.96       0.00     0    +29.12
+   func   fast   hold     -25.38    -277.99    36     -0.18      -0.19     2    -25.20
+   shift  slow   setup    685.59       0.00     0    685.58       0.00     0     +0.01
+   shift  slow   hold       3.75       0.00     0     23.63       0.00     0    -19.88
+   shift  fast   setup    757.43       0.00     0    757.42       0.00     0     +0.01
+   shift  fast   hold     -26.80    -260.14    22      3.02       0.00     0    -29.82
+
+The flat setup miss is the banks' own (44 endpoints in each, -48.23 ps, the
+bank's sign-off figure); the top's own setup endpoints miss on 6 flat (worst
+-32.79 ps, ``u_bank3/u_skid.stall`` into ``u_xbar_rank``'s gate) against 28
+alone. Hold is worse flat by 20 to 30 ps: 36 top endpoints miss at the fast
+corner in function mode and 22 in shift mode, among them the tokenizer's
+lane bytes into ``u_xbar_lookup``'s skid (-4.52 ps). The views hide these:
+the partitions' registers are clocked 24 to 32 ps earlier than the top's
+tree aimed them, which a view's single insertion figure carries only at
+the pin.

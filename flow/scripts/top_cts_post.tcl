@@ -150,7 +150,7 @@ dict for {root pins} $pins_of {
   set chain [list $net]
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block $master "csvp_top_delay_${chained}_$i"]
-    set next [odb::dbNet_create $block "csvp_top_delay_${chained}_$i"]
+    set next [odb::dbNet_create $block "csvp_top_delay_net_${chained}_$i"]
     $next setSigType CLOCK
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $next

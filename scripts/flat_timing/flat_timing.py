@@ -361,7 +361,8 @@ class FlatTiming:
                     "endpoints": int(words[3]), "worst": float(words[4])}
             elif words[0] == "partition_constraints" and len(words) == 3:
                 entry["partition_constraints"][words[1]] = int(words[2])
-            elif words[0] in ("leaf_cells", "block_pins", "unannotated_drivers", "partition_clock_pins") \
+            elif words[0] in ("leaf_cells", "block_pins", "unannotated_drivers", "floating_drivers",
+                              "partition_clock_pins") \
                     and len(words) == 2:
                 entry[words[0]] = int(words[1])
             else:

@@ -163,11 +163,48 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   flat::fail "parasitics: unreadable annotation report"
 }
+# A driver whose pin has no net (the tree builder's dummy loads, clkload*)
+# needs no parasitics; every other unannotated driver fails the run. Each
+# listed driver must be read, or the run fails.
+set floating 0
+if {$unannotated + $partial > 0} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set section ""
+  set listed 0
+  set missing {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section none
+      continue
+    }
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set section partial
+      continue
+    }
+    if {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
+      incr listed
+      set pin [get_pins -quiet $name]
+      # get_nets -of_objects gives a NULL net for an unconnected pin
+      if {[llength $pin] == 1 && [[lindex $pin 0] net] eq "NULL"} {
+        incr floating
+      } else {
+        lappend missing $name
+      }
+    }
+  }
+  if {$listed != $unannotated} {
+    flat::fail "parasitics: $unannotated unannotated drivers reported and $listed listed"
+  }
+  set unannotated [llength $missing]
+}
 flat::record unannotated_drivers $unannotated
+flat::record floating_drivers $floating
 if {[llength $::flat(spef)] && $unannotated + $partial > 0} {
   report_parasitic_annotation -report_unannotated > $::flat(worst)
   flat::fail "parasitics: $unannotated drivers have no parasitics and $partial have only some\
-    (listed in $::flat(worst))"
+    (listed in $::flat(worst); $floating drivers with no net left out)"
 }
 
 # Constraints of the mode
