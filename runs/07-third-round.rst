@@ -375,3 +375,67 @@ lane bytes into ``u_xbar_lookup``'s skid (-4.52 ps). The views hide these:
 the partitions' registers are clocked 24 to 32 ps earlier than the top's
 tree aimed them, which a view's single insertion figure carries only at
 the pin.
+
+Sign-off of the top
+-------------------
+
+``make signoff-csvp`` (``SIGNOFF_CORES = 8``) on the routed top, its merged
+GDS and the partitions' routed views, 57 minutes: FAIL. Passed: lock,
+design, bench, coverage, mutants, exceptions, constrained, sdc, and, for
+the first time at this level, gatesim, equiv, rtl, crossings, placement,
+routing, antenna, power, drc, corners and parasitics, which leaves their
+pending rows with nothing under them. Missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - size
+     - 53,650 cells, buffers and ties aside (limit 45,000)
+     - the crossbar's compaction networks (runs/01-first-synthesis.rst)
+   * - structure
+     - 11 constant outputs, ``m_axis_status_tdata[31:21]``
+     - reserved bits of the status word, 0 by the interface; now listed
+       under ``[[allow]]`` in ``signoff/csvp.toml`` with that reason, and a
+       run of the check alone passes with them listed
+   * - macros
+     - the bank's LEF differs from the one the layout was made with, on 12
+       layers
+     - the top's database still holds the placed bank's abstract, read at
+       its floorplan; its obstructions stop at y = 0.517 and 47.273 um,
+       where the routed bank's reach 0.043 and 47.759 um
+   * - lvs
+     - one short (``net6961`` to the inside of ``u_bank0``), one open (VSS)
+     - a top route in the strip along the bank's edge that the placed
+       abstract leaves open; the bottom row's VSS rail
+   * - grid, ir
+     - 184 VSS pins cut off; VDD drop 14.48% at ``u_bank0`` (limit 2%)
+     - the bottom row on the die edge; the VDD figure was not studied in
+       this round
+   * - slack
+     - setup -49.9 ps over 28 endpoints; hold -9.4 ps (SS) and -0.2 ps (FF)
+     - the banks' ``bank_stall`` into the crossbar's clock gates, and port
+       paths
+   * - clocks
+     - slew 159.9 ps on 2 pins at TT; port skew 53.6 ps at FF
+     - two leaves of ``u_config_decode``; ``u_port_stage.core_port_open[4]``
+   * - electrical
+     - 19 slews over 320 ps, worst 395.3 ps; ``scan_in[1]`` unbuffered
+     - no repair on the routed database
+   * - levels
+     - tokenizer OPEN, bank FAIL
+     - as above
+
+The top's tree is aimed, but the database it was routed on carries the
+partitions' placed abstracts. A partition's routed LEF has to replace the
+placed one in the top's database before the top's global routing, or the
+top has to be floorplanned again on the routed LEFs; the same rebuild can
+give the core a bottom margin for the VSS rail. Neither was done in this
+round.
+
+Hand-off views of all three levels were written (``make views-csvp`` and
+``make handoff``): GDS, abstract LEF, Liberty and SPEF at SS, TT and FF,
+netlist and SDC of each level in ``build/handoff/``. The kit has one
+extraction rule set, so each level's SPEF is the same at every corner.

@@ -289,3 +289,13 @@ run stopped before global routing.
      -
      - 72.2% of the die
      - 07-third-round.rst
+   * - top 7, routed
+     - ``csvp``
+     - routed, GDS merged, whole sign-off run
+     - -49.9
+     - -688
+     - 3
+     - 0
+     - 0
+     - 72.2% of the die
+     - 07-third-round.rst

@@ -80,3 +80,9 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 
 [power]
 workload = "test=workload"
+
+# Reserved bits of the status word
+[[allow]]
+what = "constant_output"
+names = ["m_axis_status_tdata[21]", "m_axis_status_tdata[22]", "m_axis_status_tdata[23]", "m_axis_status_tdata[24]", "m_axis_status_tdata[25]", "m_axis_status_tdata[26]", "m_axis_status_tdata[27]", "m_axis_status_tdata[28]", "m_axis_status_tdata[29]", "m_axis_status_tdata[30]", "m_axis_status_tdata[31]"]
+reason = "bits 31:21 of the status word are 0 by the interface (Interface, section 'Status stream')"
