@@ -439,3 +439,47 @@ Hand-off views of all three levels were written (``make views-csvp`` and
 ``make handoff``): GDS, abstract LEF, Liberty and SPEF at SS, TT and FF,
 netlist and SDC of each level in ``build/handoff/``. The kit has one
 extraction rule set, so each level's SPEF is the same at every corner.
+
+Congestion
+----------
+
+Final congestion reports of the three global routes kept
+(``logs/5_1_grt.log``; resource after the layer reserve, demand, usage and
+overflow as H / V / total):
+
+::
+
+   tokenizer (25% reserve)              bank (20% reserve)
+   M2  175458   52800  30.09%  0/0/0    M2  260048  133704  51.42%  0/0/0
+   M3  260146  110697  42.55%  0/0/0    M3  336942  170206  50.51%  0/0/0
+   M4  197989   19469   9.83%  0/0/0    M4  261154   93691  35.88%  0/0/0
+   M5  201763   33274  16.49%  0/0/0    M5  256199   50262  19.62%  0/0/0
+   M6  135576    2955   2.18%  0/0/0    M6  199188   62324  31.29%  0/0/0
+
+   top (25% reserve, every third M7 track left to the chip)
+   M2  884627  357462  40.41%  0/0/0
+   M3 1181714  449160  38.01%  0/0/0
+   M4  902979  197312  21.85%  0/0/0
+   M5  866968   67963   7.84%  0/0/0
+   M6  555493   11598   2.09%  0/0/0
+   M7  364381    1203   0.33%  0/0/0
+
+The bank is the densest level, with M2 and M3 half used; its 25% run had 8
+gcells over by one track (above).
+
+Outlines at 52% on the routed databases
+---------------------------------------
+
+The plan's 52% utilization, applied to the routed cell area with taps and
+the register files (stage reports at ``6_final``), at each partition's
+present height:
+
+::
+
+   level        cells+taps  macros   core at 52%   core now           die at 52%        die now
+   tokenizer     3,596.4     936.3    8,716.7 um2   40.662 x 202.5     44.13 x 203.58    41.742 x 203.58
+   bank          4,698.7   1,123.6   11,196.7 um2   225.666 x 46.71    240.78 x 47.79    226.746 x 47.79
+
+The top's die in this round is 406.512 x 209.79 um (the sixth placement,
+``make check-floorplan-csvp STAGE=6_final``). At these partition outlines it
+would grow by 16.4 um in x unless the spine, 125.9 um wide, gives it up.

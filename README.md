@@ -126,7 +126,7 @@ It runs the model's tests, the function checks of sign-off at every level
 (design, bench, coverage, mutants), the bank through global placement with
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
-four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `4bca828` it took 12 minutes 27
+four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `9536fd2` it took 10 minutes 30
 seconds of wall time on 15 cores, beside other runs.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` and
