@@ -33,6 +33,10 @@ MACRO_HALO = 2.0
 # the partition's edge pins free.
 BLOCK_HALO = 0.54
 CORE_MARGIN = 0.54
+# The top's core stops this far inside its die's south and north edges, so
+# that its first and last rows' rails lie inside the die and reach the grid
+# (a step of the partitions' grid)
+TOP_EDGE_Y = STEP_Y
 # Room between the tokenizer's west pins and its macros for the input
 # register and the macros' hold buffers
 TOKENIZER_MACRO_X = 5.4
@@ -88,8 +92,16 @@ PARTITION_GRID = {
 }
 TOP_GRID = dict(PARTITION_GRID)
 TOP_GRID["M7"] = (0.544, 0.512, 10.8, 2.0)
-for layer in ("M8", "M9"):
-    TOP_GRID[layer] = (TOP_STRAP, BUMP_STAGGER - TOP_STRAP, BUMP_PITCH, BUMP_STAGGER - TOP_STRAP / 2)
+TOP_GRID["M9"] = (TOP_STRAP, BUMP_STAGGER - TOP_STRAP, BUMP_PITCH, BUMP_STAGGER - TOP_STRAP / 2)
+# M8 carries three straps of each rail per bump pitch, VDD and VSS taking
+# turns every 8.33 um, so that the bump rows (VDD at 25 + 50j um, VSS at
+# 50 + 50j um) each keep a strap of their own rail. With one strap a bump
+# row, the partitions' current ran up to 25 um along the M7 straps, and the
+# drop over bank 0 reached 5.6% with its current spread over its vias
+# (make top-ir on the third round).
+M8_STEP = BUMP_PITCH / 3
+TOP_GRID["M8"] = (TOP_STRAP, round(M8_STEP / 2 - TOP_STRAP, 4), round(M8_STEP, 4),
+                  round(BUMP_STAGGER % M8_STEP - TOP_STRAP / 2, 4))
 
 
 def package_sizes():
@@ -168,10 +180,11 @@ class Floorplan:
         self.bank_step = min(candidates, key=lambda c: abs(snap_down(c - CHANNEL, ROW) - BANK_HEIGHT))
         self.bank_height = snap_down(self.bank_step - CHANNEL, ROW)
         self.channel = round(self.bank_step - self.bank_height, 4)
-        self.die_height = round((self.banks - 1) * self.bank_step + self.bank_height, 4)
+        self.span_height = round((self.banks - 1) * self.bank_step + self.bank_height, 4)
+        self.die_height = round(self.span_height + 2 * TOP_EDGE_Y, 4)
 
         # Tokenizer strip below its north channel
-        self.tokenizer_height = snap_down(self.die_height - CHANNEL, ROW)
+        self.tokenizer_height = snap_down(self.span_height - CHANNEL, ROW)
         tokenizer_macros = lanes * 8 // 64
         self.tokenizer_width = partition_width(
             "csvp_tokenizer", self.tokenizer_height, tokenizer_macros * self.macro_area("fakeregfile_64x64"))
@@ -181,13 +194,15 @@ class Floorplan:
             "csvp_bank", self.bank_height, 4 * self.macro_area("fakeregfile_128x64"))
 
         # Spine for the top's own cells
-        self.spine_width = snap_up(routed_area("csvp") / spine_utilization / self.die_height, SITE)
+        self.spine_width = snap_up(routed_area("csvp") / spine_utilization / self.span_height, SITE)
 
         self.tokenizer_x = snap_up(EDGE_CHANNEL, STEP_X)
         self.spine_x = round(self.tokenizer_x + self.tokenizer_width, 4)
         self.bank_x = snap_up(self.spine_x + self.spine_width, STEP_X)
         self.die_width = snap_up(self.bank_x + self.bank_width + EDGE_CHANNEL, STEP_X)
-        self.bank_y = [round((self.banks - 1 - bank) * self.bank_step, 4) for bank in range(self.banks)]
+        self.tokenizer_y = TOP_EDGE_Y
+        self.bank_y = [round(TOP_EDGE_Y + (self.banks - 1 - bank) * self.bank_step, 4)
+                       for bank in range(self.banks)]
 
         self.lanes, self.slots, self.column_bits = lanes, slots, column_bits
         self.columns_per_bank = columns_per_bank
@@ -317,7 +332,8 @@ class Floorplan:
         width, height = self.die_width, self.die_height
         tokenizer = self.tokenizer()
         bank = self.bank()
-        blocks = [{"master": "csvp_tokenizer", "index": 0, "x": self.tokenizer_x, "y": 0.0, "orient": "R0"}]
+        blocks = [{"master": "csvp_tokenizer", "index": 0, "x": self.tokenizer_x, "y": self.tokenizer_y,
+                   "orient": "R0"}]
         blocks += [{"master": "csvp_bank", "index": index, "x": self.bank_x, "y": self.bank_y[index],
                     "orient": "R0"} for index in range(self.banks)]
 
@@ -326,8 +342,8 @@ class Floorplan:
         pins = []
         for pin in tokenizer["pins"]:
             if pin["side"] == "west":
-                pins.append(dict(pin))
-        north_channel = (self.tokenizer_height + height) / 2
+                pins.append(dict(pin, y=round(pin["y"] + self.tokenizer_y, 4)))
+        north_channel = (self.tokenizer_y + self.tokenizer_height + height) / 2
         pins += self.edge_pins("west", ["in_rst_n", "in_clk"], north_channel - 1.0, north_channel + 1.0,
                                width, height)
         for index in range(self.banks):
@@ -353,27 +369,34 @@ class Floorplan:
         # placer is kept out. The blockages are soft, because repair buffers
         # on the nets through the channels must still find a row there. The
         # edge channels stay open for the port buffers.
-        keepouts = [[self.tokenizer_x, self.tokenizer_height, self.spine_x, height, "soft"]]
+        tokenizer_top = round(self.tokenizer_y + self.tokenizer_height, 4)
+        keepouts = [[self.tokenizer_x, tokenizer_top, self.spine_x, round(height - TOP_EDGE_Y, 4), "soft"]]
         for index in range(1, self.banks):
             keepouts.append([self.bank_x, round(self.bank_y[index] + self.bank_height, 4),
                              round(self.bank_x + self.bank_width, 4), self.bank_y[index - 1], "soft"])
 
-        # The partitions reach the die's edges, so the top's core is its die
+        # The core spans the die's width, since the partitions reach its east
+        # and west channels, and stops TOP_EDGE_Y short of its south and
+        # north edges, where the partitions end too
+        core_top = round(height - TOP_EDGE_Y, 4)
         return {
             "die": [0, 0, width, height],
-            "core": [0, 0, width, height],
+            "core": [0, TOP_EDGE_Y, width, core_top],
             "macros": blocks,
             "pins": pins,
             "keepouts": keepouts,
-            "spine": [self.spine_x, 0, self.bank_x, height],
+            "spine": [self.spine_x, TOP_EDGE_Y, self.bank_x, core_top],
             "channels": self.channels(),
         }
 
     def channels(self):
         channels = [
             [0, 0, self.tokenizer_x, self.die_height],
-            [self.tokenizer_x, self.tokenizer_height, self.spine_x, self.die_height],
+            [self.tokenizer_x, round(self.tokenizer_y + self.tokenizer_height, 4), self.spine_x, self.die_height],
             [round(self.bank_x + self.bank_width, 4), 0, self.die_width, self.die_height],
+            [self.tokenizer_x, 0, round(self.bank_x + self.bank_width, 4), TOP_EDGE_Y],
+            [self.bank_x, round(self.die_height - TOP_EDGE_Y, 4), round(self.bank_x + self.bank_width, 4),
+             self.die_height],
         ]
         for index in range(1, self.banks):
             top = self.bank_y[index] + self.bank_height
@@ -397,7 +420,7 @@ class Floorplan:
     def summary(self):
         return {
             "die": [self.die_width, self.die_height],
-            "tokenizer": [self.tokenizer_x, 0.0, self.tokenizer_width, self.tokenizer_height],
+            "tokenizer": [self.tokenizer_x, self.tokenizer_y, self.tokenizer_width, self.tokenizer_height],
             "spine": [self.spine_x, self.bank_x - self.spine_x],
             "bank": [self.bank_x, self.bank_width, self.bank_height, self.bank_y],
             "channel": self.channel,
