@@ -22,6 +22,12 @@ export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_BUF_DISTANCE = 40
 
+# The pass gate is clocked 72 ps later (clock_leaves.tcl). It sits at the
+# top of the tree, about 300 ps ahead of the registers, so its enable from
+# the reset register missed by 48 ps at sign-off, and a path into its
+# registers by 26 ps (run record "Third back-end round").
+export CSVP_GATE_DELAYS = u_pass_gate.u_icg 72
+
 # Back end: M5 straps over the register files, at four pairs a macro
 export CSVP_MACRO_STRAP_PITCH = 2.16
 

@@ -99,6 +99,16 @@ if {$result} {
 }
 estimate_parasitics -placement
 
+# Clock gates clocked later, and spread leaf nets split (clock_leaves.tcl)
+source $::env(CSVP_ROOT)/flow/scripts/clock_leaves.tcl
+if {[csvp_delay_gates] + [csvp_split_leaves] > 0} {
+  set result [catch {detailed_placement} message]
+  if {$result} {
+    error "Detailed placement failed after the clock tree's edits: $message"
+  }
+  estimate_parasitics -placement
+}
+
 # Clock nets
 # Every net of the built tree is marked dont_touch, which the database keeps
 # for the later stages and the ECO. Repair after global routing once put two

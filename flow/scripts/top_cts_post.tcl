@@ -220,6 +220,17 @@ dict for {root pins} $pins_of {
     lassign $pin iterm lead pin_x pin_y stages
     set target [expr {[dict get $means $root] - $lead}]
     lassign [csvp_best_tap $taps [expr {$stages * $stage_delay}] $target] parent arrival
+    # A partition whose insertion is much shorter than the others' can find
+    # no tap late enough on the chain (the tokenizer's core_clk pin came
+    # out 88.6 ps early in the fourth round's first tree): its line then
+    # gets further buffers, one per chain step of the shortfall.
+    set short [expr {$target - $arrival - $stages * $stage_delay}]
+    if {$short > $chain_step / 2} {
+      set extra [expr {int(round($short / $chain_step))}]
+      incr stages $extra
+      puts [format "Clock tree: %s/%s %.1f ps short of its target from the latest tap, %d buffers more on its line" \
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName] $short $extra]
+    }
     set previous $parent
     set first ""
     for {set i 1} {$i <= $stages} {incr i} {
@@ -291,6 +302,16 @@ foreach hookup $hookups {
   incr moved
 }
 if {$moved} {
+  estimate_parasitics -placement
+}
+
+# Clock gates clocked later, and spread leaf nets split (clock_leaves.tcl)
+source $::env(CSVP_ROOT)/flow/scripts/clock_leaves.tcl
+if {[csvp_delay_gates] + [csvp_split_leaves] > 0} {
+  set result [catch {detailed_placement} message]
+  if {$result} {
+    error "Detailed placement failed after the clock tree's edits: $message"
+  }
   estimate_parasitics -placement
 }
 

@@ -1,0 +1,176 @@
+# Two edits of a built clock tree, sourced by cts_post.tcl and
+# top_cts_post.tcl ahead of the dont_touch marking and the repair.
+#
+# csvp_split_leaves: a leaf net (a tree buffer driving register and clock
+# gate pins only) whose sinks span more than CSVP_LEAF_SPAN um (half
+# perimeter), or whose worst sink slew at the slow corner is estimated over
+# CSVP_LEAF_SLEW ps, is split: its sinks are bisected along the longer side
+# until each group spans at most CSVP_LEAF_GROUP_SPAN um, and each group gets
+# a tree buffer of its own at its centre, fed from the old net. All sinks of
+# a split net then have one buffer more, so they stay balanced among
+# themselves. On the third round's routed partitions every register clock
+# pin over the 60 ps limit at TT sat on a net over 45 um or estimated over
+# 50 ps at TT (run record "Fourth back-end round").
+#
+# csvp_delay_gates: CSVP_GATE_DELAYS lists clock gate instances and a delay
+# in ps at the slow corner; each gets a chain of tree buffers at its clock
+# pin, one per 24 ps (a BUFx12 driving the next). The gate's enable check
+# and its registers then move later together: an enable from the ungated
+# registers gets the delay, and so do paths into the gated registers, while
+# paths out of them lose it.
+
+proc csvp_clock_master {} {
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  if {$master eq "NULL"} {
+    error "clock tree: no master [lindex $::env(CTS_BUF_LIST) 0]"
+  }
+  return $master
+}
+
+proc csvp_iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc csvp_group_span {group} {
+  set xs {}
+  set ys {}
+  foreach entry $group {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $dx $dy]
+}
+
+# Entries {iterm x y}; spans in database units
+proc csvp_bisect {group limit} {
+  lassign [csvp_group_span $group] dx dy
+  if {$dx + $dy <= $limit || [llength $group] < 2} {
+    return [list $group]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $index $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [csvp_bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [csvp_bisect [lrange $sorted $half end] $limit]]
+}
+
+proc csvp_split_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($::env(CSVP_LEAF_SPAN) * $dbu)}]
+  set group_span [expr {round($::env(CSVP_LEAF_GROUP_SPAN) * $dbu)}]
+  # Times are in the libraries' unit, ps on this kit
+  set slew_limit $::env(CSVP_LEAF_SLEW)
+  set master [csvp_clock_master]
+  set split 0
+  set buffers 0
+  set nets [list]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks [list $iterm {*}[csvp_iterm_xy $iterm]]
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] < 2 ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [csvp_group_span $sinks] dx dy
+    set worst 0
+    foreach entry $sinks {
+      set iterm [lindex $entry 0]
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$dx + $dy <= $span && $worst <= $slew_limit} {
+      continue
+    }
+    set groups [csvp_bisect $sinks $group_span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    foreach group $groups {
+      set name "csvp_leaf_buffer_$buffers"
+      set buffer [odb::dbInst_create $block $master $name]
+      set new [odb::dbNet_create $block "csvp_leaf_net_$buffers"]
+      $new setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new
+      set x 0
+      set y 0
+      foreach entry $group {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $new
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    incr split
+    puts [format "Clock tree: split %s (%d sinks, %.1f x %.1f um, %.1f ps) into %d" [$net getName] \
+            [llength $sinks] [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] \
+            $worst [llength $groups]]
+  }
+  puts "Clock tree: $split leaf nets split, $buffers buffers added"
+  return $buffers
+}
+
+proc csvp_delay_gates {} {
+  if {![info exists ::env(CSVP_GATE_DELAYS)] || [string trim $::env(CSVP_GATE_DELAYS)] eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set master [csvp_clock_master]
+  set added 0
+  set index 0
+  foreach {name delay} $::env(CSVP_GATE_DELAYS) {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      error "clock tree: no clock gate $name for CSVP_GATE_DELAYS"
+    }
+    set clock [$gate findITerm CLK]
+    set parent [$clock getNet]
+    if {$clock eq "NULL" || $parent eq "NULL"} {
+      error "clock tree: $name has no clock pin on a net"
+    }
+    set stages [expr {max(1, round($delay / 24.0))}]
+    lassign [csvp_iterm_xy $clock] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master "csvp_gate_delay_${index}_$stage"]
+      set net [odb::dbNet_create $block "csvp_gate_delay_net_${index}_$stage"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set parent $net
+      incr added
+    }
+    $clock disconnect
+    $clock connect $parent
+    puts "Clock tree: $name clocked $stages buffers later (about $delay ps at the slow corner)"
+    incr index
+  }
+  return $added
+}
