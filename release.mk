@@ -2,13 +2,15 @@
 # each level, the project's own checks on the routed design, and the
 # hand-off views. Included by the Makefile.
 #
-#   make signoff   build, sign off and check everything (about 6 h at 4 threads)
+#   make signoff   build, sign off and check everything
 #   make handoff   copy each level's hand-off views into build/handoff/
 #
-# Order: the partitions are placed and their placed views written, the top
-# is synthesized and placed against those; then each partition is routed,
-# repaired on its routed database and its views written, and the top's back
-# end starts from the clock tree against them.
+# Order: each partition is placed, routed, repaired on its routed database
+# where RELEASE_ECO names it, and its views written; the top is then
+# floorplanned on the partitions' routed abstracts (a placed abstract's
+# obstructions stop short of the block's edges, which let a top route into
+# a bank in the third round) and built to GDS with its tree aimed at their
+# routed insertion.
 
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 RELEASE_CHECKS = $(BUILD_DIR)/release
@@ -20,7 +22,6 @@ signoff: release-build
 	$(MAKE) release-checks
 
 release-build:
-	$(MAKE) place-csvp
 	$(MAKE) $(foreach level,$(PARTITIONS),release-$(level))
 	$(MAKE) release-csvp
 
@@ -31,14 +32,17 @@ release-build:
 RELEASE_ECO ?=
 define release_rules
 release-$(1):
+	$(MAKE) place-$(1)
 	$(MAKE) finish-$(1)
 	$(if $(filter $(1),$(RELEASE_ECO)),$(MAKE) eco-$(1))
 	$(MAKE) views-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call release_rules,$(level))))
 
-# The project's own checks on the final databases
+# The project's own checks on the final databases. top-ir reads the power
+# figures of the sign-off runs, so it comes after them.
 release-checks:
+	$(MAKE) top-ir
 	$(MAKE) scan-shift
 	$(MAKE) flat-timing
 	$(MAKE) latency
@@ -60,3 +64,17 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# Static drop of the top's grid with each partition's current spread over
+# its vias (scripts/top_ir, doc/top_ir.rst), after the sign-off runs of all
+# three levels. top-ir-bad passes only if the check fails on the same
+# design with the partitions' power taken twenty times.
+TOP_IR = $(PYTHON) scripts/top_ir/top_ir.py --variant $(FLOW_VARIANT) --build $(BUILD_DIR)
+.PHONY: top-ir top-ir-bad
+top-ir:
+	$(TOP_IR) --out $(BUILD_DIR)/top_ir
+top-ir-bad:
+	rm -rf $(BUILD_DIR)/top_ir_bad
+	! $(TOP_IR) --scale 20 --out $(BUILD_DIR)/top_ir_bad
+	$(PYTHON) -c "import json, sys; r = json.load(open('$(BUILD_DIR)/top_ir_bad/report.json')); \
+	  sys.exit(0 if r['verdict'] == 'FAIL' and r['scale'] == 20 else 1)"

@@ -1,0 +1,72 @@
+Static drop of the top's grid with the partitions' current spread
+===================================================================
+
+Why the project has its own check
+---------------------------------
+
+The sign-off command's ``ir`` check solves the top's grid with each hardened
+partition's power (the power of the partition's own sign-off run) on the
+partition's instance. The solver then feeds that current into the top's
+grid at the nodes of one column at the partition's centre: in the third
+back-end round, every M6 segment that carried a bank's current to an M7
+strap ran from x = 287.037 um, the bank's centre, and the worst drop,
+101 mV (14.48% of 0.7 V), sat at ``u_bank0`` (287.037, 185.037). In the
+partition, the same current leaves its cells all over its 226 x 48 um and
+reaches the top's grid through every via between the partition's M6 straps
+and the top's M7 straps above it, about 190 of them for each rail of each
+bank. The command's figure at the top is therefore that of a load the design
+does not have, and the item stays open in ``signoff/pending`` with a reason
+that starts with 'tool:'. This check stands in for it.
+
+What it does
+------------
+
+``make top-ir`` runs ``scripts/top_ir/top_ir.py`` on the top's
+``results/6_final.odb``, for VDD and for VSS, each twice, in OpenROAD's
+``analyze_power_grid``:
+
+- **spread**, the check: each partition's power is shared out equally over
+  the top's M6-M7 vias of that rail inside the partition's outline. Each via
+  gets a small load instance with a pin on M6 under it, made for the run in
+  a scratch database (``loads.odb``), and the partition's instance gets no
+  power of its own.
+- **lumped**, for comparison: the partition's power stays on its instance,
+  as in the sign-off command's run.
+
+Instance powers of the top's own cells are the sign-off run's
+(``build/signoff/csvp-VARIANT/power/instances.tsv``), and each partition's
+power is ``power_mw`` of its own sign-off run, as the command itself takes
+it. The supply is the one in the sign-off run's own drop script (0.7 V).
+Sheet resistances are the kit's, with M8 and M9, which the kit leaves at
+zero, given M7's 0.401 ohm a square; the sources are the top's supply pins,
+one under each bump site on M9. The check passes when the worst drop of
+both spread runs is within the top's limit (``ir_drop_pct``, 2%). A missing
+input, an unparsed line, a solver run that stops or writes no voltages, or a
+partition with no via above it fails it.
+
+Limits of the check: equal shares over the vias stand for the partition's
+own distribution, which in a bank is weighted towards its four register
+files; the partition's own drop (0.63% and 0.94% in the bank, 0.75% and
+0.72% in the tokenizer in the third round, from their own sign-off runs) is
+not added to the top's figure.
+
+Seen to fail
+------------
+
+``make top-ir-bad`` runs the same check with every partition's power taken
+twenty times, and passes only if the check then fails on the drop (its
+``report.json`` says FAIL with scale 20).
+
+Results
+-------
+
+On the third round's routed top (``build/csvp/round3``, run of the fourth
+round's first hours), the lumped VDD run gave 101 mV at ``u_bank0``
+(287.037, 185.037), the sign-off command's own figure to the millivolt,
+and the spread run 39.1 mV (5.59%) over the north edge of bank 0, at
+(208.256, 206.637). The spread figure comes from the top's grid itself: with
+one M8 strap a rail at each bump row, 50 um apart, a bank's current ran up
+to 25 um along the 0.544 um M7 straps. The fourth round gives M8 three
+straps a rail per bump pitch (``flow/scripts/floorplan.py``). VSS could not
+be solved on that database, whose VSS was not in one piece. The figures of
+the fourth round are in its run record.
