@@ -1,6 +1,8 @@
 # Physical-design flow of the three levels, one build folder per level and variant
 
-NUM_CORES ?= 4
+# Threads of each flow run. The router's result depends on it, so it stays
+# pinned: the fourth round's runs were made at 6, the two partitions side by side.
+NUM_CORES ?= 6
 FLOW_VARIANT ?= base
 PYTHON ?= python3
 OPENROAD ?= openroad

@@ -21,8 +21,14 @@ signoff: release-build
 	$(MAKE) $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) release-checks
 
+# The two partitions are built side by side (two runs of NUM_CORES threads),
+# each in a make of its own so that one's failure stops the release.
 release-build:
-	$(MAKE) $(foreach level,$(PARTITIONS),release-$(level))
+	$(MAKE) floorplan-files
+	pids=""; for level in $(PARTITIONS); do \
+	  $(MAKE) release-$$level > $(BUILD_DIR)/release-$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 5 $(foreach level,$(PARTITIONS),$(BUILD_DIR)/release-$(level).log); exit $$status
 	$(MAKE) release-csvp
 
 # Routed, views written. The repair on the routed database (eco-LEVEL) runs

@@ -130,7 +130,29 @@ dict for {clock chains} $chains_by_clock {
     set last [expr {($part + 1) * $total / $count - 1}]
     set order [csvp_chain_order [lrange $flops $first $last] $band]
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The scan input gets a buffer of its own beside its port: the RTL
+    # leaves the port unread, so the port buffering before placement passed
+    # it by, and the third round's sign-off found scan_in[1] driving a flop
+    # with no buffer.
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_net [$in_port getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in_port_$chain"]
+      $in_port connect $in_net
+    }
+    if {[llength [$in_net getITerms]]} {
+      error "scan stitch: scan_in\[$chain\] already drives [llength [$in_net getITerms]] pins"
+    }
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $previous
+    set in_box [[lindex [$in_port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $in_buffer setLocation \
+      [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$in_box xMin]))}] \
+      [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$in_box yMin]))}]
+    $in_buffer setPlacementStatus PLACED
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
