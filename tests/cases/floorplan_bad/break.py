@@ -28,8 +28,11 @@ pin.setPlacementStatus("FIRM")
 odb.dbBlockage.destroy(next(b for b in block.getBlockages() if not b.isSoft()))
 
 # Chain 1 cut after its first flop
-first = next(iterm.getInst() for iterm in block.findBTerm("scan_in[1]").getNet().getITerms()
-             if iterm.getMTerm().getName() == "SI")
+# (the port drives a buffer, scan_in_buffer_1, that drives the first flop)
+net = block.findBTerm("scan_in[1]").getNet()
+port_buffer = next(iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "A")
+net = port_buffer.findITerm("Y").getNet()
+first = next(iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI")
 second = next(iterm for iterm in first.findITerm("QN").getNet().getITerms()
               if iterm.getMTerm().getName() == "SI")
 second.disconnect()
