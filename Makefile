@@ -1,8 +1,11 @@
 # Physical-design flow of the three levels, one build folder per level and variant
 
 # Threads of each flow run. The router's result depends on it, so it stays
-# pinned: the fourth round's runs were made at 6, the two partitions side by side.
+# pinned: the fourth round's partitions were built at 6, side by side, and
+# the top, which runs alone but for the partitions' sign-off, at 8.
 NUM_CORES ?= 6
+NUM_CORES_csvp ?= 8
+level_cores = $(or $(NUM_CORES_$(1)),$(NUM_CORES))
 FLOW_VARIANT ?= base
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -24,7 +27,7 @@ run_dir = $(BUILD_DIR)/$(1)/$(FLOW_VARIANT)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(call level_cores,$(1)) \
 	WORK_HOME=$(call run_dir,$(1)) \
 	RESULTS_DIR=$(call run_dir,$(1))/results \
 	LOG_DIR=$(call run_dir,$(1))/logs \
