@@ -2,8 +2,8 @@
 # top_cts_post.tcl ahead of the dont_touch marking and the repair.
 #
 # csvp_split_leaves: a leaf net (a tree buffer driving register and clock
-# gate pins only) whose sinks span more than CSVP_LEAF_SPAN um (half
-# perimeter), or whose worst sink slew at the slow corner is estimated over
+# gate pins only) whose driver and sinks span more than CSVP_LEAF_SPAN um
+# (half perimeter), or whose worst sink slew at the slow corner is estimated over
 # CSVP_LEAF_SLEW ps, is split: its sinks are bisected along the longer side
 # until each group spans at most CSVP_LEAF_GROUP_SPAN um, and each group gets
 # a tree buffer of its own at its centre, fed from the old net. All sinks of
@@ -92,7 +92,10 @@ proc csvp_split_leaves {} {
         ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    lassign [csvp_group_span $sinks] dx dy
+    # The span counts the driver too: in the fourth round two nets whose
+    # ten sinks lay within 45 um, 65 um from their driver, reached 64 ps at
+    # TT after routing while estimated at 62.7 ps at the slow corner.
+    lassign [csvp_group_span [concat $sinks [list [list $driver {*}[csvp_iterm_xy $driver]]]]] dx dy
     set worst 0
     foreach entry $sinks {
       set iterm [lindex $entry 0]
