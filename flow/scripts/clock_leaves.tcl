@@ -2,11 +2,14 @@
 # top_cts_post.tcl ahead of the dont_touch marking and the repair.
 #
 # csvp_split_leaves: a leaf net (a tree buffer driving register and clock
-# gate pins only) whose driver and sinks span more than CSVP_LEAF_SPAN um
+# gate pins; on a net that also drives tree buffers, its register and gate
+# pins, see below) whose driver and sinks span more than CSVP_LEAF_SPAN um
 # (half perimeter), or whose worst sink slew at the slow corner is estimated over
 # CSVP_LEAF_SLEW ps, is split: its sinks are bisected along the longer side
 # until each group spans at most CSVP_LEAF_GROUP_SPAN um, and each group gets
-# a tree buffer of its own at its centre, fed from the old net. All sinks of
+# a tree buffer of its own at its centre, fed from the old net; sinks that
+# form one group get a buffer at their centre when their driver lies more
+# than CSVP_LEAF_GROUP_SPAN um beyond their own span. All sinks of
 # a split net then have one buffer more, so they stay balanced among
 # themselves. On the third round's routed partitions every register clock
 # pin over the 60 ps limit at TT sat on a net over 45 um or estimated over
@@ -67,6 +70,7 @@ proc csvp_split_leaves {} {
   set master [csvp_clock_master]
   set split 0
   set buffers 0
+  set index 0
   set nets [list]
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -84,18 +88,19 @@ proc csvp_split_leaves {} {
       }
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set leaf 0
-        break
+        continue
       }
       lappend sinks [list $iterm {*}[csvp_iterm_xy $iterm]]
     }
-    if {!$leaf || $driver eq "" || [llength $sinks] < 2 ||
+    if {$driver eq "" || ![llength $sinks] || ($leaf && [llength $sinks] < 2) ||
         ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    set driver_xy [csvp_iterm_xy $driver]
     # The span counts the driver too: in the fourth round two nets whose
     # ten sinks lay within 45 um, 65 um from their driver, reached 64 ps at
     # TT after routing while estimated at 62.7 ps at the slow corner.
-    lassign [csvp_group_span [concat $sinks [list [list $driver {*}[csvp_iterm_xy $driver]]]]] dx dy
+    lassign [csvp_group_span [concat $sinks [list [list $driver {*}$driver_xy]]]] dx dy
     set worst 0
     foreach entry $sinks {
       set iterm [lindex $entry 0]
@@ -108,13 +113,34 @@ proc csvp_split_leaves {} {
       continue
     }
     set groups [csvp_bisect $sinks $group_span]
-    if {[llength $groups] < 2} {
-      continue
+    if {!$leaf || [llength $groups] < 2} {
+      # Sinks close together but far from their driver get one buffer at
+      # their centre, and so do the register and gate pins of a net that
+      # also feeds further tree buffers, where the buffers stay on the
+      # net: in the fourth round's bank a clock gate 77 um from its driver,
+      # on a net with another tree buffer, reached 101 ps at TT, and one on
+      # a delay buffer's net with ten other loads 136 ps.
+      set far {}
+      foreach group $groups {
+        lassign [csvp_group_span $group] sx sy
+        lassign [csvp_group_span [concat $group [list [list $driver {*}$driver_xy]]]] gx gy
+        if {$gx + $gy - $sx - $sy > $group_span} {
+          lappend far $group
+        }
+      }
+      if {![llength $far] || ($leaf && [llength $far] < [llength $groups])} {
+        continue
+      }
+      set groups $far
     }
     foreach group $groups {
-      set name "csvp_leaf_buffer_$buffers"
-      set buffer [odb::dbInst_create $block $master $name]
-      set new [odb::dbNet_create $block "csvp_leaf_net_$buffers"]
+      # Names stay unique when the edit runs on a tree it has edited before
+      while {[$block findInst "csvp_leaf_buffer_$index"] ne "NULL" ||
+             [$block findNet "csvp_leaf_net_$index"] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master "csvp_leaf_buffer_$index"]
+      set new [odb::dbNet_create $block "csvp_leaf_net_$index"]
       $new setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new
