@@ -106,7 +106,10 @@ csvp_destroy_wires $touched
 puts "ECO: [llength $changed] changed cells, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Detailed routing. It can stop with DRT-1231 on a pin of an untouched net
+# Detailed routing, with the flow's iteration limit (the third round's ECO
+# ran without it, and its second attempt stopped after five iterations at
+# 550 violations). It
+# can stop with DRT-1231 on a pin of an untouched net
 # whose wires block the access to it, so on a failure the wires of every
 # net within reach of a changed cell are taken up as well, wider each time.
 set attempt 0
@@ -118,7 +121,8 @@ foreach reach {0 2 6} {
   }
   incr attempt
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-                       -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
+                       -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
+                       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
   if {!$failed} {
     break
   }
