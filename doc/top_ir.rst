@@ -60,13 +60,15 @@ twenty times, and passes only if the check then fails on the drop (its
 Results
 -------
 
-On the third round's routed top (``build/csvp/round3``, run of the fourth
-round's first hours), the lumped VDD run gave 101 mV at ``u_bank0``
+On the third round's routed top (its ``results/6_final.odb``, with the
+third round's sign-off figures), the lumped VDD run gave 101 mV at ``u_bank0``
 (287.037, 185.037), the sign-off command's own figure to the millivolt,
 and the spread run 39.1 mV (5.59%) over the north edge of bank 0, at
 (208.256, 206.637). The spread figure comes from the top's grid itself: with
 one M8 strap a rail at each bump row, 50 um apart, a bank's current ran up
 to 25 um along the 0.544 um M7 straps. The fourth round gives M8 three
 straps a rail per bump pitch (``flow/scripts/floorplan.py``). VSS could not
-be solved on that database, whose VSS was not in one piece. The figures of
-the fourth round are in its run record.
+be solved on that database, whose VSS was not in one piece. The fourth
+round did not route the top (run record "Fourth back-end round"), so the
+check has not yet run on the new grid, and ``make top-ir-bad`` has not yet
+been seen to fail: both are open.

@@ -299,3 +299,43 @@ run stopped before global routing.
      - 0
      - 72.2% of the die
      - 07-third-round.rst
+   * - tokenizer back end 4, from an empty build folder
+     - ``csvp_tokenizer``
+     - routed, whole sign-off run
+     - +16.8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,655 at 55.8%
+     - 08-fourth-round.rst
+   * - bank back end 4, from an empty build folder
+     - ``csvp_bank``
+     - routed, whole sign-off run
+     - -52.3
+     - -2,813
+     - 4
+     - 0
+     - 0
+     - 4,802 at 56.2%
+     - 08-fourth-round.rst
+   * - bank back end 4, repair on the routed database
+     - ``csvp_bank``
+     - repair done, detailed route running
+     - -2.2 (before routing)
+     -
+     -
+     -
+     -
+     -
+     - 08-fourth-round.rst
+   * - top 8, on the partitions' routed abstracts
+     - ``csvp``
+     - global route
+     - -75.5
+     - -246
+     - 0
+     - 0
+     -
+     - 72.6% of the die
+     - 08-fourth-round.rst

@@ -21,92 +21,114 @@ partitions of the third back-end round (`csvp_tokenizer_route.png`,
 
 ## Status
 
-This is the trial netlist after its first full pass: every level has been
-built to a routed database and GDS, and the sign-off command has run in
-full on each (runs/07-third-round.rst). It is **not signed off**. The
-tokenizer is routed with no router violation and passes timing (setup
-+31.1 ps, hold +0.4 ps), drc, lvs, equivalence, gate simulation and IR drop;
-it stays open on clock-pin slew (87.7 ps at TT against 60) and eleven data
-slews. The bank passes every check but setup (-48.2 ps on 44 endpoints),
-clock-pin slew, port skew and data slew. The top is routed with no router
-violation on a tree aimed at the partitions' insertion, its GDS holds both
-partitions, and it passes gatesim, equiv, rtl, crossings, placement,
-routing, drc and the constraint checks; it misses setup (-49.9 ps), hold
-(-9.4 ps), size, and, from two faults of its database, lvs (one short into a
-bank, one open), the VSS grid and IR drop. The flat timing, scan shift and
-floorplan checks have run on the routed design. RTL freeze has not been
-declared. Open items stand in `signoff/pending`.
+**RTL freeze** is declared at commit `80d2901`: the runs of the third and
+fourth back-end rounds call for no further RTL change (their misses are
+physical, or are the listed size miss). From here an RTL change needs a
+reason from a report, the review or a failing test, recorded in `runs/`.
+
+This is the trial netlist in its fourth back-end round
+(runs/08-fourth-round.rst). It is **not signed off**. In this round every
+level was rebuilt from an empty build folder: both partitions to GDS and
+through a whole sign-off run, the top floorplanned on the partitions'
+routed abstracts and built through its clock tree and global route. The
+top's detailed route and sign-off run were not started in this round (the
+partitions' detailed routes alone took 1 h 49 min and 1 h 56 min at six
+threads). The top's last routed and signed-off state is the third round's
+(runs/07-third-round.rst).
+
+- **Tokenizer**: routed with no violation; meets setup (+16.8 ps) and hold
+  (+2.2 ps) in both modes at every corner, passes drc, lvs, equivalence,
+  gate simulation, IR drop (0.75%), data slew and port skew. Open: clock-pin
+  slew, 64.1 ps at TT on 12 of 5,076 pins (limit 60).
+- **Bank**: routed with no violation; passes 24 checks. Open: setup
+  -52.3 ps on 214 endpoints (the pass gate's delay moved its registers
+  late), hold -2.2 ps at FF on 4, clock-pin slew 76.5 ps, port skew 63.0
+  ps, 16 data slews up to 328.9 ps.
+- **Top**: floorplan check passes on the placed database (die 406.512 x
+  214.11 um, core rows inside both edges, M8 at three straps a rail per
+  bump pitch). After its tree (every partition pin within 12.3 ps of its
+  aim) and global route: no overflow, hold met at both corners after
+  11,364 hold buffers, setup -75.5 ps on 5 endpoints, the column streams'
+  `tready` into the banks, where the two levels' budgets for that pin do
+  not add up. Not routed in detail in this round.
+
+Open items stand in `signoff/pending`; each names its figure and cause.
 
 Closed:
 
 - specification, interface, floorplan, timing and review documents (`doc/`)
 - reference model and generated cases (`model/`, `tests/cases/`)
-- RTL of all three levels, `COLS_PER_BANK` = 8 (`rtl/`)
+- RTL of all three levels, `COLS_PER_BANK` = 8 (`rtl/`), frozen at `80d2901`
 - top-level bench, 12 runs, all passing; coverage and mutant checks of every
   level passing, with each surviving mutant killed or argued in
   doc/verification.rst
 - constraints for both modes at every level, and the early constraint check
   passing at every level
-- floorplan, macro and pin placement, power grids, scan swap and stitching,
-  and placement of every level; placed timing at the slow corner of
-  +66.0 ps (tokenizer), +27.3 ps (bank) and +41.9 ps (top)
-- the scan shift simulation of all 20 chains, on the final netlists of all
-  three levels (`make scan-shift`, doc/scan.rst)
-- every level routed with no router violation and streamed to GDS, the top
-  with its partitions merged; a whole sign-off run of each level; flat
-  timing of the routed hierarchy in both modes at the slow and fast corners
-  (`make flat-timing`, doc/flat_timing.rst); hand-off views of every level
-  (`make handoff`)
+- floorplan, macro and pin placement, power grids, scan swap and stitching
+  (each scan input now buffered at its port), and placement of every level
+- the scan shift simulation of all 20 chains on the final netlists of all
+  three levels (`make scan-shift`, third round, doc/scan.rst)
+- both partitions routed with no router violation, streamed to GDS and
+  through a whole sign-off run in this round; the top routed, merged and
+  signed off once in the third round; flat timing of the third round's
+  routed hierarchy (`make flat-timing`, doc/flat_timing.rst); hand-off views
+  of every level (`make handoff`)
 
 Open:
 
-- the top's own cell count is over the size bar (53,650 routed against
-  45,000)
+- the top's own cell count is over the size bar (53,650 routed in the third
+  round, against 45,000)
+- the top's detailed route, final report, sign-off run, flat timing, scan
+  shift and own drop check on the fourth round's floorplan; `make signoff`
+  has not run as one from a clean checkout (its partitions' part, `make
+  release-build`, has: runs/08-fourth-round.rst)
+- the bank's setup, hold, port skew and clock slew (above); clock-pin slew
+  at the tokenizer; the top's misses of the third round (setup -49.9 ps,
+  hold -9.4 ps, clock slew, data slew) stand until it is signed off again
+- the sign-off command's drop at the top injects each hardened partition's
+  power along one column at its centre ('tool:' row `csvp:ir`). The
+  project's own check with the current spread over the partitions' vias
+  (`make top-ir`, doc/top_ir.rst) stands in: it gave 5.59% on the third
+  round's grid, has not run on the fourth round's, and its failing case
+  (`make top-ir-bad`) has not yet run
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
 - the spine, widened to 125.9 um while the chains were misordered, can now
   be narrowed
-- the top's database holds the partitions' placed abstracts, whose
-  obstructions leave a strip along the bank's edges open (one lvs short),
-  and its core has no bottom margin, so the bottom row's VSS rail has no via
-  (grid, IR and one lvs open); both need the top floorplanned again
-- setup: bank -48.2 ps (the core reset into the pass gate), top -49.9 ps
-  (the banks' stall into the crossbar's clock gates, port paths); hold at
-  the top -9.4 ps, and 20 to 30 ps worse in the flat timing
-- clock-pin slew at both partitions and the top, port skew at the bank and
-  the top, data slews at every level; the repair on routed databases left
-  550 router violations on the tokenizer and is off by default
-- routed utilization of 55.0% (tokenizer) and 55.2% (bank) against the
-  plan's 52 +- 2 points
+- routed utilization of 55.8% (tokenizer) and 56.2% (bank) against the
+  plan's 52 +- 2 points; the outlines at 52% are in runs/08-fourth-round.rst
+- the repair on routed databases (`make eco-LEVEL`) left 550 router
+  violations on the tokenizer in the third round and is off by default
 - three surviving mutants (top 90, bank 91 and 98) change only timing that
   the interface does not fix
-- `make signoff` and `make handoff` are written and each of their steps has
-  run, but not as one run from a clean checkout; RTL freeze and the ECO
-  revision
+- the ECO revision
 
 ## Targets and results
 
 Figures name their run record in `runs/`; "bench" figures are from
 `signoff run signoff/csvp.toml --only bench` at commit `65a404c`. The
-figures of the third back-end round (runs/07-third-round.rst) come from runs
-of the flow at commit `3485872`, the top's final report and everything after
-it from the flow at commit `528da63`, and the sign-off runs from the
-RTL and configuration of commit `528da63`.
+fourth round's figures (runs/08-fourth-round.rst) come from one build from
+an empty build folder: the partitions from the flow at commit `bf5a5ce`,
+their sign-off runs from the RTL and configuration of that commit (RTL of
+`80d2901`), and the top's floorplan, placement, tree and global route from
+the flow at commit `47378e7`. The third round's (runs/07-third-round.rst)
+come from the flow at commits `3485872` and `528da63`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +31.1 ps, bank -48.2 ps, top -49.9 ps; flat -48.2 ps | runs/07-third-round.rst |
-| in_clk | 1,000 ps, uncertainty 30 ps | placed WNS: tokenizer +189.5 ps, top +232.5 ps | runs/05-placed-timing-and-wiring.rst |
-| hold | met | sign-off at FF: tokenizer +0.4 ps, bank +2.7 ps, top -0.2 ps (-9.4 ps at SS); flat -25.4 ps at FF | runs/07-third-round.rst |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.8 ps, bank -52.3 ps (fourth round); top -49.9 ps, flat -48.2 ps (third round) | runs/08-fourth-round.rst, runs/07 |
+| in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer's worst setup path is on in_clk, +16.8 ps; top placed +160.1 ps (fourth round) | runs/08-fourth-round.rst |
+| hold | met | sign-off at FF: tokenizer +2.2 ps, bank -2.2 ps (fourth round); top -0.2 ps (-9.4 ps at SS), flat -25.4 ps (third round) | runs/08-fourth-round.rst, runs/07 |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
-| cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties | runs/01-first-synthesis.rst, runs/07 |
-| utilization | 52% per partition | routed 55.0% (tokenizer), 55.2% (bank); placed 48.1% and 50.3% | runs/07-third-round.rst, runs/05 |
-| SLVT share | at most 32% | placed: tokenizer 7.2%, bank 23.4%, top 8.0% | `make check-floorplan-LEVEL` |
+| cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties (third round) | runs/01-first-synthesis.rst, runs/07 |
+| utilization | 52% per partition | routed 55.8% (tokenizer), 56.2% (bank) | runs/08-fourth-round.rst |
+| SLVT share | at most 32% | routed: tokenizer 6.1%, bank 19.6%; top 7.2% after its tree (fourth round) | `make check-floorplan-LEVEL`, runs/08 |
 | channels | at most 12 um | 6 um between banks and at the die edges, 6.2 um across the tokenizer's north end | doc/floorplan.rst |
-| layers | partitions M1-M6, top M1-M7 | flow settings, checked at placement | `make check-floorplan-csvp_bank` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75% VDD, 0.72% VSS; bank 0.63% VDD, 0.94% VSS; top 14.48% VDD, VSS not in one piece | runs/07-third-round.rst |
+| layers | partitions M1-M6, top M1-M7 | checked on the routed partitions and the placed top (fourth round) | `make check-floorplan-LEVEL` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75% VDD, 0.72% VSS; bank 0.64% VDD, 0.97% VSS (fourth round); top: sign-off 14.48% VDD ('tool:' row), own check with the current spread 5.59% on the third round's grid | runs/08-fourth-round.rst, doc/top_ir.rst |
+| power | | workload at TT: tokenizer 40.48 mW, bank 46.65 mW (fourth round) | runs/08-fourth-round.rst |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
 
@@ -129,7 +151,8 @@ bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `9536fd2` it took 10 minutes 30
 seconds of wall time on 15 cores, beside other runs.
 
-Other targets: `make synth-LEVEL`, `make place-LEVEL` and
+Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
+check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEVEL` and
 `make check-floorplan-LEVEL` for LEVEL in `csvp_bank`, `csvp_tokenizer` and
 `csvp`; `make latency`; `make reset-x`; `make scan-shift` and
 `make scan-shift-bad`; `make flat-timing` and `make flat-timing-bad`;
@@ -137,8 +160,10 @@ Other targets: `make synth-LEVEL`, `make place-LEVEL` and
 `eco-LEVEL`, `grt-views-LEVEL`, `views-LEVEL` and `signoff-LEVEL` for every
 level (`KEEP='4_1_cts 4_cts 5_1_grt'` keeps stages as they stand);
 `make image-LEVEL`; `make signoff`, which builds every level from a clean
-checkout to GDS, runs the sign-off command on each and then the project's
-own checks on the routed design; `make handoff`, which copies each level's
+checkout to GDS (the two partitions side by side, then the top; the flow
+runs at `NUM_CORES` = 6 threads, the top at 8, pinned because the router's
+result depends on it), runs the sign-off command on each and then the
+project's own checks on the routed design; `make handoff`, which copies each level's
 GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC into
 `build/handoff/`. Results go under `build/LEVEL/base/`.
 
