@@ -272,6 +272,21 @@ hardware. The top's floorplan, placement, tree and global route took 56
 minutes at eight threads (global placement 12 min, tree with hold repair
 11 min, global route with repair 21 min).
 
+The scan shift check on the two routed partitions alone
+(``scripts/scan_shift/run_scan_shift.py --levels
+csvp_tokenizer,csvp_bank``, on their ``6_final`` netlists) passes: all 6
+chains shift, 9,038 flops, through the new port buffers, in 170 s.
+
+::
+
+   level           chain clock      flops stitched inversions polarity      result
+   csvp_tokenizer      0 in_clk      2482     2482       2482 non-inverting pass
+   csvp_tokenizer      1 core_clk     855      855        855 inverting     pass
+   csvp_tokenizer      2 core_clk     855      855        855 inverting     pass
+   csvp_tokenizer      3 core_clk     856      856        856 non-inverting pass
+   csvp_bank           0 core_clk    1995     1995       1995 inverting     pass
+   csvp_bank           1 core_clk    1995     1995       1995 inverting     pass
+
 Outlines at 52%
 ---------------
 
@@ -370,6 +385,10 @@ third M7 track left to the chip):
    M6   573497   11469   2.00%  0/0/0
    M7   375492    6555   1.75%  0/0/0
 
+The globally routed top is drawn in ``doc/images/csvp_grt.png`` (``make
+image-csvp STAGE=5_1_grt``): tokenizer on the west, the spine with its
+cells, the four banks on the east.
+
 Four of the five setup misses at global route are the column streams'
 ``tready`` into the banks (``u_bank2/m_axis_col_tready`` -75.5 ps, the
 other banks -54.6 to -56.8 ps), and one is ``u_status_queue.claimed[3]``
@@ -419,7 +438,7 @@ Not run in this round
 
 The top's detailed route, its final report and GDS, its views, its whole
 sign-off run, and the checks that need them: ``make flat-timing``,
-``make scan-shift`` (on the final netlists of all three levels),
+``make scan-shift`` on all three levels (run here on the partitions alone),
 ``make top-ir`` and ``make top-ir-bad``, ``make check-floorplan-csvp
 STAGE=6_final`` and ``make handoff``. ``make signoff`` has therefore not run
 as one; its partitions' part (``make release-build`` up to the top) took

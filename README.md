@@ -16,8 +16,9 @@ The picture is the routed top of the third back-end round
 `build/csvp/base/results/6_final.odb`. Partitions are drawn as blocks, and the
 magenta strips are the placement blockages that keep the plain channels free.
 The placed tokenizer and bank are in `doc/images/`, and so are the routed
-partitions of the third back-end round (`csvp_tokenizer_route.png`,
-`csvp_bank_route.png`, written by `make image-LEVEL STAGE=6_final`).
+partitions of the fourth back-end round (`csvp_tokenizer_route.png`,
+`csvp_bank_route.png`, written by `make image-LEVEL STAGE=6_final`,
+runs/08-fourth-round.rst).
 
 ## Status
 
@@ -98,7 +99,9 @@ Open:
 - routed utilization of 55.8% (tokenizer) and 56.2% (bank) against the
   plan's 52 +- 2 points; the outlines at 52% are in runs/08-fourth-round.rst
 - the repair on routed databases (`make eco-LEVEL`) left 550 router
-  violations on the tokenizer in the third round and is off by default
+  violations on the tokenizer in the third round and is off by default; on
+  a copy of the fourth round's bank it took setup from -52.3 to -2.2 ps
+  before routing, and its route has not yet ended (runs/08-fourth-round.rst)
 - three surviving mutants (top 90, bank 91 and 98) change only timing that
   the interface does not fix
 - the ECO revision
@@ -148,8 +151,8 @@ It runs the model's tests, the function checks of sign-off at every level
 (design, bench, coverage, mutants), the bank through global placement with
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
-four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `9536fd2` it took 10 minutes 30
-seconds of wall time on 15 cores, beside other runs.
+four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `cf76b69` it took 17 minutes 36
+seconds of wall time on 15 cores, beside a routing run of six threads.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
 check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEVEL` and
