@@ -112,12 +112,65 @@ global_route -end_incremental
 # can stop with DRT-1231 on a pin of an untouched net
 # whose wires block the access to it, so on a failure the wires of every
 # net within reach of a changed cell are taken up as well, wider each time.
+# Pins that the router's log names as without access point (DRT-1231)
+proc csvp_pins_without_access {} {
+  set pins {}
+  foreach log [glob -nocomplain $::env(LOG_DIR)/6_eco*.log] {
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $handle
+  }
+  return [lsort -unique $pins]
+}
+
+# The wires of every net on the instances of those pins
+proc csvp_nets_of_pins {block pins} {
+  set nets [dict create]
+  foreach pin $pins {
+    # The log writes the database's own name, brackets escaped
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "ECO: no instance for $pin"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
 set attempt 0
-foreach reach {0 2 6} {
-  if {$reach > 0} {
-    set around [csvp_neighbour_nets $block $changed $reach]
-    csvp_destroy_wires $around
-    puts "ECO: routing again with [dict size $around] nets within $reach um of a changed cell"
+set cleared {}
+foreach reach {0 0 0 2 6} {
+  if {$attempt > 0} {
+    # First the nets of the pins the router could not reach, as in the
+    # fourth round's bank (pass_rank[21]/D, on a net the repair had not
+    # touched); then every net within reach of a changed cell
+    set pins [lmap pin [csvp_pins_without_access] {expr {$pin in $cleared ? [continue] : $pin}}]
+    if {$reach == 0 && [llength $pins]} {
+      set around [csvp_nets_of_pins $block $pins]
+      lappend cleared {*}$pins
+      csvp_destroy_wires $around
+      puts "ECO: routing again with the [dict size $around] nets of [join $pins {, }]"
+    } elseif {$reach > 0} {
+      set around [csvp_neighbour_nets $block $changed $reach]
+      csvp_destroy_wires $around
+      puts "ECO: routing again with [dict size $around] nets within $reach um of a changed cell"
+    } else {
+      continue
+    }
   }
   incr attempt
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \

@@ -73,7 +73,7 @@ Closed:
   through a whole sign-off run in this round; the top routed, merged and
   signed off once in the third round; flat timing of the third round's
   routed hierarchy (`make flat-timing`, doc/flat_timing.rst); hand-off views
-  of every level (`make handoff`)
+  of every level (`make handoff`, third round)
 
 Open:
 
