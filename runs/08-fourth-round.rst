@@ -429,9 +429,24 @@ repaired slew (23 violations, 18 buffers), setup and hold:
 
 so the bank's setup misses behind the pass gate can be met by resizing on
 the routed database (108 cells, 71 of them swapped to a faster Vt), leaving
-the ``tready`` enable at -2.2 ps. Its detailed route of the 602 nets was
-running when this record was written: 4,848 violations at 80% of its first
-pass.
+the ``tready`` enable at -2.2 ps. Its detailed route then ran 6,047
+violations after the first pass and 1,012 after the second, and stopped in
+the third, as the third round's tokenizer repair had:
+
+::
+
+   [ERROR DRT-1231] Pin pass_rank\[21\]$_DFF_P_/D does not have access point
+   ECO: detailed routing attempt 1 failed: DRT-1231
+   ECO: routing again with 16152 nets within 2 um of a changed cell
+
+The pin's net was not one the repair had touched. The fallback took up the
+wires of 16,152 nets, 43% of the bank's, and its route had not ended when
+this record was written, so the repaired bank has no final report, views or
+sign-off run yet. ``flow/scripts/eco.tcl`` now first takes up the nets of
+the instances whose pins the router's log names (five nets for
+``pass_rank[21]``, found on the routed database by the new procedures) and
+routes again, up to three times, before the wider fallbacks; that path has
+not yet run in a repair.
 
 Not run in this round
 ---------------------
