@@ -169,7 +169,24 @@ for the register and gate pins of a net that also feeds tree buffers. A dry
 run on both clock-tree databases (the edit on ``4_1_cts.odb``, nothing
 written) picks the two tokenizer leaves and the bank's ``u_skid`` gate, and
 eight more tokenizer leaves; it does not pick the register files' clock net,
-whose gate lies 21 um from the driver. Not run in the flow yet.
+whose gate lies 21 um from the driver.
+
+The edit then ran in the flow: ``make grt-csvp_tokenizer FLOW_VARIANT=leaf``
+on a copy of the tokenizer's placed database, at commit ``a3100c1`` (the
+leaf edit of ``47378e7``). The tree split 87 leaf nets (339 buffers; 79 and
+314 in the base run), among them both leaves that missed; timing after the
+tree and at global route is the base run's within 0.3 ps (+8.8 and +10.3 ps
+setup, +9.8 and +10.0 ps hold). Clock-pin slews at TT on each global route,
+from ``sta`` with global-route parasitics:
+
+::
+
+   run    clock pins over 55 ps at TT    worst
+   base   22                             68.7 ps, g_sideband[5].entry_word[29]
+   leaf    0
+
+The base run's routed figure for the same pins was 61 to 64 ps, so the
+estimate reads a little high; the leaf variant was not routed in detail.
 
 Sign-off of the partitions
 --------------------------

@@ -40,7 +40,9 @@ threads). The top's last routed and signed-off state is the third round's
 - **Tokenizer**: routed with no violation; meets setup (+16.8 ps) and hold
   (+2.2 ps) in both modes at every corner, passes drc, lvs, equivalence,
   gate simulation, IR drop (0.75%), data slew and port skew. Open: clock-pin
-  slew, 64.1 ps at TT on 12 of 5,076 pins (limit 60).
+  slew, 64.1 ps at TT on 12 of 5,076 pins (limit 60). The new leaf edit,
+  run to global route on a copy, leaves no clock pin over 55 ps there
+  (22 in the base run); not yet routed.
 - **Bank**: routed with no violation; passes 24 checks. Open: setup
   -52.3 ps on 214 endpoints (the pass gate's delay moved its registers
   late), hold -2.2 ps at FF on 4, clock-pin slew 76.5 ps, port skew 63.0
