@@ -172,8 +172,8 @@ eight more tokenizer leaves; it does not pick the register files' clock net,
 whose gate lies 21 um from the driver.
 
 The edit then ran in the flow: ``make grt-csvp_tokenizer FLOW_VARIANT=leaf``
-on a copy of the tokenizer's placed database, at commit ``a3100c1`` (the
-leaf edit of ``47378e7``). The tree split 87 leaf nets (339 buffers; 79 and
+on a copy of the tokenizer's placed database, with the flow as it stands
+at commit ``ac5b862`` (the leaf edit is that of ``47378e7``). The tree split 87 leaf nets (339 buffers; 79 and
 314 in the base run), among them both leaves that missed; timing after the
 tree and at global route is the base run's within 0.3 ps (+8.8 and +10.3 ps
 setup, +9.8 and +10.0 ps hold). Clock-pin slews at TT on each global route,
