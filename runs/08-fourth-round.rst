@@ -1,5 +1,5 @@
-Fourth back-end round: every level rebuilt from a clean build folder
-===================================================================
+Fourth back-end round: every level rebuilt from an empty build folder
+=====================================================================
 
 Runs: ``make release-build`` from an empty ``build/``, the partitions at
 commit ``bf5a5ce`` (side by side, ``NUM_CORES = 6``) and the top's
