@@ -321,7 +321,7 @@ run stopped before global routing.
      - 08-fourth-round.rst
    * - bank back end 4, repair on the routed database
      - ``csvp_bank``
-     - repair done; detailed route stopped on DRT-1231, rerouting
+     - repair done; detailed route stopped on DRT-1231, fallback stopped unfinished
      - -2.2 (before routing)
      -
      -

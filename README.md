@@ -104,7 +104,7 @@ Open:
   violations on the tokenizer in the third round and is off by default; on
   a copy of the fourth round's bank it took setup from -52.3 to -2.2 ps
   before routing, then its route stopped on a pin without access point and
-  its fallback reroute of 16,152 nets has not yet ended
+  its fallback reroute of 16,152 nets was stopped unfinished
   (runs/08-fourth-round.rst)
 - three surviving mutants (top 90, bank 91 and 98) change only timing that
   the interface does not fix
