@@ -457,9 +457,10 @@ the third, as the third round's tokenizer repair had:
    ECO: routing again with 16152 nets within 2 um of a changed cell
 
 The pin's net was not one the repair had touched. The fallback took up the
-wires of 16,152 nets, 43% of the bank's; its route was stopped in its first
-pass, unfinished, at the end of this round's runs, so the repaired bank has
-no final report, views or sign-off run. ``flow/scripts/eco.tcl`` now first takes up the nets of
+wires of 16,152 nets, 43% of the bank's; its route left 22,903 violations
+after its first pass and was stopped in its second, unfinished, at the end
+of this round's runs, so the repaired bank has no final report, views or
+sign-off run. ``flow/scripts/eco.tcl`` now first takes up the nets of
 the instances whose pins the router's log names (five nets for
 ``pass_rank[21]``, found on the routed database by the new procedures) and
 routes again, up to three times, before the wider fallbacks; that path has
