@@ -70,17 +70,24 @@ export CSVP_CLOCK_WIRE_LAYER ?= M5
 # Hold margin of the back end's repairs. The floorplan stage's settings hold
 # HOLD_SLACK_MARGIN, which only its setup repair reads, so the hooks pass
 # this value to the repairs after the tree and after global routing. Inside
-# the top, a block's hold reads 4 to 6 ps worse than alone.
-export CSVP_HOLD_MARGIN = 10
+# the top, a block's hold reads 4 to 6 ps worse than alone, so the
+# partitions set a margin of their own.
+export CSVP_HOLD_MARGIN ?= 10
 
 # Leaf nets of the tree split when their sinks span more than
 # CSVP_LEAF_SPAN um or are estimated over CSVP_LEAF_SLEW ps at the slow
 # corner, into groups of at most CSVP_LEAF_GROUP_SPAN um (clock_leaves.tcl).
-# Clock gates in CSVP_GATE_DELAYS (instance, ps) are clocked later.
+# Clock gates in CSVP_GATE_DELAYS (instance, ps) are clocked later. Clock
+# gates in CSVP_GATE_CLONES are cloned before the tree, one copy for each
+# group of their registers of at most CSVP_GATE_CLONE_SPAN um and
+# CSVP_GATE_CLONE_SINKS pins.
 export CSVP_LEAF_SPAN ?= 45
 export CSVP_LEAF_GROUP_SPAN ?= 25
 export CSVP_LEAF_SLEW ?= 65
 export CSVP_GATE_DELAYS ?=
+export CSVP_GATE_CLONES ?=
+export CSVP_GATE_CLONE_SPAN ?= 30
+export CSVP_GATE_CLONE_SINKS ?= 32
 
 # Register files clocked this much ahead of the registers' mean arrival, in
 # ps at the slow corner (cts_post.tcl)
@@ -130,8 +137,9 @@ CSVP_STAGE_FILES_route = $(PRE_DETAIL_ROUTE_TCL)
 CSVP_STAGE_FILES_final = $(POST_FINAL_REPORT_TCL) $(CSVP_STAGE_REPORT)
 CSVP_STAGE_SETTINGS_cts = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUF_DISTANCE CSVP_CLOCK_WIRE_LAYER CSVP_HOLD_MARGIN CSVP_MACRO_CLOCK_LEAD CSVP_HOLD_CELLS CSVP_MAX_BUFFER_PERCENT \
-  CSVP_LEAF_SPAN CSVP_LEAF_GROUP_SPAN CSVP_LEAF_SLEW CSVP_GATE_DELAYS
-CSVP_STAGE_SETTINGS_grt = CSVP_HOLD_MARGIN SLEW_MARGIN SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
+  CSVP_LEAF_SPAN CSVP_LEAF_GROUP_SPAN CSVP_LEAF_SLEW CSVP_GATE_DELAYS \
+  CSVP_GATE_CLONES CSVP_GATE_CLONE_SPAN CSVP_GATE_CLONE_SINKS
+CSVP_STAGE_SETTINGS_grt = CSVP_HOLD_MARGIN SLEW_MARGIN CSVP_GRT_SLEW_MARGIN SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
   GLOBAL_ROUTE_ARGS CSVP_MACRO_STRAP_PITCH CSVP_GRT_LAYER_ADJUSTMENT
 CSVP_STAGE_SETTINGS_route = FILL_CELLS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT
 

@@ -22,11 +22,15 @@ export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_BUF_DISTANCE = 40
 
-# The pass gate is clocked 72 ps later (clock_leaves.tcl). It sits at the
-# top of the tree, about 300 ps ahead of the registers, so its enable from
-# the reset register missed by 48 ps at sign-off, and a path into its
-# registers by 26 ps (run record "Third back-end round").
-export CSVP_GATE_DELAYS = u_pass_gate.u_icg 72
+# The pass gate and the output gate are cloned, a copy for each group of
+# their registers (clock_leaves.tcl). As single gates they sit near the top
+# of the tree, about 300 ps ahead of their registers: the pass gate's enable
+# missed by 48 ps at sign-off in the third round; clocked 72 ps later in the
+# fourth, it moved its registers with it and their paths into the packers
+# missed by 52.3 ps, and the output gate's enable from m_axis_col_tready
+# left the pin too little of the top's budget (run record "Fourth back-end
+# round").
+export CSVP_GATE_CLONES = u_pass_gate.u_icg u_output.u_output_gate.u_icg
 
 # Back end: M5 straps over the register files, at four pairs a macro
 export CSVP_MACRO_STRAP_PITCH = 2.16
@@ -35,6 +39,17 @@ export CSVP_MACRO_STRAP_PITCH = 2.16
 # smaller leaf clusters the 25% run ended with 8 gcells over by one track,
 # scattered over the packers (the router proposed 18%).
 export CSVP_GRT_LAYER_ADJUSTMENT = 0.20
+
+# Hold margin of the repairs after the tree and after global routing: the
+# routed fourth round ended at +2.2 ps (tokenizer) and -2.2 ps (bank) at FF
+# from a margin of 10 ps, and inside the top a block's hold reads a few ps
+# worse than alone
+export CSVP_HOLD_MARGIN = 16
+
+# Slew repair after global routing 30% under the limit: with 20% (the
+# placement's), 16 pins of the routed fourth round still reached up to
+# 328.9 ps at SS against 320
+export CSVP_GRT_SLEW_MARGIN = 30
 
 # The stage settings files are written as common.mk is read, so the
 # level's own settings come first.

@@ -33,6 +33,12 @@ export CSVP_MAX_BUFFER_PERCENT = 35
 # M5 straps over the register files, at four pairs a macro
 export CSVP_MACRO_STRAP_PITCH = 2.16
 
+# Hold margin of the repairs after the tree and after global routing: the
+# routed fourth round ended at +2.2 ps (tokenizer) and -2.2 ps (bank) at FF
+# from a margin of 10 ps, and inside the top a block's hold reads a few ps
+# worse than alone
+export CSVP_HOLD_MARGIN = 16
+
 # The stage settings files are written as common.mk is read, so the
 # level's own settings come first.
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk

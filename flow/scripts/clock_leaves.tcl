@@ -15,6 +15,18 @@
 # pin over the 60 ps limit at TT sat on a net over 45 um or estimated over
 # 50 ps at TT (run record "Fourth back-end round").
 #
+# csvp_clone_gates (before the tree, from cts_pre.tcl): each clock gate in
+# CSVP_GATE_CLONES is cloned, one copy for each group of its registers,
+# bisected along the longer side until each group spans at most
+# CSVP_GATE_CLONE_SPAN um (half perimeter) and holds at most
+# CSVP_GATE_CLONE_SINKS pins. Each copy sits at its group's centre with the
+# gate's own clock, enable and test enable. A single gate over a wide set of
+# registers stands near the root of its tree, 250 to 300 ps ahead of the
+# registers, so its enable has that much less than a cycle; a copy per group
+# needs only one or two tree levels below it and is clocked later, without
+# moving its registers (run record "Fourth back-end round": the bank's pass
+# gate, 267 registers over 152 um, and the top's rank gate).
+#
 # csvp_delay_gates: CSVP_GATE_DELAYS lists clock gate instances and a delay
 # in ps at the slow corner; each gets a chain of tree buffers at its clock
 # pin, one per 24 ps (a BUFx12 driving the next). The gate's enable check
@@ -200,6 +212,95 @@ proc csvp_delay_gates {} {
     $clock connect $parent
     puts "Clock tree: $name clocked $stages buffers later (about $delay ps at the slow corner)"
     incr index
+  }
+  return $added
+}
+
+proc csvp_clone_gates {} {
+  if {![info exists ::env(CSVP_GATE_CLONES)] || [string trim $::env(CSVP_GATE_CLONES)] eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($::env(CSVP_GATE_CLONE_SPAN) * $dbu)}]
+  set most $::env(CSVP_GATE_CLONE_SINKS)
+  set added 0
+  foreach name $::env(CSVP_GATE_CLONES) {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      error "clock tree: no clock gate $name for CSVP_GATE_CLONES"
+    }
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "clock tree: $name has no GCLK pin on a net"
+    }
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lappend sinks [list $iterm {*}[csvp_iterm_xy $iterm]]
+    }
+    # Bisect by span, then by count
+    set groups {}
+    set queue [csvp_bisect $sinks $span]
+    while {[llength $queue]} {
+      set group [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[llength $group] <= $most} {
+        lappend groups $group
+        continue
+      }
+      lassign [csvp_group_span $group] dx dy
+      set index [expr {$dx >= $dy ? 1 : 2}]
+      set sorted [lsort -integer -index $index $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend queue [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    # The first group stays on the gate itself, which moves to its centre
+    set inputs {}
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [list [[$iterm getMTerm] getName] [$iterm getNet]]
+      }
+    }
+    set master [$gate getMaster]
+    set copy 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach entry $group {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {$copy == 0} {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block $master "${name}_clone_$copy"]
+        if {$inst eq "NULL"} {
+          error "clock tree: cannot create ${name}_clone_$copy"
+        }
+        set new [odb::dbNet_create $block "[$net getName]_clone_$copy"]
+        $new setSigType CLOCK
+        foreach pair $inputs {
+          lassign $pair pin source
+          [$inst findITerm $pin] connect $source
+        }
+        [$inst findITerm GCLK] connect $new
+        foreach entry $group {
+          [lindex $entry 0] disconnect
+          [lindex $entry 0] connect $new
+        }
+        incr added
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr copy
+    }
+    puts [format "Clock tree: %s cloned into %d gates for %d sinks" $name [llength $groups] [llength $sinks]]
   }
   return $added
 }

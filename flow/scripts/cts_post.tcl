@@ -49,22 +49,27 @@ foreach clock [all_clocks] {
   }
 }
 
-# Each register-file clock pin gets a buffer of its own beside the macro, fed
-# from the ungated tree at the tap whose arrival is closest to the
-# registers' mean less CSVP_MACRO_CLOCK_LEAD (slow corner, the buffer's own
-# delay included). The macros' write pins need 50 ps of hold, and their
-# clock-to-output of 218 ps leaves the read side slack, so an early macro
-# clock saves hold buffers at every data pin.
+# Each register-file clock pin gets a buffer of its own beside the macro. The
+# buffers that share a tap hang on one trunk buffer beside the tap's driver,
+# so that the tap's own net keeps its length and load: in the fourth round
+# eight of them on a tap's net brought it to 11 loads over 72 um, and a clock
+# gate on it reached 135.8 ps of slew at TT (run record "Fourth back-end
+# round"). The tap is taken from the ungated tree where its arrival is
+# closest to the registers' mean less CSVP_MACRO_CLOCK_LEAD and the two
+# buffers' delay (slow corner). The macros' write pins need 50 ps of hold,
+# and their clock-to-output of 218 ps leaves the read side slack, so an
+# early macro clock saves hold buffers at every data pin.
 set lead $::env(CSVP_MACRO_CLOCK_LEAD)
 set buffer_delay 30
 set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set count 0
+set trunks [dict create]
 foreach entry $::csvp_macro_clock_pins {
   lassign $entry iterm root
   if {![dict exists $means $root]} {
     error "clock tree: no clock with its source on $root"
   }
-  set target [expr {[dict get $means $root] - $lead - $buffer_delay}]
+  set target [expr {[dict get $means $root] - $lead - 2 * $buffer_delay}]
   set best ""
   foreach tap [csvp_taps [$block findNet $root]] {
     lassign $tap net arrival
@@ -77,21 +82,42 @@ foreach entry $::csvp_macro_clock_pins {
     error "clock tree: no tree buffer below $root"
   }
   lassign $best distance parent arrival
+  set key [$parent getName]
+  if {![dict exists $trunks $key]} {
+    set trunk [odb::dbInst_create $block $master "csvp_macro_clock_trunk_[dict size $trunks]"]
+    set trunk_net [odb::dbNet_create $block "csvp_macro_trunk_[dict size $trunks]"]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $parent
+    [$trunk findITerm Y] connect $trunk_net
+    set driver_xy ""
+    foreach pin [$parent getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver_xy [csvp_center $pin]
+      }
+    }
+    if {$driver_xy eq ""} {
+      error "clock tree: tap [$parent getName] has no driver"
+    }
+    $trunk setLocation {*}$driver_xy
+    $trunk setPlacementStatus PLACED
+    dict set trunks $key $trunk_net
+  }
   set inst [$iterm getInst]
   set buffer [odb::dbInst_create $block $master "csvp_macro_clock_buffer_$count"]
   set net [odb::dbNet_create $block "csvp_macro_clock_$count"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [dict get $trunks $key]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lassign [csvp_center $iterm] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "Clock tree: %s/%s on %s (%.1f ps, register mean %.1f ps) by %s" \
-          [$inst getName] [[$iterm getMTerm] getName] [$parent getName] $arrival \
+          [$inst getName] [[$iterm getMTerm] getName] $key $arrival \
           [dict get $means $root] [$buffer getName]]
   incr count
 }
+puts "Clock tree: $count register-file clock buffers on [dict size $trunks] trunk buffers"
 
 set result [catch {detailed_placement} message]
 if {$result} {

@@ -27,3 +27,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: [llength $::csvp_macro_clock_pins] macro clock pins taken off their nets"
+
+# Wide clock gates cloned, one copy for each group of their registers
+# (clock_leaves.tcl), legalised and the new enable fan-out repaired
+source $::env(CSVP_ROOT)/flow/scripts/clock_leaves.tcl
+if {[csvp_clone_gates] > 0} {
+  estimate_parasitics -placement
+  repair_design_helper
+  set result [catch {detailed_placement} message]
+  if {$result} {
+    error "Detailed placement failed after cloning clock gates: $message"
+  }
+}
