@@ -27,6 +27,17 @@
 # moving its registers (run record "Fourth back-end round": the bank's pass
 # gate, 267 registers over 152 um, and the top's rank gate).
 #
+# csvp_aim_gates (after the tree's other edits): a clock gate on the ungated
+# tree whose registers' mean arrival at the slow corner lies more than
+# CSVP_GATE_AIM_TOLERANCE ps from the mean of all registers of its clock is
+# moved to the tree buffer whose output arrival, plus one buffer, gives the
+# gate the clock arrival that would bring its registers onto that mean; a
+# new buffer beside the gate drives its clock pin, and tree buffers left
+# without loads are removed. Only taps within twice CSVP_LEAF_GROUP_SPAN um
+# of the gate are taken. On the clock-tree database of the cloned bank
+# the builder had put three delay buffers ahead of some copies of the pass
+# gate, whose registers came 67 ps after the registers' mean.
+#
 # csvp_delay_gates: CSVP_GATE_DELAYS lists clock gate instances and a delay
 # in ps at the slow corner; each gets a chain of tree buffers at its clock
 # pin, one per 24 ps (a BUFx12 driving the next). The gate's enable check
@@ -303,4 +314,223 @@ proc csvp_clone_gates {} {
     puts [format "Clock tree: %s cloned into %d gates for %d sinks" $name [llength $groups] [llength $sinks]]
   }
   return $added
+}
+
+proc csvp_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc csvp_pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc csvp_is_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# Register clock pins below a gate's output, through buffers, not through
+# further gates
+proc csvp_gate_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[csvp_is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc csvp_aim_gates {} {
+  if {![info exists ::env(CSVP_GATE_AIM_TOLERANCE)] || $::env(CSVP_GATE_AIM_TOLERANCE) eq ""} {
+    return 0
+  }
+  set tolerance $::env(CSVP_GATE_AIM_TOLERANCE)
+  set buffer_delay 30
+  set block [ord::get_db_block]
+  set master [csvp_clock_master]
+  # Registers' mean arrival, and the ungated tree buffers' outputs, per root
+  set means [dict create]
+  foreach clock [all_clocks] {
+    set times {}
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        lappend times $arrival
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      dict set means [get_full_name $source] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  set taps [dict create]
+  dict for {root mean} $means {
+    set net [$block findNet $root]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set list {}
+    set queue [list $net]
+    while {[llength $queue]} {
+      set current [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} {
+          continue
+        }
+        lappend list [list [$output getNet] [csvp_pin_arrival $output] {*}[csvp_iterm_xy $output]]
+        lappend queue [$output getNet]
+      }
+    }
+    dict set taps $root $list
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set moved 0
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set output [$gate findITerm GCLK]
+    if {$clock eq "NULL" || $output eq "NULL" || [$clock getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    # The root above the gate, through tree buffers only
+    set net [$clock getNet]
+    set root ""
+    while {1} {
+      set driver [csvp_driver $net]
+      if {$driver eq ""} {
+        set root [$net getName]
+        break
+      }
+      if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$root eq "" || ![dict exists $means $root]} {
+      continue
+    }
+    set times {}
+    foreach pin [csvp_gate_registers [$output getNet]] {
+      set arrival [csvp_pin_arrival $pin]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        lappend times $arrival
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set offset [expr {$mean - [dict get $means $root]}]
+    if {abs($offset) <= $tolerance} {
+      continue
+    }
+    set want [expr {[csvp_pin_arrival $clock] - $offset - $buffer_delay}]
+    lassign [csvp_iterm_xy $clock] gx gy
+    # Taps within half the tolerance of the aim, the nearest first; else the
+    # closest in time. Only taps whose driver lies within twice
+    # CSVP_LEAF_GROUP_SPAN um count, so that no tap's net, which may also
+    # clock registers, gets a long wire.
+    set best ""
+    set reach [expr {2 * $::env(CSVP_LEAF_GROUP_SPAN) * [$block getDbUnitsPerMicron]}]
+    foreach tap [dict get $taps $root] {
+      lassign $tap tap_net arrival tx ty
+      if {$tap_net eq [$clock getNet]} {
+        continue
+      }
+      set error [expr {abs($arrival - $want)}]
+      set distance [expr {abs($tx - $gx) + abs($ty - $gy)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set key [expr {$error <= $tolerance / 2.0 ? $distance : 1e12 + $error}]
+      if {$best eq "" || $key < [lindex $best 0]} {
+        set best [list $key $tap_net $arrival $error]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best key tap_net arrival error
+    if {$error >= abs($offset) - $tolerance / 2.0} {
+      puts [format "Clock tree: %s registers %.1f ps off their clock's mean, no better tap" [$gate getName] $offset]
+      continue
+    }
+    set old [$clock getNet]
+    while {[$block findInst "csvp_gate_aim_buffer_$moved"] ne "NULL" ||
+           [$block findNet "csvp_gate_aim_net_$moved"] ne "NULL"} {
+      incr moved
+    }
+    set buffer [odb::dbInst_create $block $master "csvp_gate_aim_buffer_$moved"]
+    set new [odb::dbNet_create $block "csvp_gate_aim_net_$moved"]
+    $new setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $new
+    $clock disconnect
+    $clock connect $new
+    $buffer setLocation $gx $gy
+    $buffer setPlacementStatus PLACED
+    # Tree buffers left driving nothing go, up the chain
+    set net $old
+    while {1} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      set driver [csvp_driver $net]
+      if {$loads || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$input eq "NULL"} {
+        break
+      }
+      set net $input
+    }
+    puts [format "Clock tree: %s registers %.1f ps off their clock's mean, clock moved to %s (%.1f ps)" \
+            [$gate getName] $offset [$tap_net getName] $arrival]
+    incr moved
+  }
+  puts "Clock tree: $moved clock gates moved to another tap"
+  return $moved
 }

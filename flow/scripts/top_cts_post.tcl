@@ -314,6 +314,17 @@ if {[csvp_delay_gates] + [csvp_split_leaves] > 0} {
   }
   estimate_parasitics -placement
 }
+# Clock gates whose registers came off their clock's mean, then the leaf
+# split again for the tap nets that took their buffers
+if {[csvp_aim_gates] > 0} {
+  estimate_parasitics -placement
+  csvp_split_leaves
+  set result [catch {detailed_placement} message]
+  if {$result} {
+    error "Detailed placement failed after moving clock gates: $message"
+  }
+  estimate_parasitics -placement
+}
 
 # Clock nets
 # Every net of the built tree is marked dont_touch, so that repair after
