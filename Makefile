@@ -1,10 +1,10 @@
 # Physical-design flow of the three levels, one build folder per level and variant
 
 # Threads of each flow run. The router's result depends on it, so it stays
-# pinned: the fourth round's partitions were built at 6, side by side, and
-# the top, which runs alone but for the partitions' sign-off, at 8.
+# pinned: the partitions are built at 6, side by side, and the top, which
+# runs alone once both are routed, at 14 (8 in the fourth round).
 NUM_CORES ?= 6
-NUM_CORES_csvp ?= 8
+NUM_CORES_csvp ?= 14
 level_cores = $(or $(NUM_CORES_$(1)),$(NUM_CORES))
 FLOW_VARIANT ?= base
 PYTHON ?= python3

@@ -31,11 +31,14 @@ export POST_PDN_TCL = $(CSVP_SCRIPTS)/top_pdn_pins.tcl
 
 # The crossbar's rank gate is cloned, a copy for each group of its
 # registers (clock_leaves.tcl): as one gate at the top of the tree it is
-# about 250 ps ahead of its registers, and its enable from the banks' stall
-# missed by 49.9 ps at sign-off (run record "Third back-end round"); clocked
-# 72 ps later in the fourth round, it moved its 736 registers with it, and
-# their scan inputs missed hold by up to 101.4 ps before repair (run record
-# "Fourth back-end round").
+# about 250 ps ahead of its 736 registers, and its enable from the banks'
+# stall missed by 49.9 ps at sign-off (run record "Third back-end round");
+# clocked 72 ps later in the fourth round, it moved its registers with it,
+# and their scan inputs missed hold by up to 101.4 ps before repair (run
+# record "Fourth back-end round"). The other wide gates of the spine stay
+# single: cloned as well, their enables from the banks' stall, broadcast to
+# about 430 copies, missed by 143.7 ps after the tree against 113.6 ps
+# single (run record "Fifth back-end round").
 export CSVP_GATE_CLONES = u_xbar_rank.u_stage_gate.u_icg
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk

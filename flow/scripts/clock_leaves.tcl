@@ -236,11 +236,25 @@ proc csvp_clone_gates {} {
   set span [expr {round($::env(CSVP_GATE_CLONE_SPAN) * $dbu)}]
   set most $::env(CSVP_GATE_CLONE_SINKS)
   set added 0
-  foreach name $::env(CSVP_GATE_CLONES) {
-    set gate [$block findInst $name]
-    if {$gate eq "NULL"} {
-      error "clock tree: no clock gate $name for CSVP_GATE_CLONES"
+  # Entries are instance names in which * stands for any text; brackets
+  # and the database's escapes are taken literally
+  set selected {}
+  foreach pattern $::env(CSVP_GATE_CLONES) {
+    set glob [string map {[ \\[ ] \\]} $pattern]
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] &&
+          [string match $glob [string map {\\ ""} [$inst getName]]]} {
+        lappend selected $inst
+        incr found
+      }
     }
+    if {!$found} {
+      error "clock tree: no clock gate matches $pattern in CSVP_GATE_CLONES"
+    }
+  }
+  foreach gate [lsort -unique $selected] {
+    set name [$gate getName]
     set output [$gate findITerm GCLK]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       error "clock tree: $name has no GCLK pin on a net"

@@ -9,8 +9,11 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Insertion delay of a clock pin in the partition's slow view, 0 if the view
-# has an ideal clock
+# Insertion delay of a clock pin in the partition's slow view: the mean of
+# its registers (views/NAME_SS.insertion, flow/scripts/view_insertion.tcl),
+# 0 if the view has an ideal clock. The view's max_clock_tree_path is its
+# latest register, which in the fourth round put the bank's registers about
+# 80 ps ahead of the top's.
 proc csvp_view_insertion {master pin_name} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {![string match "*/${master}_*" $file]} {
@@ -25,10 +28,25 @@ proc csvp_view_insertion {master pin_name} {
     }
     set end [string first "pin(" $text [expr {$start + 4}]]
     set body [string range $text $start [expr {$end < 0 ? [string length $text] : $end}]]
-    if {[regexp {max_clock_tree_path[^v]*values\("([-0-9.eE+]+)} $body -> value]} {
-      return $value
+    if {![regexp {max_clock_tree_path[^v]*values\("([-0-9.eE+]+)} $body -> latest]} {
+      return 0.0
     }
-    return 0.0
+    set means [file rootname $file].insertion
+    if {![file exists $means]} {
+      error "clock tree: $file has a clock tree but no $means"
+    }
+    set channel [open $means]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach line $lines {
+      lassign $line port mean count
+      if {$port eq $pin_name} {
+        puts [format "Clock tree: %s/%s mean insertion %.1f ps over %d registers (latest %.1f ps)" \
+                $master $pin_name $mean $count $latest]
+        return $mean
+      }
+    }
+    error "clock tree: no line for $pin_name in $means"
   }
   error "clock tree: no slow view of $master"
 }

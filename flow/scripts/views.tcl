@@ -50,6 +50,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+source $::env(CSVP_ROOT)/flow/scripts/view_insertion.tcl
+csvp_write_insertion $out/${name}_$corner.insertion
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef

@@ -168,7 +168,7 @@ check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEV
 level (`KEEP='4_1_cts 4_cts 5_1_grt'` keeps stages as they stand);
 `make image-LEVEL`; `make signoff`, which builds every level from a clean
 checkout to GDS (the two partitions side by side, then the top; the flow
-runs at `NUM_CORES` = 6 threads, the top at 8, pinned because the router's
+runs at `NUM_CORES` = 6 threads, the top at 14, pinned because the router's
 result depends on it), runs the sign-off command on each and then the
 project's own checks on the routed design; `make handoff`, which copies each level's
 GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC into
