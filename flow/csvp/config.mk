@@ -36,9 +36,10 @@ export POST_PDN_TCL = $(CSVP_SCRIPTS)/top_pdn_pins.tcl
 # clocked 72 ps later in the fourth round, it moved its registers with it,
 # and their scan inputs missed hold by up to 101.4 ps before repair (run
 # record "Fourth back-end round"). The other wide gates of the spine stay
-# single: cloned as well, their enables from the banks' stall, broadcast to
-# about 430 copies, missed by 143.7 ps after the tree against 113.6 ps
-# single (run record "Fifth back-end round").
+# single: with all 20 gates over 100 registers cloned (477 copies), their
+# enables from the banks' stall, broadcast to the copies, missed by
+# 143.7 ps after the tree against 113.6 ps single (run record "Fifth
+# back-end round").
 export CSVP_GATE_CLONES = u_xbar_rank.u_stage_gate.u_icg
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
