@@ -59,9 +59,14 @@ set top_inputs [get_ports {core_reset bank_in_* cfg_columns*}]
 set_input_delay {*}$core_reference -max 356 $top_inputs
 set_input_delay {*}$core_reference -min 0 $top_inputs
 
-# Stall and idle to the top
+# Stall and idle to the top. The top combines the four banks' stalls into
+# the enable of the crossbar's clock gates, which stand well ahead of their
+# registers: with the banks clocked at the top's register mean that path
+# missed by 113.6 ps after the top's tree while the bank met 533 ps here
+# with 56 ps to spare (run record "Fifth back-end round"), so the bank
+# keeps the top 680 ps.
 set top_outputs [get_ports {bank_stall bank_idle}]
-set_output_delay {*}$core_reference -max 533 $top_outputs
+set_output_delay {*}$core_reference -max 680 $top_outputs
 set_output_delay {*}$core_reference -min 0 $top_outputs
 
 # Column stream through the top's port stage

@@ -218,9 +218,9 @@ chain may have to reach the far end of the die, so scan gets 250 ps.
    * - bank
      - ``bank_stall``, ``bank_idle`` (out)
      - ``core_clk``
-     - 533 ps
-     - 0.6 x 889
-     - 356 ps
+     - 680 ps
+     - the top's stall path into the crossbar's clock gates (below)
+     - 209 ps
    * - bank
      - ``m_axis_col_tdata``, ``_tdest``, ``_tkeep``, ``_tlast``, ``_tuser``,
        ``_tvalid`` (out), ``m_axis_col_tready`` (in)
@@ -245,6 +245,15 @@ In the tokenizer, chain 0 is on ``in_clk`` and chains 1 to 3 on
 ``core_clk``, and ``scan_en`` is given against both clocks. In the bank
 everything is on ``core_clk``. Each partition's sign-off configuration holds
 these budgets as its own port limits, so sign-off checks the SDC against them.
+
+The bank's ``bank_stall`` and ``bank_idle`` were first given 533 ps (0.6 x
+889) like the tokenizer's outputs. The top combines the four stalls and a
+status flag into the enable of the crossbar's clock gates, which stand
+250 to 300 ps ahead of their registers, and with the banks clocked at the
+top's register mean that path missed by 113.6 ps after the top's tree
+while each bank met its 533 ps with 56 ps to spare (run record "Fifth
+back-end round"). The bank now keeps 209 ps for the stall flop and its
+output buffer, and leaves the top 680 ps.
 
 In every row the top's share and the partition's share add up to the period,
 and each level takes its own uncertainty out of its share. For example, a

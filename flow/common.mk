@@ -96,6 +96,10 @@ export CSVP_GATE_AIM_TOLERANCE ?= 20
 # ps at the slow corner (cts_post.tcl)
 export CSVP_MACRO_CLOCK_LEAD = 80
 
+# Setup margin of the repair on the routed database (eco.tcl), in ps: the
+# reroute of the repaired nets takes back a little
+export CSVP_ECO_SETUP_MARGIN ?= 5
+
 # Repairs of slew aim this far (percent) under the Liberty limit, because
 # the routed wires' slews came out up to 24% over the placed estimates (run
 # record "Third back-end round": 19 pins over at the top, 41 in the bank)

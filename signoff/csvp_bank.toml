@@ -20,14 +20,15 @@ sdc = ["constraints/csvp_bank.sdc"]
 name = "shift"
 sdc = ["constraints/csvp_bank.sdc"]
 
-# Port budgets, as derived in Timing constraints, Partitions
+# Port budgets, as derived in Timing constraints, Partitions (stall and idle
+# tightened for the top's stall path, run record "Fifth back-end round")
 [[timing.port]]
 name = ["core_reset", "bank_in_*", "cfg_columns*"]
 input_ns = [0.0, 0.356]
 
 [[timing.port]]
 name = ["bank_stall", "bank_idle"]
-output_ns = [0.0, 0.533]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["m_axis_col_*"]

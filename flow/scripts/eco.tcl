@@ -1,6 +1,9 @@
 # Last setup and hold misses of a routed level, repaired on extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# The level's constraints as they stand, with the tree's port budgets
+set ::clock_tree_built 1
+source $::env(CSVP_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_before_eco.odb
@@ -21,6 +24,7 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)
 repair_design_helper
 repair_timing_helper
 
