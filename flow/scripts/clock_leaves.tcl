@@ -15,6 +15,16 @@
 # pin over the 60 ps limit at TT sat on a net over 45 um or estimated over
 # 50 ps at TT (run record "Fourth back-end round").
 #
+# csvp_gate_masters (before the tree, from cts_pre.tcl, and in the repair on
+# a routed database): every clock gate of the RTL's cell,
+# ICGx1_ASAP7_75t_R, becomes CSVP_GATE_MASTER, of the same footprint. The
+# enable pin of the RVT gate asks for 57 to 80 ps of setup at the slow
+# corner for slews up to 80 ps, the SLVT gate's for 34 to 55 ps, and the
+# crossbar's stage gates at the top missed on their enables by up to
+# 113.6 ps with 70 to 78 ps of it in the gates' setup (run record "Fifth
+# back-end round"). The repair leaves the gates as they are, since their
+# outputs are clock nets.
+#
 # csvp_clone_gates (before the tree, from cts_pre.tcl): each clock gate in
 # CSVP_GATE_CLONES is cloned, one copy for each group of its registers,
 # bisected along the longer side until each group spans at most
@@ -547,4 +557,25 @@ proc csvp_aim_gates {} {
   }
   puts "Clock tree: $moved clock gates moved to another tap"
   return $moved
+}
+
+proc csvp_gate_masters {} {
+  if {![info exists ::env(CSVP_GATE_MASTER)] || $::env(CSVP_GATE_MASTER) eq ""} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $::env(CSVP_GATE_MASTER)]
+  if {$master eq "NULL"} {
+    error "clock tree: no master $::env(CSVP_GATE_MASTER) for CSVP_GATE_MASTER"
+  }
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+      if {![$inst swapMaster $master]} {
+        error "clock tree: cannot swap [$inst getName] to $::env(CSVP_GATE_MASTER)"
+      }
+      incr swapped
+    }
+  }
+  puts "Clock tree: $swapped clock gates swapped to $::env(CSVP_GATE_MASTER)"
+  return $swapped
 }

@@ -31,6 +31,7 @@ puts "Clock tree: [llength $::csvp_macro_clock_pins] macro clock pins taken off 
 # Wide clock gates cloned, one copy for each group of their registers
 # (clock_leaves.tcl), legalised and the new enable fan-out repaired
 source $::env(CSVP_ROOT)/flow/scripts/clock_leaves.tcl
+csvp_gate_masters
 if {[csvp_clone_gates] > 0} {
   estimate_parasitics -placement
   repair_design_helper

@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# Clock gates of the level's gate master (clock_leaves.tcl), where an
+# older tree left the RTL's cell
+source $::env(CSVP_ROOT)/flow/scripts/clock_leaves.tcl
+csvp_gate_masters
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)

@@ -1,0 +1,141 @@
+Fifth back-end round: cloned clock gates and the top aimed at the mean
+=====================================================================
+
+Runs: both partitions rebuilt from their placed databases of the fourth
+round (``make finish-LEVEL`` then ``make views-LEVEL``, side by side at
+``NUM_CORES = 6``) at commit ``1f43383``, whose flow differs from the
+fourth round's in the clock-tree stage alone; three trials of the top's
+clock tree on a copy of its placed database (``make cts-csvp
+FLOW_VARIANT=clone``, 3 or 4 threads) on the fourth round's partition
+views; and probes in ``sta`` and ``openroad`` on the clock-tree databases,
+named below. No RTL changed: the RTL is that of commit ``80d2901``. Stage
+timing is from each stage's ``reports/STAGE_timing.rpt`` (slow corner for
+setup, fast for hold, propagated clocks, 5% derates and the
+specification's uncertainty).
+
+What changed, and why
+---------------------
+
+Each change answers a miss of the fourth round (run record "Fourth
+back-end round"):
+
+- **Wide clock gates cloned** (``csvp_clone_gates`` in
+  ``flow/scripts/clock_leaves.tcl``, run from ``cts_pre.tcl`` before the
+  tree). A gate named in ``CSVP_GATE_CLONES`` gets a copy for each group of
+  its registers, bisected until a group spans at most
+  ``CSVP_GATE_CLONE_SPAN`` um and holds at most ``CSVP_GATE_CLONE_SINKS``
+  registers; every copy has the gate's clock, enable and test enable. The
+  bank clones its pass gate (267 registers into 28 copies) and its output
+  gate (151 into 8), the top its rank gate (736 into 51), all with groups
+  of at most 30 um and 32 registers. This replaces the fourth
+  round's 72 ps delay at those gates (``CSVP_GATE_DELAYS``), which moved
+  their registers late with them: the bank's paths out of them missed by
+  52.3 ps, ``pass_count`` stood 63.0 ps off the port registers' mean, and
+  the rank registers' scan inputs missed hold by up to 101.4 ps.
+- **Clock gates aimed** (``csvp_aim_gates``, after the leaf split): a gate
+  whose registers' mean arrival at the slow corner is more than
+  ``CSVP_GATE_AIM_TOLERANCE`` (20 ps) off its clock's register mean moves
+  to the tree buffer, within 50 um, whose arrival brings it nearest; a new
+  buffer beside the gate drives its clock pin, and tree buffers left
+  without loads are removed. The leaf split then runs again.
+- **Register files' clock buffers on a trunk** (``cts_post.tcl``): the
+  buffers beside the register files that share a tap now hang on one trunk
+  buffer beside the tap's driver, so that the tap's own net keeps its
+  load. In the fourth round the bank's eight such buffers brought a tap to
+  11 loads over 72 um, and a packer gate on it to 135.8 ps of clock slew.
+- **Hold margin 16 ps in the partitions** (``CSVP_HOLD_MARGIN``, 10 ps
+  before): the routed fourth round ended at +2.2 ps (tokenizer) and
+  -2.2 ps (bank) at FF, and inside the top a block's hold reads a few ps
+  worse than alone.
+- **Bank slew repair 30% under the limit after global routing**
+  (``CSVP_GRT_SLEW_MARGIN``): 16 pins of the routed fourth round reached up
+  to 328.9 ps against 320 with 20%.
+- **The top's tree aimed at the partitions' mean insertion.** The top took
+  a partition's insertion from its Liberty view's ``max_clock_tree_path``,
+  which is the latest register, not the mean. ``views.tcl`` now writes
+  ``NAME_CORNER.insertion`` with each view (the mean arrival of the
+  registers of each clock port, ``flow/scripts/view_insertion.tcl``), and
+  ``top_cts_post.tcl`` aims at it. On the fourth round's routed partitions
+  (``flow/scripts/view_insertion.tcl`` run on their ``6_final.odb`` and SS
+  SPEF):
+
+  ::
+
+     partition  clock     mean      latest (max_clock_tree_path)
+     bank       core_clk  415.1 ps  509.5 ps
+     tokenizer  core_clk  245.6 ps  280.4 ps
+     tokenizer  in_clk    257.9 ps  277.4 ps
+
+  so the fourth round's top clocked the banks' registers about 94 ps, and
+  the tokenizer's 20 to 35 ps, ahead of its own.
+- **The bank's stall and idle outputs leave the top 680 ps** (533 ps
+  before; ``constraints/csvp_bank.sdc``, ``signoff/csvp_bank.toml``, the
+  section Partitions of Timing constraints). See the top's trials below.
+- **The repair on the routed database** (``eco.tcl``) now reads the level's
+  SDC, so that a changed budget reaches it, and repairs setup to a 5 ps
+  margin (``CSVP_ECO_SETUP_MARGIN``).
+- **The top runs at 14 threads** (``NUM_CORES_csvp``; 8 before): it runs
+  alone once both partitions are routed.
+
+The bank's clock tree, step by step
+-----------------------------------
+
+A first tree of the cloned bank (``make cts-csvp_bank FLOW_VARIANT=clone``
+on a copy of the placed bank, at the commit before the gate aim) met setup
+after the tree's repair (+0.2 ps), but the tree builder had put three delay
+buffers ahead of some copies of the pass gate, and those copies' registers
+came late. Register clock arrivals at the slow corner (placement
+parasitics, ``all_registers -clock_pins`` grouped by name):
+
+::
+
+   tree                       all registers          pass_*                 pass_count*
+                              min / mean / max ps    min / mean / max ps    max ps
+   fourth round (gate delay)  402.4 / 446.4 / 543.0  471.0 / 496.5 / 543.0  536.0
+   cloned                     386.1 / 418.1 / 507.2  386.1 / 408.4 / 485.7  485.2
+   cloned, gates aimed        371.1 / 404.6 / 475.9  389.7 / 404.9 / 438.0  438.0
+
+The last row is the gate aim run on the cloned tree in a probe (20 gates
+moved); ``pass_count`` then stands 33.4 ps after the mean, under the port
+skew limit of 44.45 ps, where it stood 67 ps after it. The flow's own
+tree of the bank (commit ``1f43383``) moved the same 20 gates.
+
+The top's trials
+----------------
+
+Three trees of the top on a copy of its placed database (fourth round),
+with the fourth round's routed partition views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup after the tree's repair (slow)
+     - hold repair after the tree (fast)
+   * - 1: rank gate cloned, partitions aimed at their latest register
+     - -55.6 ps, 27 endpoints, worst ``u_bank2/m_axis_col_tready``
+     - 6,071 endpoints, TNS -74.0 ns, 10,482 buffers
+   * - 2: as 1, partitions aimed at their mean, gates aimed
+     - -113.6 ps, 102 endpoints, worst the enable of
+       ``g_bank[0].u_xbar_compact.u_first_gate`` from ``u_bank3/bank_stall``
+     - 5,462 endpoints, TNS -34.2 ns, 7,832 buffers
+   * - 3: as 2, all 20 gates of over 100 registers cloned (477 copies)
+     - -143.7 ps, 367 endpoints, worst the enable of a copy of
+       ``g_bank[0].u_xbar_compact.u_second_gate``
+     - 5,129 buffers
+
+Aiming the partitions at their mean took the top's hold repair from 74 to
+34 ns of negative slack and 10,482 to 7,832 buffers. It also took away the
+94 ps by which the banks' registers had run early, and showed the path
+that this had hidden: each bank's ``bank_stall`` leaves its pin 706.6 ps
+after the bank's clock pin (the stall flop clocked 17 ps after the bank's
+mean, its ``QN`` driving five loads at 192 ps of slew, 140.7 ps, then an
+inverter and the output buffer), and the top combines the four stalls and
+a status flag into the enable of the crossbar's stage gates. Those gates
+stand 250 to 300 ps ahead of their registers, and their enable pins ask
+for 70 to 78 ps of setup at the slow corner. Cloning them (trial 3) put
+their clocks 160 ps later, but the enable then reaches 477 copies, and its
+broadcast took 270 ps. The top keeps its gates single but for the rank
+gate, and the bank now leaves the top 680 ps of the stall (the bank met
+533 ps with 56.5 ps to spare at global route, ``sta`` on its
+``5_1_grt.odb``), which the repair on the routed bank takes up.
