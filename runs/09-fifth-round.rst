@@ -123,6 +123,11 @@ with the fourth round's routed partition views:
      - -143.7 ps, 367 endpoints, worst the enable of a copy of
        ``g_bank[0].u_xbar_compact.u_second_gate``
      - 5,129 buffers
+   * - 4: as 2, every clock gate in SLVT (39 gates, commit ``0350e43``)
+     - -21.8 ps, 6 endpoints: the enables of
+       ``g_bank[0].u_xbar_compact.u_first_gate`` and of a rank-gate copy,
+       and the status queue
+     - 5,620 endpoints, TNS -36.8 ns, 5,235 buffers
 
 Aiming the partitions at their mean took the top's hold repair from 74 to
 34 ns of negative slack and 10,482 to 7,832 buffers. It also took away the
@@ -139,3 +144,12 @@ broadcast took 270 ps. The top keeps its gates single but for the rank
 gate, and the bank now leaves the top 680 ps of the stall (the bank met
 533 ps with 56.5 ps to spare at global route, ``sta`` on its
 ``5_1_grt.odb``), which the repair on the routed bank takes up.
+
+The fourth trial swapped every clock gate from the RTL's RVT cell to its
+SLVT twin of the same footprint (``CSVP_GATE_MASTER``), whose enable asks
+for 34 to 55 ps of setup at the slow corner instead of 57 to 80 ps; the
+repair cannot resize a gate, whose output is a clock net. That took the
+top from -113.6 to -21.8 ps after the tree, with the bank's stall budget
+still at 533 ps in the views it read. The flow now swaps the gates before
+the tree, and the repair on a routed database swaps those of an older
+tree.
