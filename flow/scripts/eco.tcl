@@ -54,6 +54,15 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  # A swap to another threshold voltage of the same cell keeps its
+  # footprint and pins, so its wires stand
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x y old_master
+    if {[list $x $y] eq [$inst getLocation] &&
+        [regsub {_(R|L|SL)$} $old_master ""] eq [regsub {_(R|L|SL)$} [lindex $now 2] ""]} {
+      continue
+    }
+  }
   lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
