@@ -101,6 +101,9 @@ export CSVP_MACRO_CLOCK_LEAD = 80
 # Setup margin of the repair on the routed database (eco.tcl), in ps: the
 # reroute of the repaired nets takes back a little
 export CSVP_ECO_SETUP_MARGIN ?= 5
+# and splits clock leaves whose routed slew at the slow corner exceeds this
+# (ps): the clock-pin limit is 60 ps at the typical corner
+export CSVP_ECO_LEAF_SLEW ?= 65
 
 # Repairs of slew aim this far (percent) under the Liberty limit, because
 # the routed wires' slews came out up to 24% over the placed estimates (run

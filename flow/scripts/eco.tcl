@@ -26,6 +26,29 @@ global_route -start_incremental
 # older tree left the RTL's cell
 source $::env(CSVP_ROOT)/flow/scripts/clock_leaves.tcl
 csvp_gate_masters
+
+# Clock leaves whose routed slew at the slow corner exceeds
+# CSVP_ECO_LEAF_SLEW ps are split as at the tree (clock_leaves.tcl); the
+# tree's nets are held dont_touch, so the hold is lifted for the edit
+if {[info exists ::env(CSVP_ECO_LEAF_SLEW)] && $::env(CSVP_ECO_LEAF_SLEW) ne ""} {
+  set ::env(CSVP_LEAF_SLEW) $::env(CSVP_ECO_LEAF_SLEW)
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  csvp_split_leaves
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  foreach net [$block getNets] {
+    if {[string match csvp_leaf_net_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)
