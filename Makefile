@@ -154,10 +154,11 @@ grt-views-$(1):
 	rm -rf $(call run_dir,$(1))/views
 	mv $(call run_dir,$(1))/views.new $(call run_dir,$(1))/views
 
-# The whole sign-off run on the level's final files
+# The whole sign-off run on the level's final files (SIGNOFF_ARGS=--record
+# renews runs/signoff.csv once a level's run is clean)
 signoff-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml -D variant=$(FLOW_VARIANT) -j $$(SIGNOFF_CORES) \
-	  --out $(BUILD_DIR)/signoff/$(1)-$(FLOW_VARIANT)
+	  --out $(BUILD_DIR)/signoff/$(1)-$(FLOW_VARIANT) $$(SIGNOFF_ARGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 

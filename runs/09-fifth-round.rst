@@ -153,3 +153,99 @@ top from -113.6 to -21.8 ps after the tree, with the bank's stall budget
 still at 533 ps in the views it read. The flow now swaps the gates before
 the tree, and the repair on a routed database swaps those of an older
 tree.
+
+Partitions: clock tree, global and detailed route
+-------------------------------------------------
+
+Both partitions were built from their placed databases of the fourth round
+at commit ``1f43383`` (``make finish-LEVEL NUM_CORES=6``, side by side),
+so their gates are still the RTL's RVT cell; the bank's were swapped by
+the repair below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fifth round
+     - setup WNS / TNS (slow)
+     - hold WNS (fast)
+     - overflow / router violations
+     - utilization
+   * - tokenizer, after the tree
+     - -0.3 / -0.3 ps
+     - +2.8 ps
+     -
+     - 56.9%
+   * - tokenizer, global route
+     - +7.3 / 0 ps
+     - +16.0 ps
+     - 0
+     - 57.0%
+   * - tokenizer, routed
+     - +16.8 / 0 ps
+     - +8.3 ps
+     - 0 violations
+     - 57.0%
+   * - bank, after the tree
+     - +0.8 / 0 ps
+     - +12.9 ps
+     -
+     - 56.3%
+   * - bank, global route
+     - -1.1 / -1 ps
+     - +16.0 ps
+     - 0
+     - 57.0%
+   * - bank, routed
+     - -56.9 / -2,865 ps (194 endpoints)
+     - +10.8 ps
+     - 0 violations
+     - 57.0%
+
+The tokenizer's tree split 87 leaf nets (339 buffers) and moved no gate;
+its eight register-file clock pins hang on three trunk buffers. The bank's
+split 21 leaf nets (61 buffers) and moved 20 gates. Global routing left no
+overflow (tokenizer 166,206 um at 23.3% usage, bank 371,926 um at 39.6%).
+Detailed routing took 2 h 0 min (tokenizer) and 2 h 12 min (bank) at six
+threads, side by side, and ended with no violation at either level.
+
+The register files' clock pins reached the registers' mean rather than
+80 ps ahead of it (``CSVP_MACRO_CLOCK_LEAD``): the trunk and the buffer
+beside the macro take about 130 ps from the tap where 60 were allowed
+(tokenizer: tap at 234.1 ps, write clocks at 352.8 to 378.7 ps, register
+mean 365.4 ps). The hold repair at the register files' pins covers it;
+the lead is not met.
+
+The bank lost 56 ps between global and detailed routing, as in the fourth
+round, on the same paths from the pass registers into the packers (194
+endpoints). The clock-pin slews of ``g_packer[6]``'s leaves, which failed
+sign-off in the fourth round, read up to 110 ps at TT already on the global
+route (``sta`` with global-route parasitics): the leaves' drivers put out
+14 ps, and the wire to sinks 30 um away on a crowded corner of the bank
+takes the rest.
+
+Sign-off of the tokenizer
+-------------------------
+
+``signoff run signoff/csvp_tokenizer.toml -D variant=base -j 4 --record``
+(now ``make signoff-csvp_tokenizer SIGNOFF_ARGS=--record``), signoff 1.6d,
+both modes at SS, TT and FF, on the routed tokenizer and its views, 17
+minutes: **SIGNOFF PASS**, 27 checks passed, none open; not applicable:
+antenna (the kit has no rules), frozen, rebuilt, levels, goals, faults,
+and record, whose 16 figures it wrote to ``runs/signoff.csv``.
+
+::
+
+   setup WNS, func   SS +18.5 ps   TT +149.8 ps   FF +215.0 ps
+   hold WNS, func    SS +21.3 ps   TT +13.9 ps    FF +8.3 ps
+   shift mode        setup +472.2 ps (SS), hold +8.3 ps (FF)
+   clock-pin slew    34.1 ps at TT (limit 60; 64.1 ps in the fourth round)
+   port skew         34.8 ps core_clk, 35.8 ps in_clk (limits 44.45, 50)
+   IR drop           0.75% (limit 1%)
+   power             40.56 mW on the workload at TT
+   utilization       57.0%; wire 126,012 um; drc 0
+
+The clock-pin slew, the only miss of the fourth round, is met: the leaf
+split that counts the driver took the input queue's far leaves apart. The
+rows ``csvp_tokenizer:clocks`` and ``csvp_tokenizer:record`` are removed.
+Utilization stays over the plan's 52 +- 2 points (the project's own check;
+sign-off judges none).
