@@ -55,10 +55,16 @@ set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)
 repair_design_helper
 repair_timing_helper
 
-# Old cells stay where they are while the new ones are legalized
+# Old cells of their old size stay where they are while the new and
+# resized ones are legalized. A resized cell locked in place overlapped its
+# neighbours: the fifth round's repair of the bank routed clean and then
+# failed the placement check on 16 overlaps.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [regsub {_(R|L|SL)$} [lindex [dict get $before $name] 2] ""] eq
+      [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
