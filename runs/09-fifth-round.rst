@@ -249,3 +249,77 @@ split that counts the driver took the input queue's far leaves apart. The
 rows ``csvp_tokenizer:clocks`` and ``csvp_tokenizer:record`` are removed.
 Utilization stays over the plan's 52 +- 2 points (the project's own check;
 sign-off judges none).
+
+Sign-off of the routed bank, before its repair
+---------------------------------------------
+
+``make signoff-csvp_bank`` (``SIGNOFF_CORES = 4``, signoff 1.6d) on the
+routed bank before the repair, 26 minutes: FAIL only because the row
+``csvp_bank:electrical`` had nothing left under it (no data slew over the
+limit now; the row is removed); otherwise OPEN on slack, clocks and record.
+24 checks passed, among them drc, lvs, equiv, rtl, routing, crossings,
+bench, coverage, power and ir.
+
+::
+
+   setup WNS, func SS    -56.9 ps, 194 of 8,618 endpoints (pass registers into packers)
+   output setup, SS      -95.5 ps, u_skid.stall to bank_stall (the new 680 ps budget)
+   hold WNS              +10.8 ps (FF)
+   clock-pin slew        91.4 ps at TT on 58 of 3,990 pins, all on g_packer[6]'s leaves
+   port skew             94.0 ps at SS on 12 of 797 port registers, worst reset
+                         (459.5 ps against a mean of 365.6 ps, behind four of the
+                         tree builder's delay buffers)
+   IR drop               0.96% (limit 1%)
+   power                 47.06 mW on the workload at TT
+   utilization           57.0%; wire 304,555 um; drc 0
+
+The repair below answers the setup misses and the slews; the port skew of
+``reset`` and the other port registers on that branch is not among what it
+changes, and needs the gate aim's kind of move for port registers at the
+tree.
+
+Repair on the routed bank
+-------------------------
+
+``make eco-csvp_bank`` on the routed bank (``flow/scripts/eco.tcl`` at
+commit ``57f405a``, six threads) read the final SPEF at both corners and
+the bank's SDC with the new stall budget, and:
+
+- swapped the bank's 62 clock gates to SLVT (their wires stand);
+- split five leaves of ``g_packer[6]`` whose routed slew at the slow
+  corner was 72.4 to 95.1 ps (24 buffers);
+- repaired slew (9 nets, 8 buffers), setup and hold:
+
+::
+
+   Iter | Resized | Pin swaps |    WNS    | Worst
+      0 |       0 |         0 | -106.915  | bank_stall (the 680 ps budget)
+  final |     122 |         2 |   +5.065  | pass_count[31]/D
+   [INFO RSZ-0032] Inserted 135 hold buffers.
+   ECO: 248 changed cells, 520 nets to route again
+
+The route of the changed nets ended with no violation after 37 iterations
+(1 h 15 min; 3,417 violations after the first pass): the first repair on a
+routed database in this project to route clean. The filler placement that
+follows then failed its check, on 16 overlaps and 16 padding faults, and
+the session stopped before writing the database: the repair had locked
+every old cell in place while legalizing the new ones, resized cells
+included, and a cell grown in place overlaps its neighbour. ``eco.tcl``
+now locks only cells of their old size (a change of threshold voltage
+keeps the size). The repair was started again at commit ``ba163d9``; it
+had not finished when this round's record was written.
+
+For the next round
+------------------
+
+- Run the fixed repair on the bank through to its sign-off, and keep it in
+  the release (``RELEASE_ECO = csvp_bank``) once it passes.
+- Port registers at the tree: move the branch of a port register whose
+  arrival lies more than the port-skew limit from the port registers' mean
+  (the bank's ``reset`` at +94 ps).
+- The register files' clock lead: aim the trunk at its buffers' arrival
+  rather than assume 30 ps a buffer.
+- The top: build its tree on this round's views (mean aim, SLVT gates, the
+  bank's 680 ps stall budget), then route, sign off, and run flat timing,
+  scan shift, ``make top-ir`` and ``make top-ir-bad``, and hand-off.
+- Utilization: both partitions at 57.0% against 52 +- 2 points.

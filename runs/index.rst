@@ -339,3 +339,43 @@ run stopped before global routing.
      -
      - 72.6% of the die
      - 08-fourth-round.rst
+   * - tokenizer back end 5, cloned-gate flow
+     - ``csvp_tokenizer``
+     - GDS, sign-off PASS
+     - +18.5
+     - 0
+     - 0
+     - 0
+     - 0
+     - 57.0% utilization
+     - 09-fifth-round.rst
+   * - bank back end 5, cloned-gate flow
+     - ``csvp_bank``
+     - GDS
+     - -56.9
+     - -2,865
+     - 0
+     - 0
+     - 0
+     - 57.0% utilization
+     - 09-fifth-round.rst
+   * - bank back end 5, repair on the routed database
+     - ``csvp_bank``
+     - routed clean; placement check failed (16 overlaps), not written
+     - +5.1 (before routing)
+     -
+     -
+     -
+     - 0
+     -
+     - 09-fifth-round.rst
+   * - top trial trees 1 to 4, fourth round's views
+     - ``csvp``
+     - clock tree
+     - -21.8 (trial 4)
+     - -79 (trial 4)
+     - 0
+     -
+     -
+     - 72.2% of the die
+     - 09-fifth-round.rst

@@ -16,44 +16,52 @@ The picture is the routed top of the third back-end round
 `build/csvp/base/results/6_final.odb`. Partitions are drawn as blocks, and the
 magenta strips are the placement blockages that keep the plain channels free.
 The placed tokenizer and bank are in `doc/images/`, and so are the routed
-partitions of the fourth back-end round (`csvp_tokenizer_route.png`,
-`csvp_bank_route.png`, written by `make image-LEVEL STAGE=6_final`,
-runs/08-fourth-round.rst).
+partitions (`csvp_tokenizer_route.png`, the signed-off tokenizer of the
+fifth back-end round, and `csvp_bank_route.png`, the fourth round's bank;
+written by `make image-LEVEL STAGE=6_final`).
 
 ## Status
 
-**RTL freeze** is declared at commit `80d2901`: the runs of the third and
-fourth back-end rounds call for no further RTL change (their misses are
+**RTL freeze** is declared at commit `80d2901`: the runs of the third,
+fourth and fifth back-end rounds call for no further RTL change (their misses are
 physical, or are the listed size miss). From here an RTL change needs a
 reason from a report, the review or a failing test, recorded in `runs/`.
 
-This is the trial netlist in its fourth back-end round
-(runs/08-fourth-round.rst). It is **not signed off**. In this round every
-level was rebuilt from an empty build folder: both partitions to GDS and
-through a whole sign-off run, the top floorplanned on the partitions'
-routed abstracts and built through its clock tree and global route. The
-top's detailed route and sign-off run were not started in this round (the
-partitions' detailed routes alone took 1 h 49 min and 1 h 56 min at six
-threads). The top's last routed and signed-off state is the third round's
-(runs/07-third-round.rst).
+This is the trial netlist in its fifth back-end round
+(runs/09-fifth-round.rst). The **tokenizer is signed off** (SIGNOFF PASS);
+the bank and the top are not. In this round both partitions were rebuilt
+from their placed databases with a new clock-tree stage: the wide clock
+gates cloned per register group instead of delayed, gates moved to taps
+that clock their registers at the mean, the register files' clock buffers
+on a trunk, and 16 ps of hold margin. The top's tree now aims each
+partition's mean register insertion (it had aimed the latest register,
+which put the banks' registers 94 ps ahead of the top's), and every clock
+gate is an SLVT cell. The top was taken through trial trees on the
+fourth round's views only; its last routed and signed-off state is the
+third round's (runs/07-third-round.rst).
 
-- **Tokenizer**: routed with no violation; meets setup (+16.8 ps) and hold
-  (+2.2 ps) in both modes at every corner, passes drc, lvs, equivalence,
-  gate simulation, IR drop (0.75%), data slew and port skew. Open: clock-pin
-  slew, 64.1 ps at TT on 12 of 5,076 pins (limit 60). The new leaf edit,
-  run to global route on a copy, leaves no clock pin over 55 ps there
-  (22 in the base run); not yet routed.
-- **Bank**: routed with no violation; passes 24 checks. Open: setup
-  -52.3 ps on 214 endpoints (the pass gate's delay moved its registers
-  late), hold -2.2 ps at FF on 4, clock-pin slew 76.5 ps, port skew 63.0
-  ps, 16 data slews up to 328.9 ps.
-- **Top**: floorplan check passes on the placed database (die 406.512 x
-  214.11 um, core rows inside both edges, M8 at three straps a rail per
-  bump pitch). After its tree (every partition pin within 12.3 ps of its
-  aim) and global route: no overflow, hold met at both corners after
-  11,364 hold buffers, setup -75.5 ps on 5 endpoints, the column streams'
-  `tready` into the banks, where the two levels' budgets for that pin do
-  not add up. Not routed in detail in this round.
+- **Tokenizer**: SIGNOFF PASS, 27 checks, both modes at SS, TT and FF:
+  setup +18.5 ps, hold +8.3 ps (FF), clock-pin slew 34.1 ps, port skew
+  35.8 ps, IR drop 0.75%, 40.56 mW, no DRC marker. Figures in
+  `runs/signoff.csv`.
+- **Bank**: routed with no violation; setup -56.9 ps at SS on 194
+  endpoints, lost between global and detailed routing on the paths from
+  the pass registers into the packers. The repair on the routed database
+  met setup (+5.1 ps on extracted parasitics), took the stall output to
+  the new 680 ps budget and split the leaves of `g_packer[6]`, and its
+  route ended with no violation; the placement check then failed on 16
+  overlaps of cells it had grown in place. The fix is committed and the
+  repair runs again. The routed bank's sign-off run before the repair is
+  OPEN on slack, clocks (clock-pin slew 91.4 ps on `g_packer[6]`'s leaves,
+  which the repair splits; port skew 94.0 ps at `reset`) and record; 24
+  checks pass, data slews among them.
+- **Top**: floorplanned, placed and globally routed in the fourth round
+  (no overflow, setup -75.5 ps). A trial tree on the fourth round's views
+  with this round's flow (mean aim, rank gate cloned, SLVT gates) ends
+  its repair at -21.8 ps on 6 endpoints (the banks' stall into the
+  crossbar's gates and the status queue) with 5,235 hold buffers, against
+  -55.6 ps and 10,482 buffers for the fourth round's tree. The bank now
+  leaves the top 680 ps of its stall output (533 before).
 
 Open items stand in `signoff/pending`; each names its figure and cause.
 
@@ -71,8 +79,9 @@ Closed:
   (each scan input now buffered at its port), and placement of every level
 - the scan shift simulation of all 20 chains on the final netlists of all
   three levels (`make scan-shift`, third round, doc/scan.rst)
-- both partitions routed with no router violation, streamed to GDS and
-  through a whole sign-off run in this round; the top routed, merged and
+- the tokenizer: routed, streamed to GDS and signed off (SIGNOFF PASS,
+  fifth round); the bank routed with no router violation and through a
+  whole sign-off run; the top routed, merged and
   signed off once in the third round; flat timing of the third round's
   routed hierarchy (`make flat-timing`, doc/flat_timing.rst); hand-off views
   of every level (`make handoff`, third round)
@@ -81,13 +90,14 @@ Open:
 
 - the top's own cell count is over the size bar (53,650 routed in the third
   round, against 45,000)
-- the top's detailed route, final report, sign-off run, flat timing, scan
-  shift and own drop check on the fourth round's floorplan; `make signoff`
+- the top's tree on this round's partition views, its detailed route,
+  final report, sign-off run, flat timing, scan shift and own drop check
+  on the fourth round's floorplan; `make signoff`
   has not run as one from a clean checkout (its partitions' part, `make
   release-build`, has: runs/08-fourth-round.rst)
-- the bank's setup, hold, port skew and clock slew (above); clock-pin slew
-  at the tokenizer; the top's misses of the third round (setup -49.9 ps,
-  hold -9.4 ps, clock slew, data slew) stand until it is signed off again
+- the bank's setup (above), and its repaired database, views and sign-off
+  run; the top's misses of the third round (setup -49.9 ps, hold -9.4 ps,
+  clock slew, data slew) stand until it is signed off again
 - the sign-off command's drop at the top injects each hardened partition's
   power along one column at its centre ('tool:' row `csvp:ir`). The
   project's own check with the current spread over the partitions' vias
@@ -98,14 +108,15 @@ Open:
   cannot add a repeater stage
 - the spine, widened to 125.9 um while the chains were misordered, can now
   be narrowed
-- routed utilization of 55.8% (tokenizer) and 56.2% (bank) against the
+- routed utilization of 57.0% (tokenizer and bank, fifth round) against the
   plan's 52 +- 2 points; the outlines at 52% are in runs/08-fourth-round.rst
-- the repair on routed databases (`make eco-LEVEL`) left 550 router
-  violations on the tokenizer in the third round and is off by default; on
-  a copy of the fourth round's bank it took setup from -52.3 to -2.2 ps
-  before routing, then its route stopped on a pin without access point and
-  its fallback reroute of 16,152 nets was stopped unfinished
-  (runs/08-fourth-round.rst)
+- the register files are clocked at the registers' mean rather than the
+  80 ps ahead that `CSVP_MACRO_CLOCK_LEAD` asks (the trunk and buffer take
+  about 130 ps, runs/09-fifth-round.rst)
+- the repair on routed databases (`make eco-LEVEL`) is off by default in the
+  release (`RELEASE_ECO`): on the fifth round's bank it routed clean for
+  the first time and then failed the placement check on cells it had grown
+  in place; that is fixed and not yet run through (runs/09-fifth-round.rst)
 - three surviving mutants (top 90, bank 91 and 98) change only timing that
   the interface does not fix
 - the ECO revision
@@ -114,28 +125,30 @@ Open:
 
 Figures name their run record in `runs/`; "bench" figures are from
 `signoff run signoff/csvp.toml --only bench` at commit `65a404c`. The
-fourth round's figures (runs/08-fourth-round.rst) come from one build from
-an empty build folder: the partitions from the flow at commit `bf5a5ce`,
-their sign-off runs from the RTL and configuration of that commit (RTL of
-`80d2901`), and the top's floorplan, placement, tree and global route from
-the flow at commit `47378e7`. The third round's (runs/07-third-round.rst)
-come from the flow at commits `3485872` and `528da63`.
+fifth round's partition figures (runs/09-fifth-round.rst) come from the
+partitions rebuilt from their placed databases with the flow at commit
+`1f43383` and signed off with the configuration of commit `f05015d`
+(RTL of `80d2901`); its top figures are trial trees on a copy of the
+fourth round's placed top. The fourth round's (runs/08-fourth-round.rst)
+come from the flow at commits `bf5a5ce` (partitions) and `47378e7` (top's
+floorplan to global route), the third round's (runs/07-third-round.rst)
+from commits `3485872` and `528da63`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.8 ps, bank -52.3 ps (fourth round); top -49.9 ps, flat -48.2 ps (third round) | runs/08-fourth-round.rst, runs/07 |
-| in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer's worst setup path is on in_clk, +16.8 ps; top placed +160.1 ps (fourth round) | runs/08-fourth-round.rst |
-| hold | met | sign-off at FF: tokenizer +2.2 ps, bank -2.2 ps (fourth round); top -0.2 ps (-9.4 ps at SS), flat -25.4 ps (third round) | runs/08-fourth-round.rst, runs/07 |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +18.5 ps (PASS), bank -56.9 ps before its repair (fifth round); top -49.9 ps, flat -48.2 ps (third round) | runs/09-fifth-round.rst, runs/07 |
+| in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer met on both clocks, worst +18.5 ps (fifth round); top placed +160.1 ps (fourth round) | runs/09-fifth-round.rst, runs/08 |
+| hold | met | sign-off at FF: tokenizer +8.3 ps, bank +10.8 ps (fifth round); top -0.2 ps (-9.4 ps at SS), flat -25.4 ps (third round) | runs/09-fifth-round.rst, runs/07 |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
 | cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties (third round) | runs/01-first-synthesis.rst, runs/07 |
-| utilization | 52% per partition | routed 55.8% (tokenizer), 56.2% (bank) | runs/08-fourth-round.rst |
-| SLVT share | at most 32% | routed: tokenizer 6.1%, bank 19.6%; top 7.2% after its tree (fourth round) | `make check-floorplan-LEVEL`, runs/08 |
+| utilization | 52% per partition | routed 57.0% (tokenizer and bank, fifth round) | runs/09-fifth-round.rst |
+| SLVT share | at most 32% | routed: tokenizer 5.9%, bank 19.1% (fifth round, `reports/6_final_timing.rpt`); top 7.7% after its trial tree 4 | runs/09-fifth-round.rst |
 | channels | at most 12 um | 6 um between banks and at the die edges, 6.2 um across the tokenizer's north end | doc/floorplan.rst |
 | layers | partitions M1-M6, top M1-M7 | checked on the routed partitions and the placed top (fourth round) | `make check-floorplan-LEVEL` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75% VDD, 0.72% VSS; bank 0.64% VDD, 0.97% VSS (fourth round); top: sign-off 14.48% VDD ('tool:' row), own check with the current spread 5.59% on the third round's grid | runs/08-fourth-round.rst, doc/top_ir.rst |
-| power | | workload at TT: tokenizer 40.48 mW, bank 46.65 mW (fourth round) | runs/08-fourth-round.rst |
+| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off, fifth round: tokenizer 0.75%, bank 0.96%; top: sign-off 14.48% VDD ('tool:' row), own check with the current spread 5.59% on the third round's grid | runs/09-fifth-round.rst, doc/top_ir.rst |
+| power | | workload at TT: tokenizer 40.56 mW, bank 47.06 mW (fifth round) | runs/09-fifth-round.rst |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
 
