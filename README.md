@@ -168,8 +168,9 @@ It runs the model's tests, the function checks of sign-off at every level
 (design, bench, coverage, mutants), the bank through global placement with
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
-four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `d042a4c` it took 18 minutes 2
-seconds of wall time on 15 cores, with nothing else running.
+four-state reset run and the scan shift check on its failing case. From a clean checkout of commit `a07cb41` it took 17 minutes 21
+seconds of wall time on 15 cores, with the bank's routed repair running
+beside it at six threads.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
 check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEVEL` and
