@@ -104,6 +104,13 @@ export CSVP_ECO_SETUP_MARGIN ?= 5
 # and splits clock leaves whose routed slew at the slow corner exceeds this
 # (ps): the clock-pin limit is 60 ps at the typical corner
 export CSVP_ECO_LEAF_SLEW ?= 65
+# and moves registers on port paths further than this (ps, slow corner)
+# from their clock's register mean to another tap (port_registers.tcl):
+# sign-off holds them within 5% of the period, 44.45 ps
+export CSVP_PORT_AIM_TOLERANCE ?= 30
+# Input ports that the function mode holds by case analysis: they are on no
+# port path there
+export CSVP_PORT_AIM_CONSTANT ?= scan_en
 
 # Repairs of slew aim this far (percent) under the Liberty limit, because
 # the routed wires' slews came out up to 24% over the placed estimates (run

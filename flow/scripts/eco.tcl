@@ -27,26 +27,35 @@ global_route -start_incremental
 source $::env(CSVP_ROOT)/flow/scripts/clock_leaves.tcl
 csvp_gate_masters
 
-# Clock leaves whose routed slew at the slow corner exceeds
-# CSVP_ECO_LEAF_SLEW ps are split as at the tree (clock_leaves.tcl); the
-# tree's nets are held dont_touch, so the hold is lifted for the edit
+# Port registers off their clock's mean move to another tap
+# (port_registers.tcl), and clock leaves whose routed slew at the slow
+# corner exceeds CSVP_ECO_LEAF_SLEW ps are split as at the tree
+# (clock_leaves.tcl); the tree's nets are held dont_touch, so the hold is
+# lifted for the edits
+source $::env(CSVP_ROOT)/flow/scripts/port_registers.tcl
+set ::csvp_port_aim_left {}
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held [$net getName]
+  }
+}
+csvp_aim_port_registers
 if {[info exists ::env(CSVP_ECO_LEAF_SLEW)] && $::env(CSVP_ECO_LEAF_SLEW) ne ""} {
   set ::env(CSVP_LEAF_SLEW) $::env(CSVP_ECO_LEAF_SLEW)
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      lappend held $net
-    }
-  }
   csvp_split_leaves
-  foreach net $held {
+}
+# by name, since the edits remove tree buffers and their nets
+foreach name $held {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
     $net setDoNotTouch 1
   }
-  foreach net [$block getNets] {
-    if {[string match csvp_leaf_net_* [$net getName]]} {
-      $net setDoNotTouch 1
-    }
+}
+foreach net [$block getNets] {
+  if {[string match csvp_leaf_net_* [$net getName]] || [string match csvp_port_aim_net_* [$net getName]]} {
+    $net setDoNotTouch 1
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
@@ -148,6 +157,13 @@ proc csvp_destroy_wires {nets} {
   }
 }
 
+# and the leaf nets that port registers left (port_registers.tcl)
+foreach name $::csvp_port_aim_left {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 csvp_destroy_wires $touched
 puts "ECO: [llength $changed] changed cells, [dict size $touched] nets to route again"
 global_route -end_incremental
