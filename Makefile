@@ -1,10 +1,11 @@
 # Physical-design flow of the three levels, one build folder per level and variant
 
 # Threads of each flow run. The router's result depends on it, so it stays
-# pinned: the partitions are built at 6, side by side, and the top, which
-# runs alone once both are routed, at 14 (8 in the fourth round).
+# pinned: the partitions are built at 6, side by side, and the top at 8,
+# which leaves room for a partition's repair beside it on 15 cores (the
+# sixth round routed the top so).
 NUM_CORES ?= 6
-NUM_CORES_csvp ?= 14
+NUM_CORES_csvp ?= 8
 level_cores = $(or $(NUM_CORES_$(1)),$(NUM_CORES))
 FLOW_VARIANT ?= base
 PYTHON ?= python3
@@ -42,7 +43,7 @@ help:
 	@echo "make check-floorplan-bad                            the check on a broken bank"
 	@echo "make image-LEVEL [STAGE=3_place]                   placement picture in reports/"
 	@echo "make timing-modes-LEVEL [STAGE=3_place]            setup in each mode at the slow corner"
-	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | views-LEVEL"
+	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | gds-LEVEL | views-LEVEL"
 	@echo "make grt-views-LEVEL                               early views from global routing"
 	@echo "make signoff-LEVEL                                  the whole sign-off run of a level"
 	@echo "make signoff                                        every level to GDS, signed off and checked"
@@ -107,7 +108,7 @@ orfs_backend = test -f $(call placed,$(1)).odb && $(call orfs,$(1)) \
 	$(foreach stage,$(KEEP),-o $(call run_dir,$(1))/results/$(stage).odb -o $(call run_dir,$(1))/results/$(stage).sdc)
 
 define backend_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) eco-$(1) views-$(1) grt-views-$(1) signoff-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) eco-$(1) gds-$(1) views-$(1) grt-views-$(1) signoff-$(1)
 cts-$(1):
 	$(call orfs_backend,$(1)) cts
 grt-$(1):
@@ -122,6 +123,12 @@ finish-$(1):
 eco-$(1):
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(call orfs,$(1)) do-6_report do-gds
+
+# The level's GDS merged again, with the partitions' current layouts at the
+# top (views replaced after the top's final stage)
+gds-$(1):
+	test -f $(call run_dir,$(1))/results/6_final.odb
+	$(call orfs,$(1)) do-gds
 
 # Views of the routed level for the top and sign-off, in views/ beside
 # results/, one session a corner. The set is written into views.new/ and

@@ -32,15 +32,17 @@ release-build:
 	$(MAKE) release-csvp
 
 # Routed, views written. The repair on the routed database (eco-LEVEL) runs
-# only for the levels in RELEASE_ECO: on the tokenizer's third round it left
-# 550 router violations after a pin lost its access point (run record
-# "Third back-end round"), so no level takes it by default.
-RELEASE_ECO ?=
+# only for the levels in RELEASE_ECO, in two passes: the first pass times
+# the clock nets that it adds (port registers moved, leaves split) without
+# wires, and on the sixth round's bank their routed wires cost the stall
+# output 16.3 ps (run record "Sixth back-end round"); the second repairs on
+# the first pass's extracted parasitics.
+RELEASE_ECO ?= csvp_bank
 define release_rules
 release-$(1):
 	$(MAKE) place-$(1)
 	$(MAKE) finish-$(1)
-	$(if $(filter $(1),$(RELEASE_ECO)),$(MAKE) eco-$(1))
+	$(if $(filter $(1),$(RELEASE_ECO)),$(MAKE) eco-$(1) && $(MAKE) eco-$(1))
 	$(MAKE) views-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call release_rules,$(level))))
