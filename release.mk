@@ -32,17 +32,20 @@ release-build:
 	$(MAKE) release-csvp
 
 # Routed, views written. The repair on the routed database (eco-LEVEL) runs
-# only for the levels in RELEASE_ECO, in two passes: the first pass times
-# the clock nets that it adds (port registers moved, leaves split) without
-# wires, and on the sixth round's bank their routed wires cost the stall
-# output 16.3 ps (run record "Sixth back-end round"); the second repairs on
-# the first pass's extracted parasitics.
+# only for the levels in RELEASE_ECO, RELEASE_ECO_PASSES times, each pass on
+# the previous pass's final SPEF. A pass times the clock nets that it adds
+# (port registers moved, leaves split) without wires: on the sixth round's
+# bank the first pass routed clean and its final report then missed the
+# stall output by 16.3 ps; a second pass ended at -8.7 ps but left 590
+# router violations after two stops on pins without access (DRT-1231), so
+# the release keeps one pass (run record "Sixth back-end round").
 RELEASE_ECO ?= csvp_bank
+RELEASE_ECO_PASSES ?= 1
 define release_rules
 release-$(1):
 	$(MAKE) place-$(1)
 	$(MAKE) finish-$(1)
-	$(if $(filter $(1),$(RELEASE_ECO)),$(MAKE) eco-$(1) && $(MAKE) eco-$(1))
+	$(if $(filter $(1),$(RELEASE_ECO)),for pass in $$$$(seq $(RELEASE_ECO_PASSES)); do $(MAKE) eco-$(1) || exit 1; done)
 	$(MAKE) views-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call release_rules,$(level))))
