@@ -379,3 +379,33 @@ run stopped before global routing.
      -
      - 72.2% of the die
      - 09-fifth-round.rst
+   * - bank repair, first pass (kept)
+     - ``csvp_bank``
+     - routed, repaired on the routed database
+     - -16.3 (final report); sign-off -15.0 (stall output), -3.4 inside
+     - -32.3
+     - 0
+     -
+     - 0
+     - 57.2%
+     - 10-sixth-round.rst
+   * - bank repair, second pass (set aside)
+     - ``csvp_bank``
+     - routed, repaired again
+     - -8.7 (final report)
+     - -16.2
+     - 0
+     -
+     - 590 router violations
+     - 57.2%
+     - 10-sixth-round.rst
+   * - top 6, tree to GDS and sign-off
+     - ``csvp``
+     - routed, GDS, sign-off FAIL
+     - -5.8 (sign-off)
+     - -14.4
+     - 12 at FF (-4.2)
+     - 0
+     - 0 router violations; drc passed
+     - 72.3% of the core
+     - 10-sixth-round.rst
