@@ -1,11 +1,11 @@
 # Physical-design flow of the three levels, one build folder per level and variant
 
 # Threads of each flow run. The router's result depends on it, so it stays
-# pinned: the partitions are built at 6, side by side, and the top at 8,
-# which leaves room for a partition's repair beside it on 15 cores (the
-# sixth round routed the top so).
+# pinned: the partitions are built at 6, side by side, and the top at 10,
+# which leaves room for a partition's sign-off run (make signoff) beside it
+# on 15 cores. The sixth round routed the top at 8 in 1 h 44 min and 31 GB.
 NUM_CORES ?= 6
-NUM_CORES_csvp ?= 8
+NUM_CORES_csvp ?= 10
 level_cores = $(or $(NUM_CORES_$(1)),$(NUM_CORES))
 FLOW_VARIANT ?= base
 PYTHON ?= python3

@@ -17,19 +17,53 @@ RELEASE_CHECKS = $(BUILD_DIR)/release
 
 .PHONY: signoff release-build release-checks handoff $(foreach level,$(LEVELS),release-$(level) handoff-$(level))
 
-signoff: release-build
-	$(MAKE) $(foreach level,$(LEVELS),signoff-$(level))
-	$(MAKE) release-checks
+# make signoff runs its steps as make jobs, each step as soon as what it
+# reads exists: the two partitions side by side (NUM_CORES threads each);
+# each partition's sign-off run as soon as it is built, beside the rest
+# (RELEASE_BESIDE_CORES jobs); the top once both partitions' views exist;
+# the top's sign-off run with the checks that need only its layout beside
+# it (RELEASE_TOP_SIGNOFF_CORES jobs); and the top's drop check last, since it reads the power figures of
+# all three sign-off runs. Each step's log and elapsed time go to
+# build/release/, the times into times.txt.
+RELEASE_BESIDE_CORES ?= 3
+RELEASE_TOP_SIGNOFF_CORES ?= 8
+RELEASE_STEPS = $(foreach level,$(LEVELS),release-step-build-$(level) release-step-signoff-$(level)) \
+  release-step-layout-checks release-step-top-ir
+release_step = mkdir -p $(RELEASE_CHECKS); start=`date +%s`; \
+  echo "$(1) started `date -u +%FT%TZ`" >> $(RELEASE_CHECKS)/times.txt; \
+  $(2) > $(RELEASE_CHECKS)/$(1).log 2>&1; status=$$$$?; \
+  echo "$(1) $$$$(( `date +%s` - start )) s exit $$$$status" >> $(RELEASE_CHECKS)/times.txt; \
+  tail -n 3 $(RELEASE_CHECKS)/$(1).log; exit $$$$status
 
-# The two partitions are built side by side (two runs of NUM_CORES threads),
-# each in a make of its own so that one's failure stops the release.
+signoff:
+	mkdir -p $(RELEASE_CHECKS)
+	echo "signoff started `date -u +%FT%TZ` at commit `git rev-parse --short HEAD`" >> $(RELEASE_CHECKS)/times.txt
+	$(MAKE) floorplan-files
+	start=`date +%s`; $(MAKE) -j 8 $(RELEASE_STEPS); status=$$?; \
+	  echo "signoff $$(( `date +%s` - start )) s exit $$status" >> $(RELEASE_CHECKS)/times.txt; exit $$status
+
+define release_step_rules
+.PHONY: release-step-build-$(1) release-step-signoff-$(1)
+release-step-build-$(1): $(if $(filter csvp,$(1)),$(foreach level,$(PARTITIONS),release-step-build-$(level)))
+	$(call release_step,build-$(1),$(MAKE) -j1 release-$(1))
+release-step-signoff-$(1): release-step-build-$(1)
+	$(call release_step,signoff-$(1),$(MAKE) -j1 signoff-$(1) SIGNOFF_CORES=$(if $(filter csvp,$(1)),$(RELEASE_TOP_SIGNOFF_CORES),$(RELEASE_BESIDE_CORES)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call release_step_rules,$(level))))
+
+define release_check_rules
+.PHONY: release-step-layout-checks release-step-top-ir
+release-step-layout-checks: release-step-build-csvp
+	$(call release_step,layout-checks,$(MAKE) -j1 release-layout-checks)
+release-step-top-ir: $(foreach level,$(LEVELS),release-step-signoff-$(level))
+	$(call release_step,top-ir,$(MAKE) -j1 top-ir)
+endef
+$(eval $(release_check_rules))
+
+# The partitions side by side, then the top, without sign-off runs
 release-build:
 	$(MAKE) floorplan-files
-	pids=""; for level in $(PARTITIONS); do \
-	  $(MAKE) release-$$level > $(BUILD_DIR)/release-$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -n 5 $(foreach level,$(PARTITIONS),$(BUILD_DIR)/release-$(level).log); exit $$status
-	$(MAKE) release-csvp
+	$(MAKE) -j 2 release-step-build-csvp
 
 # Routed, views written. The repair on the routed database (eco-LEVEL) runs
 # only for the levels in RELEASE_ECO, RELEASE_ECO_PASSES times, each pass on
@@ -41,19 +75,36 @@ release-build:
 # the release keeps one pass (run record "Sixth back-end round").
 RELEASE_ECO ?= csvp_bank
 RELEASE_ECO_PASSES ?= 1
+#
+# A release that stopped is taken up again by make signoff: the flow's stages
+# are files, a repair pass leaves results/6_eco_pass_N.done newer than the
+# routed database, and views newer than the final database stand, so that
+# neither the repair runs twice nor new views restart the top's tree.
+release_fresh = test -f $(call run_dir,$(1))/$(2) -a $(call run_dir,$(1))/$(2) -nt $(call run_dir,$(1))/$(3)
 define release_rules
 release-$(1):
 	$(MAKE) place-$(1)
 	$(MAKE) finish-$(1)
-	$(if $(filter $(1),$(RELEASE_ECO)),for pass in $$$$(seq $(RELEASE_ECO_PASSES)); do $(MAKE) eco-$(1) || exit 1; done)
-	$(MAKE) views-$(1)
+	$(if $(filter $(1),$(RELEASE_ECO)),for pass in $$$$(seq $(RELEASE_ECO_PASSES)); do \
+	  if $(call release_fresh,$(1),results/6_eco_pass_$$$$pass.done,results/5_route.odb); then \
+	    echo "release: repair pass $$$$pass of $(1) stands"; continue; fi; \
+	  $(MAKE) eco-$(1) && touch $(call run_dir,$(1))/results/6_eco_pass_$$$$pass.done || exit 1; done)
+	if $(call release_fresh,$(1),views/$(1)_FF.lib,results/6_final.odb) && \
+	   $(call release_fresh,$(1),views/$(1).gds,results/6_final.gds) && \
+	   test "`cat $(call run_dir,$(1))/views/SOURCE`" = 6_final; then \
+	  echo "release: views of $(1) stand"; else $(MAKE) views-$(1); fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call release_rules,$(level))))
 
-# The project's own checks on the final databases. top-ir reads the power
-# figures of the sign-off runs, so it comes after them.
-release-checks:
+# The project's own checks on the final databases (release-checks runs them
+# one after another; make signoff runs those that need only the layout
+# beside the top's sign-off run). top-ir reads the power figures of the
+# sign-off runs, so it comes after them.
+release-checks: release-layout-checks
 	$(MAKE) top-ir
+
+.PHONY: release-layout-checks
+release-layout-checks:
 	$(MAKE) scan-shift
 	$(MAKE) flat-timing
 	$(MAKE) latency

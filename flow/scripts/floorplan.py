@@ -59,6 +59,14 @@ SCAN_AREA = 0.3645 - 0.2916
 PLACEMENT_GROWTH = {"csvp_tokenizer": 1.08, "csvp_bank": 1.01, "csvp": 1.04}
 ROUTING_GROWTH = 1.05
 
+# Routed area of each partition's standard cells with their taps, in um2,
+# from the sign-off runs' utilization figure: the tokenizer of the fifth
+# back-end round and the bank after its repair on the routed database in the
+# sixth. Sized from the synthesis estimate above, the routed partitions came
+# out at 57.0% and 57.2% against 52%; their outlines are now sized from these
+# areas (run record "Sixth back-end round", section "Outlines at 52%").
+ROUTED_CELLS = {"csvp_tokenizer": 3756.4, "csvp_bank": 4905.3}
+
 MACROS = {
     "fakeregfile_64x64": (8.36, 28.0),
     "fakeregfile_128x64": (8.36, 33.6),
@@ -138,6 +146,9 @@ def tap_area(width, height):
 
 def partition_width(level, height, macro_area):
     core_height = height - 2 * CORE_MARGIN
+    if level in ROUTED_CELLS:
+        width = (ROUTED_CELLS[level] + macro_area) / UTILIZATION / core_height
+        return snap_up(width + 2 * CORE_MARGIN, SITE)
     width = 10.0
     for _ in range(20):
         cells = routed_area(level) + tap_area(width, core_height)
