@@ -10,7 +10,15 @@ file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_b
 
 # The final report's parasitics, read for each corner. The database is
 # written before any extraction in this session, because extraction drops
-# the router's patches.
+# the router's patches. Ahead of them, every net gets a placement estimate,
+# which the SPEF then replaces on the nets it holds: a net that the edits or
+# the repair add is timed with its estimated wire, not with none. With the
+# SPEF alone, a new clock buffer 40 um from four registers clocked them
+# 9.6 ps early (probe on the seventh round's placed bank), and the sixth
+# round's first pass left the bank's stall output 16.3 ps short behind the
+# clock net it added (run record "Sixth back-end round").
+set_wire_rc -clock -layer $::env(CSVP_CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
