@@ -173,10 +173,15 @@ $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 # placed database. Each view is written in a session with its corner alone,
 # because with both loaded the fast view gets the slow clock-to-output. A
 # placed block has no clock tree yet, so its views get an ideal clock.
+# Once a partition has views of its own (views/), the top reads those, and
+# the partition's placement is left alone.
 define abstract_rules
 .PHONY: abstract-$(1)
-abstract-$(1): place-$(1)
-	@if [ ! -f $(call run_dir,$(1))/results/$(1)_fast.lib ] || \
+abstract-$(1):
+	@if [ -f $(call run_dir,$(1))/views/$(1)_SS.lib ]; then \
+	  echo "abstract: $(1) has views of its own"; exit 0; fi; \
+	$(MAKE) place-$(1) || exit 1; \
+	if [ ! -f $(call run_dir,$(1))/results/$(1)_fast.lib ] || \
 	    [ $(call run_dir,$(1))/results/3_place.odb -nt $(call run_dir,$(1))/results/$(1)_fast.lib ]; then \
 	  for corner in slow fast; do \
 	    $(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$$$corner CSVP_VIEW=1 && \
