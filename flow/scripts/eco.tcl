@@ -10,15 +10,7 @@ file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_b
 
 # The final report's parasitics, read for each corner. The database is
 # written before any extraction in this session, because extraction drops
-# the router's patches. Ahead of them, every net gets a placement estimate,
-# which the SPEF then replaces on the nets it holds: a net that the edits or
-# the repair add is timed with its estimated wire, not with none. With the
-# SPEF alone, a new clock buffer 40 um from four registers clocked them
-# 9.6 ps early (probe on the seventh round's placed bank), and the sixth
-# round's first pass left the bank's stall output 16.3 ps short behind the
-# clock net it added (run record "Sixth back-end round").
-set_wire_rc -clock -layer $::env(CSVP_CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
+# the router's patches.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -42,6 +34,10 @@ csvp_gate_masters
 # lifted for the edits
 source $::env(CSVP_ROOT)/flow/scripts/port_registers.tcl
 set ::csvp_port_aim_left {}
+set names_before [dict create]
+foreach net [$block getNets] {
+  dict set names_before [$net getName] 1
+}
 set held {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
@@ -54,6 +50,65 @@ if {[info exists ::env(CSVP_ECO_LEAF_SLEW)] && $::env(CSVP_ECO_LEAF_SLEW) ne ""}
   set ::env(CSVP_LEAF_SLEW) $::env(CSVP_ECO_LEAF_SLEW)
   csvp_split_leaves
 }
+# Nets that the edits add are in no SPEF, and the repair leaves clock nets
+# alone, so without an estimate they are timed with no wire: a new clock
+# buffer 40 um from four registers then clocked them 9.6 ps early (probe on
+# the seventh round's placed bank), and the sixth round's first pass left
+# the bank's stall output 16.3 ps short behind the clock net it added (run
+# record "Sixth back-end round"). Each new net gets its wire as a load: its
+# pins' half perimeter, lengthened for its fan-out as a Steiner tree is,
+# times the capacitance per um of the clock wire layer
+# (CSVP_CLOCK_WIRE_LAYER) in the platform's RC settings. A placement
+# estimate of every net under the SPEF stops the repair (EST-0104).
+proc csvp_layer_capacitance {layer} {
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  if {![regexp "set_layer_rc -layer $layer -resistance \\S+ -capacitance (\\S+)" $text -> capacitance]} {
+    error "ECO: no capacitance of $layer in the platform's RC settings"
+  }
+  return $capacitance
+}
+proc csvp_load_new_nets {block names_before} {
+  set per_um [csvp_layer_capacitance $::env(CSVP_CLOCK_WIRE_LAYER)]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[dict exists $names_before [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set pins [llength $xs]
+    if {$pins < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set half_perimeter [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    set steiner [expr {$pins > 3 ? 1.0 + 0.08 * ($pins - 3) : 1.0}]
+    set load [expr {$half_perimeter * $steiner * $per_um}]
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      error "ECO: new net [$net getName] not found by name in the timing graph"
+    }
+    set_load $load $sta_net
+    puts [format "ECO: new net %s, %d pins, %.1f um, wire load %.2f" [$net getName] $pins \
+            [expr {$half_perimeter * $steiner}] $load]
+    incr count
+  }
+  puts "ECO: $count new nets given a wire load"
+}
+csvp_load_new_nets $block $names_before
+
 # by name, since the edits remove tree buffers and their nets
 foreach name $held {
   set net [$block findNet $name]
