@@ -101,12 +101,14 @@ proc csvp_load_new_nets {block names_before} {
       error "ECO: new net [$net getName] not found by name in the timing graph"
     }
     set_load $load $sta_net
+    lappend ::csvp_loaded_nets $sta_net
     puts [format "ECO: new net %s, %d pins, %.1f um, wire load %.2f" [$net getName] $pins \
             [expr {$half_perimeter * $steiner}] $load]
     incr count
   }
   puts "ECO: $count new nets given a wire load"
 }
+set ::csvp_loaded_nets {}
 csvp_load_new_nets $block $names_before
 
 # by name, since the edits remove tree buffers and their nets
@@ -126,6 +128,12 @@ set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)
 repair_design_helper
 repair_timing_helper
+# The loads stand in for wires only until the route is extracted: the SDC
+# that this stage writes, which the final report reads with the SPEF, must
+# not add them again.
+foreach net $::csvp_loaded_nets {
+  set_load 0 $net
+}
 
 # Old cells of their old size stay where they are while the new and
 # resized ones are legalized. A resized cell locked in place overlapped its
