@@ -29,17 +29,29 @@ RELEASE_BESIDE_CORES ?= 3
 RELEASE_TOP_SIGNOFF_CORES ?= 8
 RELEASE_STEPS = $(foreach level,$(LEVELS),release-step-build-$(level) release-step-signoff-$(level)) \
   release-step-layout-checks release-step-top-ir
-release_step = mkdir -p $(RELEASE_CHECKS); start=`date +%s`; \
+release_run = mkdir -p $(RELEASE_CHECKS); start=`date +%s`; \
   echo "$(1) started `date -u +%FT%TZ`" >> $(RELEASE_CHECKS)/times.txt; \
   $(2) > $(RELEASE_CHECKS)/$(1).log 2>&1; status=$$$$?; \
   echo "$(1) $$$$(( `date +%s` - start )) s exit $$$$status" >> $(RELEASE_CHECKS)/times.txt; \
-  tail -n 3 $(RELEASE_CHECKS)/$(1).log; exit $$$$status
+  echo $$$$status > $(RELEASE_CHECKS)/$(1).status; \
+  tail -n 3 $(RELEASE_CHECKS)/$(1).log
+release_step = $(call release_run,$(1),$(2)); exit $$$$status
+# A sign-off run's verdict does not hold up the steps after it (the top's
+# drop check reads its power figures either way): its step ends cleanly and
+# leaves its exit status for the verdict at the end, which fails the
+# release if any step failed. make -k keeps the builds that do not depend
+# on a failed step going. The seventh round's first make signoff stopped at
+# the tokenizer's sign-off run, which failed only on its record.
+release_verdict_step = $(call release_run,$(1),$(2)); exit 0
 
 signoff:
 	mkdir -p $(RELEASE_CHECKS)
 	echo "signoff started `date -u +%FT%TZ` at commit `git rev-parse --short HEAD`" >> $(RELEASE_CHECKS)/times.txt
 	$(MAKE) floorplan-files
-	start=`date +%s`; $(MAKE) -j 8 $(RELEASE_STEPS); status=$$?; \
+	rm -f $(RELEASE_CHECKS)/*.status
+	start=`date +%s`; $(MAKE) -k -j 8 $(RELEASE_STEPS); status=$$?; \
+	  for file in $(RELEASE_CHECKS)/*.status; do \
+	    test "`cat $$file`" = 0 || { echo "release: `basename $$file .status` failed"; status=1; }; done; \
 	  echo "signoff $$(( `date +%s` - start )) s exit $$status" >> $(RELEASE_CHECKS)/times.txt; exit $$status
 
 define release_step_rules
@@ -47,14 +59,14 @@ define release_step_rules
 release-step-build-$(1): $(if $(filter csvp,$(1)),$(foreach level,$(PARTITIONS),release-step-build-$(level)))
 	$(call release_step,build-$(1),$(MAKE) -j1 release-$(1))
 release-step-signoff-$(1): release-step-build-$(1)
-	$(call release_step,signoff-$(1),$(MAKE) -j1 signoff-$(1) SIGNOFF_CORES=$(if $(filter csvp,$(1)),$(RELEASE_TOP_SIGNOFF_CORES),$(RELEASE_BESIDE_CORES)))
+	$(call release_verdict_step,signoff-$(1),$(MAKE) -j1 signoff-$(1) SIGNOFF_CORES=$(if $(filter csvp,$(1)),$(RELEASE_TOP_SIGNOFF_CORES),$(RELEASE_BESIDE_CORES)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call release_step_rules,$(level))))
 
 define release_check_rules
 .PHONY: release-step-layout-checks release-step-top-ir
 release-step-layout-checks: release-step-build-csvp
-	$(call release_step,layout-checks,$(MAKE) -j1 release-layout-checks)
+	$(call release_verdict_step,layout-checks,$(MAKE) -k -j1 release-layout-checks)
 release-step-top-ir: $(foreach level,$(LEVELS),release-step-signoff-$(level))
 	$(call release_step,top-ir,$(MAKE) -j1 top-ir)
 endef

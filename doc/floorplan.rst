@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The engine is one rectangle of 406.512 by 209.79 um, and its data flows from
+The engine is one rectangle of 433.296 by 214.11 um, and its data flows from
 west to east. The tokenizer is a full-height strip on the west side, the
 spine in the middle holds the top level's own cells (crossbar, checker,
 configuration decode and status queue), and the four banks are stacked in the
@@ -31,32 +31,35 @@ reach the die's edges.
      - height
    * - die (``csvp``)
      - 0, 0
-     - 406.512
-     - 209.79
+     - 433.296
+     - 214.11
    * - ``u_tokenizer``
-     - 6.048, 0
-     - 41.742
+     - 6.048, 2.16
+     - 45.684
      - 203.58
    * - spine
-     - 47.79, 0
-     - 125.874
-     - 209.79
+     - 51.732, 0
+     - 125.82
+     - 214.11
    * - ``u_bank0``
-     - 173.664, 162.0
-     - 226.746
+     - 177.552, 164.16
+     - 249.318
      - 47.79
    * - ``u_bank1``
-     - 173.664, 108.0
-     - 226.746
+     - 177.552, 110.16
+     - 249.318
      - 47.79
    * - ``u_bank2``
-     - 173.664, 54.0
-     - 226.746
+     - 177.552, 56.16
+     - 249.318
      - 47.79
    * - ``u_bank3``
-     - 173.664, 0
-     - 226.746
+     - 177.552, 2.16
+     - 249.318
      - 47.79
+
+The top's rows stop 2.16 um inside the die's south and north edges, so
+that their outer rails reach the grid, and the partitions stand on them.
 
 Rows are 0.27 um and sites 0.054 um, and every outline is a whole number of
 both. A partition's origin must also put its own pin tracks on the top's, so
@@ -108,25 +111,33 @@ own. The top is taken at 4%, their mean. We allow 5% more for the clock tree,
 the hold buffers and repair after routing. The routed cell area is the scanned
 area times both factors.
 
-The tokenizer is as tall as the die less its north channel, so only its width
-follows from the area. Its core has to hold 3,261.5 um2 of cells, 79.3 um2 of
-taps and 936.3 um2 of macros at 52%, which is 8,234 um2 and a width of
-41.742 um. The bank's height is fixed by the four strips, and 4,300.8 um2 of
-cells, 55.6 um2 of taps and 1,123.6 um2 of macros need a core of 10,541 um2,
-so the bank is 226.746 um wide.
+The tokenizer is as tall as the die's rows less its north channel, so only
+its width follows from the area; the bank's height is fixed by the four
+strips. Sized from the estimate above (3,261.5 um2 of tokenizer cells and
+4,300.8 um2 of bank cells), the routed partitions came out at 57.0%
+(tokenizer, fifth back-end round) and 57.2% (bank after its repair on the
+routed database, sixth round), against 52 +- 2 points: placement and
+repair grew them more than the factors allow. The outlines are therefore
+sized from those routed areas, standard cells with their taps, held in
+``ROUTED_CELLS`` (run record "Sixth back-end round", section "Outlines at
+52%"): the tokenizer's 3,756.4 um2 of cells and 936.3 um2 of macros at
+52% need a core of 9,024 um2 and a width of 45.684 um, and the bank's
+4,905.3 um2 and 1,123.6 um2 a core of 11,594 um2, so the bank is
+249.318 um wide. The top's die grows from 406.512 to 433.296 um with them.
+The estimate from synthesis still sizes the spine.
 
 The spine is sized by its wiring rather than its cells. The crossbar brings
 all 32 lanes from the full height of the tokenizer to each bank's 48 um, so
 the top needs vertical tracks far more than area. With the spine at 55%
 (68.85 um) global placement did not settle. At 40% (94.3 um) it settled, but
 two rounds of global routing left M3 at 87% of its capacity and an overflow
-of 349,000. At 30% the spine is 125.874 um, M3 is at 68%, and the overflow
+of 349,000. At 30% the spine was 125.874 um (125.82 um since the partitions grew, for the snapping of the banks' origin), M3 is at 68%, and the overflow
 falls to 104,000 in the same two rounds, with 49% of all routing resources
 used. The top's cells fill 30% of the spine, and the
 edge channels take the port buffers.
 
 The first plan assumed about half the top's cells and two thirds of the
-bank's, so the die is 68% wider than the 242 um of that plan.
+bank's, so the die is 79% wider than the 242 um of that plan.
 
 Channels
 --------
@@ -151,7 +162,7 @@ Only the edge channels take cells (see Keep-outs).
      - 6.21 high
      - the top's east-west wiring past the banks
    * - east edge
-     - 6.102 wide
+     - 6.426 wide
      - column-stream port buffers
 
 M7 is vertical, so the top crosses a partition only from north to south. All
@@ -206,16 +217,16 @@ output queue, so the data still flows west to east.
      - origin
      - orientation
    * - ``g_memory[0]``
-     - 85.536, 0.576
+     - 95.688, 0.576
      - MY
    * - ``g_memory[1]``
-     - 110.052, 0.576
+     - 120.204, 0.576
      - R0
    * - ``g_memory[2]``
-     - 146.772, 0.576
+     - 163.026, 0.576
      - MY
    * - ``g_memory[3]``
-     - 171.288, 0.576
+     - 187.542, 0.576
      - R0
 
 Keep-outs

@@ -174,12 +174,17 @@ check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEV
 `eco-LEVEL`, `gds-LEVEL`, `grt-views-LEVEL`, `views-LEVEL` and `signoff-LEVEL` for every
 level (`KEEP='4_1_cts 4_cts 5_1_grt'` keeps stages as they stand);
 `make image-LEVEL`; `make signoff`, which builds every level from a clean
-checkout to GDS (the two partitions side by side, the bank then repaired
-on its routed database in one pass, `RELEASE_ECO` and
-`RELEASE_ECO_PASSES`, then the top; the flow runs at `NUM_CORES` = 6
-threads, the top at 8, pinned because the router's result depends on it),
-runs the sign-off command on each and then the
-project's own checks on the routed design; `make handoff`, which copies each level's
+checkout to GDS and signs it off, its steps as make jobs: the two
+partitions side by side, the bank repaired on its routed database in one
+pass (`RELEASE_ECO`, `RELEASE_ECO_PASSES`); each partition's sign-off run
+as soon as it is built, beside the rest (`RELEASE_BESIDE_CORES` = 3
+jobs); the top once both partitions' views exist; the top's sign-off run
+(`RELEASE_TOP_SIGNOFF_CORES` = 8) with the project's own layout checks
+beside it; and the top's drop check last. The flow runs at `NUM_CORES` = 6
+threads, the top at 10, pinned because the router's result depends on it.
+Each step's log and elapsed time go to `build/release/` (`times.txt`); a
+release that stopped is taken up again by `make signoff`, with neither the
+routed repair run twice nor views written again; `make handoff`, which copies each level's
 GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC into
 `build/handoff/`. Results go under `build/LEVEL/base/`.
 
