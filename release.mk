@@ -115,13 +115,13 @@ $(foreach level,$(LEVELS),$(eval $(call release_rules,$(level))))
 release-checks: release-layout-checks
 	$(MAKE) top-ir
 
-.PHONY: release-layout-checks
-release-layout-checks:
-	$(MAKE) scan-shift
-	$(MAKE) flat-timing
-	$(MAKE) latency
-	$(MAKE) reset-x
-	$(MAKE) $(foreach level,$(LEVELS),check-floorplan-$(level)) STAGE=6_final
+# Each check is a prerequisite of its own, so that with make -k a failing
+# one leaves the others to run (in the seventh round a failing flat-timing
+# stopped the checks after it).
+.PHONY: release-layout-checks release-floorplan-checks
+release-layout-checks: scan-shift flat-timing latency reset-x release-floorplan-checks
+release-floorplan-checks:
+	$(MAKE) -k $(foreach level,$(LEVELS),check-floorplan-$(level)) STAGE=6_final
 
 # Hand-off views of each level: GDS, abstract LEF, Liberty at SS, TT and FF,
 # netlist, SPEF at each corner and SDC, from views-LEVEL

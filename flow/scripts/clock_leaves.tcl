@@ -443,6 +443,14 @@ proc csvp_aim_gates {} {
     }
   }
   set moved 0
+  # Tap nets that an earlier move left empty and destroyed. The taps were
+  # listed before the moves, and a destroyed net's handle must not be
+  # connected: in the seventh round's top four gates' new buffers were
+  # connected to such a handle ("clock moved to" a net without a name), the
+  # next new net took its place in the database, and those buffers' inputs
+  # were then on that net for the netlist but not for the net's own pins,
+  # so the router left them open and extraction left them out.
+  set gone {}
   foreach gate $gates {
     set clock [$gate findITerm CLK]
     set output [$gate findITerm GCLK]
@@ -494,7 +502,7 @@ proc csvp_aim_gates {} {
     set reach [expr {2 * $::env(CSVP_LEAF_GROUP_SPAN) * [$block getDbUnitsPerMicron]}]
     foreach tap [dict get $taps $root] {
       lassign $tap tap_net arrival tx ty
-      if {$tap_net eq [$clock getNet]} {
+      if {$tap_net eq [$clock getNet] || $tap_net in $gone} {
         continue
       }
       set error [expr {abs($arrival - $want)}]
@@ -545,6 +553,7 @@ proc csvp_aim_gates {} {
       set inst [$driver getInst]
       set input [[$inst findITerm A] getNet]
       odb::dbInst_destroy $inst
+      lappend gone $net
       odb::dbNet_destroy $net
       if {$input eq "NULL"} {
         break
