@@ -409,3 +409,23 @@ run stopped before global routing.
      - 0 router violations; drc passed
      - 72.3% of the core
      - 10-sixth-round.rst
+   * - tokenizer 7, make signoff at 52%
+     - ``csvp_tokenizer``
+     - routed, GDS, sign-off PASS
+     - +16.3 (sign-off)
+     - 0
+     - 0
+     - 0
+     - 0 router violations; drc passed
+     - 51.4%
+     - 11-seventh-round.rst
+   * - bank 7, make signoff at 52%, with one repair pass
+     - ``csvp_bank``
+     - routed, repaired on the routed database, sign-off OPEN
+     - -50.1 (routed), -34.5 (after the repair; sign-off)
+     - -224.8
+     - 0
+     - 0
+     - 0 router violations; drc passed
+     - 51.6%
+     - 11-seventh-round.rst

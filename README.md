@@ -17,41 +17,42 @@ The picture is the routed top of the sixth back-end round
 magenta strips are the placement blockages that keep the plain channels free.
 The placed tokenizer and bank are in `doc/images/`, and so are the routed
 partitions (`csvp_tokenizer_route.png`, the signed-off tokenizer of the
-fifth back-end round, and `csvp_bank_route.png`, the sixth round's bank
-after its repair on the routed database; written by `make image-LEVEL
-STAGE=6_final`).
+seventh back-end round, and `csvp_bank_route.png`, the seventh round's
+bank after its repair on the routed database; written by `make
+image-LEVEL STAGE=6_final`), both at their 52% outlines.
 
 ## Status
 
-**RTL freeze** is declared at commit `80d2901`: the runs of the third,
-fourth, fifth and sixth back-end rounds call for no further RTL change (their misses are
+**RTL freeze** is declared at commit `80d2901`: the runs of the third to
+seventh back-end rounds call for no further RTL change (their misses are
 physical, or are the listed size miss). From here an RTL change needs a
 reason from a report, the review or a failing test, recorded in `runs/`.
 
-This is the trial netlist in its sixth back-end round
-(runs/10-sixth-round.rst). The **tokenizer is signed off** (SIGNOFF PASS,
-fifth round); the bank and the top are not. In this round the bank was
-repaired on its routed database, with its port registers moved to the
-clock's mean, and the top was routed to GDS on this round's partition
-views and run through the sign-off command and the project's own checks.
+This is the trial netlist in its seventh back-end round
+(runs/11-seventh-round.rst): on a new machine, `make signoff` built every
+level from an empty build folder, with the partitions at the outlines that
+give 52% utilization on the routed database. The **tokenizer is signed
+off** (SIGNOFF PASS, this round's build); the bank and the top are not.
 
-- **Tokenizer**: SIGNOFF PASS, 27 checks, both modes at SS, TT and FF:
-  setup +18.5 ps, hold +8.3 ps (FF), clock-pin slew 34.1 ps, port skew
-  35.8 ps, IR drop 0.75%, 40.56 mW, no DRC marker. Figures in
-  `runs/signoff.csv`.
-- **Bank**: repaired on its routed database (one pass, routed with no
-  violation): port skew 35.4 ps, met (94.0 ps before); sign-off OPEN on
-  slack (setup -3.4 ps on 2 endpoints, the stall output -15.0 ps against
-  its 680 ps budget) and clocks (clock-pin slew 71.3 ps at TT on 16 pins of
-  `g_packer[6]`'s leaves); 25 checks pass, drc, lvs and ir (0.96%) among
-  them; hold +14.7 ps (FF), 47.13 mW, utilization 57.2%.
-- **Top**: routed to GDS (no router violation, no overflow) and through a
-  whole sign-off run, SIGNOFF FAIL: setup -5.8 ps on 6 endpoints (the
-  third round's -49.9 ps on the banks' stall is gone), hold -4.2 ps at FF
-  on 12 scan inputs, port skew 71.6 ps, one clock pin at 70.8 ps; grid,
-  LVS and data slews are now clean (their three pending rows had nothing
-  left under them, and are removed); drc passes; 259.34 mW. The repair on
-  its routed database has not been run at the top.
+- **Tokenizer**: SIGNOFF PASS, 28 checks, both modes at SS, TT and FF:
+  setup +16.3 ps, hold +8.0 ps, clock-pin slew 31.1 ps, port skew
+  36.0 ps, IR drop 0.75%, 40.48 mW, utilization 51.4%, no DRC marker.
+  Figures in `runs/signoff.csv`.
+- **Bank**: routed, repaired once on its routed database (no router
+  violation); sign-off OPEN on slack (setup -34.5 ps on 17 endpoints,
+  through a 44-load repair net whose route the repair did not foresee) and
+  clocks (clock-pin slew 104.7 ps at TT on 35 pins of one `g_packer[1]`
+  leaf, whose buffer stands 20 to 28 um from its registers); 25 checks
+  pass; the stall output now meets (+22.0 ps, -15.0 ps in the sixth
+  round), port skew 41.7 ps, hold +8.3 ps (FF), IR 0.82%, 47.09 mW,
+  utilization 51.6%.
+- **Top**: the release's first top (routed with no router violation;
+  final report setup -29.2 ps, hold -13.3 ps at FF) left four clock
+  buffers' inputs unrouted, because the clock-gate aim had connected them
+  to a net it had destroyed; the aim is mended (commit `36406b8`) and the
+  top is being built again from its tree. No sign-off figure of the top
+  stands for this round; the sixth round's (SIGNOFF FAIL, setup -5.8 ps,
+  hold -4.2 ps) were on the old outlines and a build folder that is gone.
 
 Open items stand in `signoff/pending`; each names its figure and cause.
 
@@ -67,46 +68,54 @@ Closed:
   passing at every level
 - floorplan, macro and pin placement, power grids, scan swap and stitching
   (each scan input now buffered at its port), and placement of every level
-- the scan shift simulation of all 20 chains on the final netlists of all
-  three levels (`make scan-shift`, sixth round, doc/scan.rst)
-- the tokenizer: routed, streamed to GDS and signed off (SIGNOFF PASS,
-  fifth round); the bank repaired on its routed database with no router
-  violation, port skew met; the top routed to GDS on this round's views and
-  through a whole sign-off run (grid, LVS and data slews now clean); flat
-  timing of the sixth round's routed hierarchy (`make flat-timing`,
-  doc/flat_timing.rst); the top's own drop check and its failing case
-  (`make top-ir`, `make top-ir-bad`); hand-off views of every level
-  (`make handoff`, sixth round)
+- the tokenizer at its 52% outline: routed, streamed to GDS and signed off
+  (SIGNOFF PASS, seventh round); both partitions' routed floorplan checks,
+  utilization among them (51.4% and 51.6%, `make check-floorplan-LEVEL
+  STAGE=6_final`); the bank's stall output and port skew, met after its
+  repair on the routed database, which now times the clock nets it adds
+  with their wires
+- `make signoff` from an empty build folder through both partitions,
+  their repair, views and sign-off runs, and the top's build (seventh
+  round; its first top is set aside, see Open)
+- the project's own checks on the sixth round's routed hierarchy, with
+  their failing cases: the scan shift simulation of all 20 chains (`make
+  scan-shift`, doc/scan.rst), flat timing (`make flat-timing`,
+  doc/flat_timing.rst), the top's drop check (`make top-ir`, `make
+  top-ir-bad`, doc/top_ir.rst) and hand-off views of every level (`make
+  handoff`) (runs/10-sixth-round.rst; that build folder is gone, and this
+  round's have not yet run on the rebuilt top)
 
 Open:
 
-- the top's own cell count is over the size bar (53,650 routed, against
-  45,000)
-- the top's setup (-5.8 ps) and hold (-4.2 ps at FF), port skew (71.6 ps
-  on 4 of 44 port registers) and one clock pin at 70.8 ps: the repair on
-  the routed database (`make eco-csvp`), which answers all four at the
-  bank, has not been run at the top
-- the bank's stall output (-15.0 ps against its 680 ps budget) and clock
-  slews on `g_packer[6]`'s leaves (71.3 ps at TT on 16 pins); a second repair pass met the
-  stall but left 590 router violations (runs/10-sixth-round.rst)
-- flat timing: the top's reset into the banks' reset registers misses by
-  67.5 ps flat, where the banks' views give -2.0 ps
+- the top of this round: rebuilt from its tree after the clock-gate aim
+  was mended; its route, final report, sign-off run, flat timing, scan
+  shift, floorplan check and drop check on this round's outlines have not
+  yet run to an end (runs/11-seventh-round.rst)
+- the top's own cell count is over the size bar (53,650 routed in the
+  sixth round, against 45,000)
+- the top's timing: the banks' stall into the copies of the crossbar's
+  rank gate (-29.2 ps on the first build of this round, -5.8 ps in the
+  sixth); the repair on the routed database (`make eco-csvp`) has not been
+  run at the top
+- the bank's setup (-34.5 ps on 17 endpoints) and one leaf's clock-pin
+  slew (104.7 ps at TT on 35 pins); a second repair pass has not been run
+  on this round's bank
+- flat timing: in the sixth round the top's reset into the banks' reset
+  registers missed by 67.5 ps flat, where the banks' views gave -2.0 ps;
+  the views' setup arcs are single numbers, written at the input slew of
+  the constraints' driving cell, so a pin that the top drives more slowly
+  misses more than its view says (cause not yet confirmed on a run)
 - the top's power grid: the project's own drop check, with each
-  partition's current spread over its vias, reads VDD 2.27% and VSS 5.82%
-  against 2% (`make top-ir`); the sign-off command's drop check injects
-  each partition's power along one column at its centre ('tool:' row
-  `csvp:ir`, 9.63% and 14.80%)
-- the top's database holds the fourth round's bank abstract, whose
-  threshold-voltage implant obstructions differ from the repaired bank's
-  LEF (sign-off check macros)
-- `make signoff` has not run as one from a clean checkout (its partitions'
-  part, `make release-build`, has: runs/08-fourth-round.rst)
+  partition's current spread over its vias, read VDD 2.27% and VSS 5.82%
+  against 2% in the sixth round (`make top-ir`); the sign-off command's
+  drop check injects each partition's power along one column at its
+  centre ('tool:' row `csvp:ir`, 9.63% and 14.80%)
+- `make signoff` has not yet run to its end as one: this round's run built
+  everything up to the top and stopped twice (runs/11-seventh-round.rst)
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
-- the spine, widened to 125.9 um while the chains were misordered, can now
-  be narrowed (37.0% of it in top cells against the planned 30%)
-- routed utilization of 57.0% (tokenizer) and 57.2% (bank) against the
-  plan's 52 +- 2 points; the outlines at 52% are in runs/10-sixth-round.rst
+- the spine (125.82 um) is sized from the synthesis estimate, 37.0% of it in
+  top cells in the sixth round against the planned 30%
 - the register files are clocked at the registers' mean rather than the
   80 ps ahead that `CSVP_MACRO_CLOCK_LEAD` asks (the trunk and buffer take
   about 130 ps, runs/09-fifth-round.rst)
@@ -118,31 +127,33 @@ Open:
 
 Figures name their run record in `runs/`; "bench" figures are from
 `signoff run signoff/csvp.toml --only bench` at commit `65a404c`. The
-sixth round's figures (runs/10-sixth-round.rst) come from the bank's
-repair on its routed database at commit `3dbb7f7` and the top routed from
-its fourth-round placement with the flow at commit `83dd75c` (eight
-threads), signed off with the configuration of commit `fc32f00`; the
-tokenizer's are the fifth round's (runs/09-fifth-round.rst, flow at
-commit `1f43383`, sign-off configuration of commit `f05015d`). RTL of
-`80d2901` throughout.
+partitions' figures are the seventh round's (runs/11-seventh-round.rst):
+built by `make signoff` at commit `d3c5127`, the bank's repair on its
+routed database with `flow/scripts/eco.tcl` of commit `40aa7dd`, signed
+off with the configuration of commit `6f15713` (the tokenizer's record of
+commit `d61ad07`). The top's figures are the sixth round's
+(runs/10-sixth-round.rst: the top routed from its fourth-round placement
+with the flow at commit `83dd75c`, signed off with the configuration of
+commit `fc32f00`, on the old outlines); the seventh round's top is being
+rebuilt. RTL of `80d2901` throughout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +18.5 ps (PASS, fifth round), bank -15.0 ps (stall output; -3.4 ps inside), top -5.8 ps on 6 endpoints; flat -67.5 ps (sixth round) | runs/10-sixth-round.rst, runs/09 |
-| in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer met on both clocks, worst +18.5 ps (fifth round); top met (sixth round; worst in_clk path +109.0 ps at its final report) | runs/10-sixth-round.rst, runs/09 |
-| hold | met | sign-off at FF: tokenizer +8.3 ps (fifth round), bank +14.7 ps, top -4.2 ps on 12 endpoints (+0.7 ps at SS); flat equals the top (sixth round) | runs/10-sixth-round.rst, runs/09 |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.3 ps (PASS), bank -34.5 ps on 17 endpoints (seventh round); top -5.8 ps on 6 endpoints, flat -67.5 ps (sixth round) | runs/11-seventh-round.rst, runs/10 |
+| in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer met on both clocks, worst +16.3 ps (seventh round); top met (sixth round; worst in_clk path +109.0 ps at its final report) | runs/11-seventh-round.rst, runs/10 |
+| hold | met | sign-off at FF: tokenizer +9.4 ps (+8.0 ps at SS), bank +8.3 ps (seventh round); top -4.2 ps on 12 endpoints (+0.7 ps at SS), flat equals the top (sixth round) | runs/11-seventh-round.rst, runs/10 |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
 | cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties; 181,483 over all levels at the top's sign-off (sixth round) | runs/01-first-synthesis.rst, runs/10 |
-| utilization | 52% per partition | routed tokenizer 57.0% (fifth round), bank 57.2% (sixth round); top 72.3% of its core, partitions included | runs/10-sixth-round.rst, runs/09 |
-| SLVT share | at most 32% | routed: tokenizer 5.9% (fifth round), bank 19.5% after its repair, top 7.6% (sixth round; `reports/6_final_timing.rpt`, `make check-floorplan-csvp`) | runs/10-sixth-round.rst, runs/09 |
-| channels | at most 12 um | 6 um between banks and at the die edges, 6.2 um across the tokenizer's north end | doc/floorplan.rst |
-| layers | partitions M1-M6, top M1-M7 | checked on the routed partitions (fourth round) and the routed top, M2 to M7 with every third M7 track left free (sixth round) | `make check-floorplan-LEVEL` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75% (fifth round), bank 0.96% (sixth round); top: sign-off 14.80% VSS, 9.63% VDD ('tool:' row), own check with the current spread VSS 5.82%, VDD 2.27% (sixth round) | runs/10-sixth-round.rst, doc/top_ir.rst |
-| power | | workload at TT: tokenizer 40.56 mW (fifth round), bank 47.13 mW, top 259.34 mW with its five partitions (sixth round) | runs/10-sixth-round.rst, runs/09 |
+| utilization | 52% per partition | routed tokenizer 51.4%, bank 51.6% (seventh round, at the new outlines); top 72.3% of its core, partitions included (sixth round) | runs/11-seventh-round.rst, runs/10 |
+| SLVT share | at most 32% | routed: tokenizer 6.3%, bank 19.9% after its repair (seventh round); top 7.6% (sixth round; `make check-floorplan-LEVEL STAGE=6_final`) | runs/11-seventh-round.rst, runs/10 |
+| channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end | doc/floorplan.rst |
+| layers | partitions M1-M6, top M1-M7 | routed partitions M2 to M6 (seventh round); routed top M2 to M7 with every third M7 track left free (sixth round) | `make check-floorplan-LEVEL` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82% (seventh round); top: sign-off 14.80% VSS, 9.63% VDD ('tool:' row), own check with the current spread VSS 5.82%, VDD 2.27% (sixth round) | runs/11-seventh-round.rst, runs/10, doc/top_ir.rst |
+| power | | workload at TT: tokenizer 40.48 mW, bank 47.09 mW (seventh round); top 259.34 mW with its five partitions (sixth round) | runs/11-seventh-round.rst, runs/10 |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
+| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 28 and 15 (seventh round); top 29 of 30 and 16 of 20 (sixth round) | `signoff run ... --only mutants`, doc/verification.rst |
 
 ## Building and testing
 
