@@ -258,3 +258,38 @@ From an empty build folder to the top's routed database therefore took
 machine of this round is faster than the fourth round's: the bank's
 detailed route took 62 min at six threads (1 h 56 min then), the top's
 34 min at ten (1 h 44 min at eight in the sixth round).
+
+Reading of the sixth round's flat-timing miss
+---------------------------------------------
+
+The views' setup and hold arcs are single numbers, not tables over the
+input slew: in this round's bank view at SS, ``core_reset`` has
+``setup_rising`` -28.1 ps (rise) and +8.8 ps (fall) as scalars
+(``views/csvp_bank_SS.lib``), written at the slew that the bank's own
+constraints give the pin (``set_driving_cell BUFx2_ASAP7_75t_R`` on every
+data input). The bank's first cell on that pin is a hold buffer
+(``hold10609``, ``BUFx2``), whose delay grows with the slew it is given.
+The top drives ``core_reset`` to five partitions from one register, so
+each bank's pin sees the slew of its own stretch of the net; flat timing
+uses it, and the view cannot. That would give a miss that differs bank
+by bank, as the sixth round's did (-67.5, -46.1 and -3.8 ps against
+-2.0 ps from the views). It is not yet confirmed: the pins' slews were
+not read in the sixth round, and flat timing has not run on this round's
+rebuilt top.
+
+For the next round
+------------------
+
+- Finish this round's top (rebuilt from its tree with the mended aim):
+  its sign-off run, flat timing, scan shift, floorplan check and drop
+  check, and the repair on its routed database (``make eco-csvp``) for
+  the stall into the rank gate's copies.
+- The bank: a second repair pass, with the nets that the repair reroutes
+  timed on estimates rather than on the route before it, and the leaf of
+  ``g_packer[1]`` whose buffer the tree put across a register file.
+- Read the slews at the banks' ``core_reset`` pins in flat timing, and if
+  they explain the miss, bound them at the top (a transition limit on
+  those pins, or a buffer per partition).
+- The top's grid at the south and north edges.
+- Run ``make signoff`` to its end in one session: its steps as they stand
+  take about five hours on this machine.

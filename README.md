@@ -172,8 +172,8 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case. From a
-clean checkout of commit `fc32f00` it took 15 minutes 43 seconds of wall
-time on 15 cores, with the bank's routed repair running beside it at six
+clean checkout of commit `43b7a11` it took 10 minutes 32 seconds of wall
+time on 15 cores, with the top's global route running beside it at ten
 threads.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
