@@ -212,12 +212,159 @@ extraction. The router's report held no violation, because an unrouted
 pin is no spacing fault. The aim now skips the nets it has destroyed
 (commit ``36406b8``); the sign-off run and the checks of this first
 build were stopped, and the top was built again from its tree (below).
+The first build's scan shift check had passed before the stop; it is not
+counted.
 
 The partitions' trees ran the same script. Their logs name a real net for
 every move (one in the tokenizer, 13 in the bank), and their sign-off runs
 found no open (``lvs``: 0 of 23,781 nets open in the tokenizer, 0 of
 37,582 in the bank), so they stand as built. The script is a file of the tree
 stage, so the next ``make signoff`` builds them again from the tree.
+
+The top, rebuilt from its tree
+------------------------------
+
+With the mended aim, from the first build's placement (commit ``36406b8``,
+``make finish-csvp``, ``make views-csvp``, then the top's sign-off run and
+``make -k release-layout-checks`` beside each other, then ``make top-ir``;
+the same steps as ``make signoff``'s for the top, run by hand because
+``make signoff`` would also have built both partitions again from their
+trees, whose stage file the mend touches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (slow)
+     - hold WNS (fast)
+     - overflow / router violations
+   * - the tree and its repair (5.1 min; 38 gates aimed at other taps,
+       every one at a named net; 6,465 hold buffers)
+     - +0.9 / 0 ps
+     - +3.4 ps
+     -
+   * - global route and its repair (31.3 min)
+     - +0.1 / 0 ps
+     - +3.2 ps (19 hold buffers more)
+     - 0 (675,748 um)
+   * - detailed route (36.5 min, 30.9 GB; 18,945 violations after the
+       first iteration)
+     -
+     -
+     - 0 violations
+   * - final report
+     - -24.8 / -172.7 ps (10 endpoints)
+     - -8.1 ps (11 endpoints); -12.4 ps at SS (13)
+     - slew and capacitance violations 0
+
+Cells 74,474 with taps, 9,529.8 um2 of cells and 56,960 um2 of partitions,
+73.1% of the core; SLVT 7.6%. The build from the tree to the final stage
+took 4,697 s and the views 192 s. The worst setup path is again
+``u_bank3/bank_stall`` into ``u_xbar_rank.u_stage_gate.u_icg_clone_8/ENA``;
+the hold misses at both corners are inside the top (worst at FF
+``u_config_decode.cfg_terminator[0]`` into ``pending[316]``). The
+picture ``doc/images/csvp_route.png`` is this routed top (``make
+image-csvp STAGE=6_final``).
+
+Sign-off of the rebuilt top
+---------------------------
+
+``make signoff-csvp SIGNOFF_CORES=8`` (signoff 1.6d, 02:49 to 03:30,
+2,455 s), on the rebuilt top with its GDS merged with this round's
+partition views, both modes at SS, TT and FF: **SIGNOFF FAIL**, 23 checks
+passed, among them drc (2,446 s), lvs (1,002 s; the opens of the first
+build are gone), grid, electrical, routing, placement, crossings, equiv,
+rtl, gatesim, bench, coverage, mutants, power, corners and parasitics.
+Failed: macros, only because its pending row ``csvp:macros`` had nothing
+left under it (the top is now floorplanned on the repaired bank's views);
+the row is removed. Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - size
+     - 53,650 cells, buffers and ties aside (limit 45,000)
+     - the crossbar's compaction networks (runs/01-first-synthesis.rst)
+   * - ir
+     - VDD 10.82%, VSS 12.97% at ``u_bank3`` (302.211, 25.2) (limit 2%)
+     - 'tool:' row ``csvp:ir``, tried again: the command still feeds each
+       partition's power along one column at its centre
+   * - slack
+     - setup -24.8 ps at SS on 10 endpoints (TNS -165.1 ps),
+       ``u_bank3/bank_stall`` into ``u_icg_clone_8/ENA``; hold -12.4 ps
+       at SS (13 endpoints), -5.6 ps at TT (6), -8.1 ps at FF (11), scan
+       inputs inside the top
+     - the stall's broadcast to the rank gate's copies; the repair on the
+       top's routed database was not run
+   * - clocks
+     - port skew 78.2 ps at SS (limit 44.45) on 4 of 44 port registers,
+       worst ``u_port_stage.core_port_open[2]`` at 588.2 ps against a
+       mean of 509.9 ps; clock-pin slew 30.4 ps at TT, met
+     - the port-register aim of the routed repair was not run at the top
+   * - levels, record
+     - the bank's run is OPEN; no ``runs/signoff.csv`` row for the top
+     - as above
+
+::
+
+   setup WNS, func   SS -24.8 ps    TT +127.1 ps   FF +194.2 ps
+   hold WNS, func    SS -12.4 ps    TT -5.6 ps     FF -8.1 ps
+   shift mode        setup +646.9 ps (SS), hold as in function mode
+   clock             latency 509.9 ps, skew 128.3 ps, pin slew 30.4 ps (TT)
+   power             255.13 mW on the workload at TT, the five partitions
+                     each at its own run's figure
+   utilization       73.1% of the core; wire 561,360 um (M2 to M7); drc 0
+   coverage          100% of lines and branches; mutants 29 of 30, 16 of 20
+
+``make top-ir`` (279 s) after the three sign-off runs: **FAIL**, VDD
+2.12% at (251.5, 203.4) and VSS 5.27% at (239.6, 3.2) with each
+partition's current spread over its vias, against 2%; lumped, as the
+command does, 10.77% and 12.93%, within 0.05 point of the command's
+figures. The drops lie where the sixth round's did: VSS along the die's
+south edge under ``u_bank3``, VDD at the north edge.
+
+The project's own checks on the rebuilt top
+-------------------------------------------
+
+``make -k release-layout-checks`` (603 s, beside the sign-off run):
+
+- ``make scan-shift``: SCAN SHIFT PASS, 20 of 20 chains, 19,561 flops,
+  152 s.
+- ``make flat-timing`` (both modes, slow and fast; the top linked with the
+  partitions' final netlists and per-corner SPEF) against the top alone
+  on the partitions' views:
+
+  ::
+
+     mode   corner check  flat WNS   flat TNS  fail   top WNS    top TNS  fail
+     func   slow   setup    -34.72    -946.92    75    -24.81    -162.59     9
+     func   slow   hold     -12.37     -67.51    13    -12.37     -67.51    13
+     func   fast   setup    183.29       0.00     0    193.09       0.00     0
+     func   fast   hold      -8.06     -34.17    11     -8.06     -34.17    11
+     shift  slow   setup    646.90       0.00     0    646.89       0.00     0
+     shift  slow   hold      23.59       0.00     0     23.59       0.00     0
+     shift  fast   setup    763.01       0.00     0    763.00       0.00     0
+     shift  fast   hold       6.36       0.00     0      7.46       0.00     0
+
+  The flat setup misses are the banks' own (17 endpoints each at
+  -34.72 ps, the bank's -34.5 ps of its sign-off run) and 7 in the top at
+  -6.82 ps, where the top alone reads -24.81 ps on the same stall path: on
+  this path the bank's view is 18 ps pessimistic. No reset path misses:
+  the sixth round's -67.5 ps into the banks' reset registers is gone,
+  and with it the chance to read those pins' slews in this round. Flat
+  hold equals the top's own.
+- ``make latency``: LATENCY PASS (at most 18 cycles, workload and sparse
+  case). ``make reset-x``: RESET X PASS.
+- ``make check-floorplan-LEVEL STAGE=6_final``: all 25 items on each
+  partition and all 22 on the top pass or are noted: die 433.296 x
+  214.11 um, the five partitions in R0 at their planned origins, 972 pins,
+  both chains (10,515 flops on ``core_clk``, 8 on ``in_clk``), M2 to M7
+  with every third M7 track left to the chip, SLVT 7.6%; noted 36.1% of
+  the spine in top cells (planned 30%) and about 4,240 repair cells in
+  each soft keep-out between the banks.
 
 Outlines at 52%
 ---------------
@@ -252,12 +399,17 @@ more), their sign-off runs 850 s (PASS) and 1,362 s (OPEN) beside the
 top's build of 5,648 s; the top's sign-off run and layout checks were
 stopped at 01:27 for the fault above.
 
-From an empty build folder to the top's routed database therefore took
-2 h 14 min (partitions, the bank the longer) and 1 h 34 min (top), about
-3 h 48 min; the sign-off runs of the partitions go beside the top. The
-machine of this round is faster than the fourth round's: the bank's
-detailed route took 62 min at six threads (1 h 56 min then), the top's
-34 min at ten (1 h 44 min at eight in the sixth round).
+Measured step by step in this round, ``make signoff``'s critical path
+from an empty build folder is the bank's build with its repair and views
+(8,022 s), the top's build (5,648 s, of which 4,697 s from the tree on
+and 192 s of views in the rebuild), the top's sign-off run (2,455 s, its
+layout checks beside it, 603 s) and the top's drop check (279 s): about
+16,400 s, 4 h 33 min, with the partitions' sign-off runs beside the top's
+build. It has not yet run as one: the first run stopped at the
+tokenizer's record, and the top was built twice. The machine of this
+round is faster than the fourth round's: the bank's detailed route took
+62 min at six threads (1 h 56 min then), the top's 34 to 37 min at ten
+(1 h 44 min at eight in the sixth round).
 
 Reading of the sixth round's flat-timing miss
 ---------------------------------------------
@@ -273,23 +425,24 @@ The top drives ``core_reset`` to five partitions from one register, so
 each bank's pin sees the slew of its own stretch of the net; flat timing
 uses it, and the view cannot. That would give a miss that differs bank
 by bank, as the sixth round's did (-67.5, -46.1 and -3.8 ps against
--2.0 ps from the views). It is not yet confirmed: the pins' slews were
-not read in the sixth round, and flat timing has not run on this round's
-rebuilt top.
+-2.0 ps from the views). It is not confirmed: the pins' slews were not
+read in the sixth round, and this round's flat timing shows no reset miss
+to read them on (above).
 
 For the next round
 ------------------
 
-- Finish this round's top (rebuilt from its tree with the mended aim):
-  its sign-off run, flat timing, scan shift, floorplan check and drop
-  check, and the repair on its routed database (``make eco-csvp``) for
-  the stall into the rank gate's copies.
+- The top's repair on its routed database (``make eco-csvp``) for the
+  stall into the rank gate's copies (-24.8 ps, -6.8 ps flat) and its hold
+  misses; and the hold buffers in the channels between the banks (about
+  4,240 in each).
 - The bank: a second repair pass, with the nets that the repair reroutes
   timed on estimates rather than on the route before it, and the leaf of
   ``g_packer[1]`` whose buffer the tree put across a register file.
-- Read the slews at the banks' ``core_reset`` pins in flat timing, and if
-  they explain the miss, bound them at the top (a transition limit on
-  those pins, or a buffer per partition).
+- Should a reset or other input miss flat timing again where the views
+  meet, read the slew at the partition's pin against the view's scalar
+  arc, and bound it at the top (a transition limit on those pins, or a
+  buffer per partition).
 - The top's grid at the south and north edges.
 - Run ``make signoff`` to its end in one session: its steps as they stand
   take about five hours on this machine.

@@ -429,3 +429,23 @@ run stopped before global routing.
      - 0 router violations; drc passed
      - 51.6%
      - 11-seventh-round.rst
+   * - top 7, first build (set aside: four clock buffers' inputs unrouted)
+     - ``csvp``
+     - routed, final report
+     - -29.2
+     - -205.0
+     - 9 at FF (-13.3)
+     - 0
+     - 0 router violations
+     - 73.1% of the core
+     - 11-seventh-round.rst
+   * - top 7, rebuilt from its tree
+     - ``csvp``
+     - routed, GDS, sign-off FAIL
+     - -24.8 (sign-off)
+     - -165.1
+     - 11 at FF (-8.1)
+     - 0
+     - 0 router violations; drc and lvs passed
+     - 73.1% of the core
+     - 11-seventh-round.rst

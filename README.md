@@ -11,8 +11,8 @@ column bank, placed four times. Together they hold 20 register-file macros.
 
 ![The routed engine: tokenizer on the west, the spine, four banks on the east](doc/images/csvp_route.png)
 
-The picture is the routed top of the sixth back-end round
-(runs/10-sixth-round.rst), written by `make image-csvp STAGE=6_final` from
+The picture is the routed top of the seventh back-end round
+(runs/11-seventh-round.rst), written by `make image-csvp STAGE=6_final` from
 `build/csvp/base/results/6_final.odb`. Partitions are drawn as blocks, and the
 magenta strips are the placement blockages that keep the plain channels free.
 The placed tokenizer and bank are in `doc/images/`, and so are the routed
@@ -46,13 +46,20 @@ off** (SIGNOFF PASS, this round's build); the bank and the top are not.
   pass; the stall output now meets (+22.0 ps, -15.0 ps in the sixth
   round), port skew 41.7 ps, hold +8.3 ps (FF), IR 0.82%, 47.09 mW,
   utilization 51.6%.
-- **Top**: the release's first top (routed with no router violation;
-  final report setup -29.2 ps, hold -13.3 ps at FF) left four clock
-  buffers' inputs unrouted, because the clock-gate aim had connected them
-  to a net it had destroyed; the aim is mended (commit `36406b8`) and the
-  top is being built again from its tree. No sign-off figure of the top
-  stands for this round; the sixth round's (SIGNOFF FAIL, setup -5.8 ps,
-  hold -4.2 ps) were on the old outlines and a build folder that is gone.
+- **Top**: routed to GDS at the new die (433.296 x 214.11 um; no router
+  violation, no overflow) and through a whole sign-off run, SIGNOFF FAIL:
+  23 checks pass, drc, lvs, grid and electrical among them; it failed
+  only on the `csvp:macros` pending row, now removed (the top is
+  floorplanned on the repaired bank's views). Open: setup -24.8 ps on 10
+  endpoints (the banks' stall into the rank gate's copies), hold -12.4 ps
+  at SS and -8.1 ps at FF on scan inputs, port skew 78.2 ps, the size
+  bar, and the drop ('tool:' row; the project's own check with the
+  current spread reads VDD 2.12% and VSS 5.27%); clock-pin slews now meet;
+  255.13 mW. The release's first top left four clock buffers' inputs
+  unrouted, because the clock-gate aim had connected them to a net it had
+  destroyed; the aim is mended (commit `36406b8`) and these figures are
+  from the top built again from its tree. The repair on its routed
+  database has not been run at the top.
 
 Open items stand in `signoff/pending`; each names its figure and cause.
 
@@ -74,48 +81,42 @@ Closed:
   STAGE=6_final`); the bank's stall output and port skew, met after its
   repair on the routed database, which now times the clock nets it adds
   with their wires
-- `make signoff` from an empty build folder through both partitions,
-  their repair, views and sign-off runs, and the top's build (seventh
-  round; its first top is set aside, see Open)
-- the project's own checks on the sixth round's routed hierarchy, with
-  their failing cases: the scan shift simulation of all 20 chains (`make
-  scan-shift`, doc/scan.rst), flat timing (`make flat-timing`,
-  doc/flat_timing.rst), the top's drop check (`make top-ir`, `make
-  top-ir-bad`, doc/top_ir.rst) and hand-off views of every level (`make
-  handoff`) (runs/10-sixth-round.rst; that build folder is gone, and this
-  round's have not yet run on the rebuilt top)
-
+- every level built from an empty build folder by `make signoff`'s steps
+  at the 52% outlines, routed with no violation and through a whole
+  sign-off run; the project's own checks on that design: scan shift (20
+  chains), flat timing, latency, four-state reset, floorplan checks of all
+  three levels, the top's drop check (seventh round)
 Open:
 
-- the top of this round: rebuilt from its tree after the clock-gate aim
-  was mended; its route, final report, sign-off run, flat timing, scan
-  shift, floorplan check and drop check on this round's outlines have not
-  yet run to an end (runs/11-seventh-round.rst)
-- the top's own cell count is over the size bar (53,650 routed in the
-  sixth round, against 45,000)
+- the top's own cell count is over the size bar (53,650 routed, against
+  45,000)
 - the top's timing: the banks' stall into the copies of the crossbar's
-  rank gate (-29.2 ps on the first build of this round, -5.8 ps in the
-  sixth); the repair on the routed database (`make eco-csvp`) has not been
-  run at the top
+  rank gate (-24.8 ps, 10 endpoints), hold misses on scan inputs (-12.4 ps
+  at SS, -8.1 ps at FF) and port skew (78.2 ps on 4 of 44 port
+  registers); the repair on the routed database (`make eco-csvp`), which
+  answers all three at the bank, has not been run at the top
 - the bank's setup (-34.5 ps on 17 endpoints) and one leaf's clock-pin
   slew (104.7 ps at TT on 35 pins); a second repair pass has not been run
   on this round's bank
-- flat timing: in the sixth round the top's reset into the banks' reset
-  registers missed by 67.5 ps flat, where the banks' views gave -2.0 ps;
-  the views' setup arcs are single numbers, written at the input slew of
-  the constraints' driving cell, so a pin that the top drives more slowly
-  misses more than its view says (cause not yet confirmed on a run)
+- flat timing on the rebuilt top: flat setup -34.7 ps, the banks' own
+  misses, and -6.8 ps at the top on the stall path, where the top alone
+  on the banks' views reads -24.8 ps; the sixth round's -67.5 ps on the
+  reset into the banks is gone (`make flat-timing`,
+  runs/11-seventh-round.rst)
 - the top's power grid: the project's own drop check, with each
-  partition's current spread over its vias, read VDD 2.27% and VSS 5.82%
-  against 2% in the sixth round (`make top-ir`); the sign-off command's
-  drop check injects each partition's power along one column at its
-  centre ('tool:' row `csvp:ir`, 9.63% and 14.80%)
-- `make signoff` has not yet run to its end as one: this round's run built
-  everything up to the top and stopped twice (runs/11-seventh-round.rst)
+  partition's current spread over its vias, reads VDD 2.12% and VSS 5.27%
+  against 2% (`make top-ir`, seventh round); the sign-off command's drop
+  check injects each partition's power along one column at its centre
+  ('tool:' row `csvp:ir`, tried again: 10.82% and 12.97%)
+- `make signoff` has not yet run to its end as one: this round's run
+  stopped once at the tokenizer's record and its top was built twice; its
+  steps, measured one by one, take about 4 h 33 min from an empty build
+  folder (runs/11-seventh-round.rst)
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
-- the spine (125.82 um) is sized from the synthesis estimate, 37.0% of it in
-  top cells in the sixth round against the planned 30%
+- the spine (125.82 um) is sized from the synthesis estimate, 36.1% of it
+  in top cells against the planned 30%, with about 4,240 hold and repair
+  buffers in each channel between the banks
 - the register files are clocked at the registers' mean rather than the
   80 ps ahead that `CSVP_MACRO_CLOCK_LEAD` asks (the trunk and buffer take
   about 130 ps, runs/09-fifth-round.rst)
@@ -131,29 +132,28 @@ partitions' figures are the seventh round's (runs/11-seventh-round.rst):
 built by `make signoff` at commit `d3c5127`, the bank's repair on its
 routed database with `flow/scripts/eco.tcl` of commit `40aa7dd`, signed
 off with the configuration of commit `6f15713` (the tokenizer's record of
-commit `d61ad07`). The top's figures are the sixth round's
-(runs/10-sixth-round.rst: the top routed from its fourth-round placement
-with the flow at commit `83dd75c`, signed off with the configuration of
-commit `fc32f00`, on the old outlines); the seventh round's top is being
-rebuilt. RTL of `80d2901` throughout.
+commit `d61ad07`). The top's are the seventh round's too: built from its
+tree again with the flow of commit `36406b8` on those partitions' views,
+signed off with the configuration of commit `6f15713`. RTL of `80d2901`
+throughout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.3 ps (PASS), bank -34.5 ps on 17 endpoints (seventh round); top -5.8 ps on 6 endpoints, flat -67.5 ps (sixth round) | runs/11-seventh-round.rst, runs/10 |
-| in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer met on both clocks, worst +16.3 ps (seventh round); top met (sixth round; worst in_clk path +109.0 ps at its final report) | runs/11-seventh-round.rst, runs/10 |
-| hold | met | sign-off at FF: tokenizer +9.4 ps (+8.0 ps at SS), bank +8.3 ps (seventh round); top -4.2 ps on 12 endpoints (+0.7 ps at SS), flat equals the top (sixth round) | runs/11-seventh-round.rst, runs/10 |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.3 ps (PASS), bank -34.5 ps on 17 endpoints, top -24.8 ps on 10; flat -34.7 ps (the banks' own), -6.8 ps at the top | runs/11-seventh-round.rst |
+| in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer met on both clocks, worst +16.3 ps; top met (worst in_clk path +168.7 ps at its final report) | runs/11-seventh-round.rst |
+| hold | met | sign-off at FF: tokenizer +9.4 ps (+8.0 ps at SS), bank +8.3 ps, top -8.1 ps on 11 endpoints (-12.4 ps at SS on 13); flat equals the top | runs/11-seventh-round.rst |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
 | cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties; 181,483 over all levels at the top's sign-off (sixth round) | runs/01-first-synthesis.rst, runs/10 |
-| utilization | 52% per partition | routed tokenizer 51.4%, bank 51.6% (seventh round, at the new outlines); top 72.3% of its core, partitions included (sixth round) | runs/11-seventh-round.rst, runs/10 |
-| SLVT share | at most 32% | routed: tokenizer 6.3%, bank 19.9% after its repair (seventh round); top 7.6% (sixth round; `make check-floorplan-LEVEL STAGE=6_final`) | runs/11-seventh-round.rst, runs/10 |
+| utilization | 52% per partition | routed tokenizer 51.4%, bank 51.6%; top 73.1% of its core, partitions included | runs/11-seventh-round.rst |
+| SLVT share | at most 32% | routed: tokenizer 6.3%, bank 19.9% after its repair, top 7.6% (`make check-floorplan-LEVEL STAGE=6_final`) | runs/11-seventh-round.rst |
 | channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end | doc/floorplan.rst |
-| layers | partitions M1-M6, top M1-M7 | routed partitions M2 to M6 (seventh round); routed top M2 to M7 with every third M7 track left free (sixth round) | `make check-floorplan-LEVEL` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82% (seventh round); top: sign-off 14.80% VSS, 9.63% VDD ('tool:' row), own check with the current spread VSS 5.82%, VDD 2.27% (sixth round) | runs/11-seventh-round.rst, runs/10, doc/top_ir.rst |
-| power | | workload at TT: tokenizer 40.48 mW, bank 47.09 mW (seventh round); top 259.34 mW with its five partitions (sixth round) | runs/11-seventh-round.rst, runs/10 |
+| layers | partitions M1-M6, top M1-M7 | routed partitions M2 to M6; routed top M2 to M7 with every third M7 track left free | `make check-floorplan-LEVEL` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82%; top: sign-off 12.97% VSS, 10.82% VDD ('tool:' row), own check with the current spread VSS 5.27%, VDD 2.12% | runs/11-seventh-round.rst, doc/top_ir.rst |
+| power | | workload at TT: tokenizer 40.48 mW, bank 47.09 mW, top 255.13 mW with its five partitions | runs/11-seventh-round.rst |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 28 and 15 (seventh round); top 29 of 30 and 16 of 20 (sixth round) | `signoff run ... --only mutants`, doc/verification.rst |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
 
 ## Building and testing
 
