@@ -358,6 +358,9 @@ The project's own checks on the rebuilt top
   hold equals the top's own.
 - ``make latency``: LATENCY PASS (at most 18 cycles, workload and sparse
   case). ``make reset-x``: RESET X PASS.
+- ``make handoff`` after the sign-off runs: each level's GDS, abstract
+  LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC copied into
+  ``build/handoff/`` from this round's views.
 - ``make check-floorplan-LEVEL STAGE=6_final``: all 25 items on each
   partition and all 22 on the top pass or are noted: die 433.296 x
   214.11 um, the five partitions in R0 at their planned origins, 972 pins,

@@ -85,7 +85,8 @@ Closed:
   at the 52% outlines, routed with no violation and through a whole
   sign-off run; the project's own checks on that design: scan shift (20
   chains), flat timing, latency, four-state reset, floorplan checks of all
-  three levels, the top's drop check (seventh round)
+  three levels, the top's drop check; the hand-off views of every level
+  (`make handoff`) (seventh round)
 Open:
 
 - the top's own cell count is over the size bar (53,650 routed, against
