@@ -87,6 +87,7 @@ Closed:
   chains), flat timing, latency, four-state reset, floorplan checks of all
   three levels, the top's drop check; the hand-off views of every level
   (`make handoff`) (seventh round)
+
 Open:
 
 - the top's own cell count is over the size bar (53,650 routed, against
@@ -110,9 +111,12 @@ Open:
   check injects each partition's power along one column at its centre
   ('tool:' row `csvp:ir`, tried again: 10.82% and 12.97%)
 - `make signoff` has not yet run to its end as one: this round's run
-  stopped once at the tokenizer's record and its top was built twice; its
-  steps, measured one by one, take about 4 h 33 min from an empty build
-  folder (runs/11-seventh-round.rst)
+  stopped once at the tokenizer's record and its top was built twice, the
+  second time from its tree by hand; its steps, measured one by one, take
+  about 4 h 33 min from an empty build folder (runs/11-seventh-round.rst).
+  The partitions' trees were built before the clock-gate aim was mended;
+  their logs name a real net for every move and their sign-off runs find
+  no open, and the next `make signoff` builds them again from the tree
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
 - the spine (125.82 um) is sized from the synthesis estimate, 36.1% of it
