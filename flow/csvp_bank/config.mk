@@ -46,6 +46,14 @@ export CSVP_GRT_LAYER_ADJUSTMENT = 0.20
 # worse than alone
 export CSVP_HOLD_MARGIN = 16
 
+# Setup margin of the repair on the routed database, in ps. From the
+# common 5 ps, the eighth round's second pass repaired its 20 endpoints to
+# +5.5 ps, and the route of the repaired nets took 7 ps back: sign-off read
+# -1.5 ps on pass_count[13] into u_pass_gate.u_icg/ENA, as the seventh
+# round's second pass had on pass_count[29] (-1.7 ps) (run record "Eighth
+# back-end round")
+export CSVP_ECO_SETUP_MARGIN = 15
+
 # Slew repair after global routing 30% under the limit: with 20% (the
 # placement's), 16 pins of the routed fourth round still reached up to
 # 328.9 ps at SS against 320
