@@ -357,13 +357,22 @@ inside the deck's spacing.
      - 4.0
      - top
 
-The pitch is that of a VDD and VSS pair. VDD bumps are at (25 + 50i,
-25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, 50 um apart for each
-rail and staggered by 25 um. On M8 and M9 the VDD straps are centred at
-5 um plus multiples of 10 um and the VSS straps 5 um beyond them, five
-straps a rail per bump pitch, so every bump sits where an M8 and an M9
-strap of its rail cross; 2.0 um is the widest strap the technology allows
-on M8. The top's supply pins are the M9 straps under each 16 um bump. From
+The pitch is that of a VDD and VSS pair. On M8 and M9 the VDD straps are
+centred at 5 um plus multiples of 10 um and the VSS straps 5 um beyond
+them, five straps a rail per bump pitch; 2.0 um is the widest strap the
+technology allows on M8. The bumps stand in rows 50 um apart, centred on
+the die's height (y = 32.055 + 50j um on the 214.11 um die), and alternate
+along each row every 25 um, VSS first: VSS at x = 10 + 50i um and VDD at
+x = 35 + 50i um, so each rail has a bump every 50 um, the rails are
+staggered by 25 um, and every bump lies on an M9 strap of its rail
+(``bump_sites`` in the floorplan script: 36 VSS and 32 VDD bumps). The
+top's supply pins are the M9 straps under each 16 um bump, and
+``top_pdn_pins.tcl`` stops where a site has no strap of its rail under it.
+Until the eighth round VDD bumps were at (25 + 50i, 25 + 50j) um and VSS
+bumps at (50 + 50i, 50 + 50j) um, 50 um from the die's west and south
+edges, and the top's drop check read VSS 2.32% at the west edge against
+the top's 2%; the same routed top with its pins moved to these sites read
+1.79% (VDD) and 1.49% (VSS) (run record "Ninth back-end round"). From
 the fourth to the seventh round M8 had three straps a rail per bump pitch
 and M9 one, 1.6 um wide; the eighth round's grid follows the drop of the
 top with each partition's current spread over its vias (doc/top_ir.rst).

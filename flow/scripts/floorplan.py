@@ -89,9 +89,9 @@ SCAN_CHAINS = {
 ROUTING_LAYERS = {"csvp_tokenizer": ("M1", "M6"), "csvp_bank": ("M1", "M6"), "csvp": ("M1", "M7")}
 
 # Power grid: width, spacing, pitch and offset in um. The chip feeds each
-# rail through bumps 50 um apart, VDD at (25 + 50i, 25 + 50j) um and VSS
-# 25 um beyond it in both directions, and a 16 um bump lands on the M9
-# strap of its rail (TOP_BUMPS, flow/scripts/top_pdn_pins.tcl).
+# rail through bumps 50 um apart, VDD and VSS staggered by 25 um, and a
+# 16 um bump lands on the M9 strap of its rail (bump_sites,
+# flow/scripts/top_pdn_pins.tcl).
 BUMP_PITCH = 50.0
 BUMP_STAGGER = 25.0
 BUMP_SIZE = 16.0
@@ -117,7 +117,36 @@ TOP_STEP = BUMP_PITCH / TOP_STRAPS
 for layer in ("M8", "M9"):
     TOP_GRID[layer] = (TOP_STRAP, round(TOP_STEP / 2 - TOP_STRAP, 4), round(TOP_STEP, 4),
                        round(BUMP_STAGGER % TOP_STEP - TOP_STRAP / 2, 4))
-TOP_BUMPS = (BUMP_PITCH, BUMP_STAGGER, BUMP_STAGGER, BUMP_SIZE)
+
+
+def bump_sites(width, height):
+    """First bump site of each rail on a die of width x height um.
+
+    Bumps of both rails share rows 50 um apart, centred on the die's height,
+    and alternate along each row every 25 um, VSS first, so that each rail
+    has its own sites every 50 um and the two are staggered by 25 um. The
+    row of sites is centred on the die's width as nearly as a VSS M9 strap
+    allows (VSS straps are centred on multiples of TOP_STEP, VDD's 5 um
+    beyond), with each bump inside the die. Until the eighth round VDD sat
+    at (25 + 50i, 25 + 50j) um and VSS 25 um beyond it in both directions,
+    which left VSS 50 um from the west and south edges: the top's drop with
+    the partitions' current spread over their vias was 1.08% (VDD) and 2.32%
+    (VSS), VSS worst at the die's west edge. With the pins of the eighth
+    round's routed top moved (make top-ir on a scratch copy of it): VDD from
+    (15, 19.55) and VSS from (40, 44.55), staggered both ways, 1.26% and
+    2.28%; VSS from (10, 19.55) and VDD from (35, 44.55), 2.14% and 1.39%;
+    rows shared at 32.05 um, VDD from x = 15 and VSS from 40, 0.97% and
+    1.97%; VSS from x = 10 and VDD from 35, as here, 1.79% and 1.49% (run
+    record "Ninth back-end round").
+    """
+    rows = int((height - BUMP_SIZE) // BUMP_PITCH) + 1
+    y = round((height - (rows - 1) * BUMP_PITCH) / 2, 4)
+    columns = int((width - BUMP_SIZE) // BUMP_STAGGER) + 1
+    centred = (width - (columns - 1) * BUMP_STAGGER) / 2
+    x = math.floor(centred / TOP_STEP) * TOP_STEP
+    if x < BUMP_SIZE / 2:
+        x += TOP_STEP
+    return {"VSS": (round(x, 4), y), "VDD": (round(x + BUMP_STAGGER, 4), y)}
 
 
 def package_sizes():
@@ -475,7 +504,9 @@ def write_level(out, level, plan, spine_utilization):
         lines.append(f"  {layer} {tcl_list(numbers)}")
     lines.append("}")
     if level == "csvp":
-        lines.append(f"set csvp_bumps {tcl_list(TOP_BUMPS)}")
+        sites = bump_sites(plan["die"][2], plan["die"][3])
+        rails = " ".join(f"{{{net} {x} {y}}}" for net, (x, y) in sites.items())
+        lines.append(f"set csvp_bumps {{{BUMP_PITCH} {BUMP_SIZE} {rails}}}")
     lines.append("set csvp_pins {")
     for pin in plan["pins"]:
         lines.append(f"  {{{pin['name']} {pin['layer']} {pin['x']} {pin['y']}}}")
