@@ -90,15 +90,20 @@ release-build:
 # bank routed clean and took it from -34.5 ps to -1.7 ps at sign-off, with
 # its clock-pin slews met; the eighth round's single pass left -27.4 ps
 # behind a 44-load net that the repair had added and timed without its
-# wire's resistance. The release makes two passes. The
+# wire's resistance. In the ninth round the bank's second pass (15 ps
+# setup margin) left -6.1 ps on the pass gate's enable, which its own
+# session had read as met, and a third pass met setup at sign-off (run
+# record "Ninth back-end round"). The release makes three passes. The
 # top's seventh-round build missed hold by 12.4 ps on scan inputs that
 # global routing had met by 11.8 ps, and port skew by 33.8 ps, misses that
 # only the routed database shows (run record "Seventh back-end round"), so
-# the top is to join the list; its repair has not yet run to its end
-# (run record "Eighth back-end round"), and until it has, make signoff
-# leaves it out (make signoff RELEASE_ECO='csvp_bank csvp' takes it in).
+# the top is to join the list. Its repair ran to its end twice in the ninth
+# round, and its port-register aim, which counts no wire from the tap to
+# the new buffer, moved the same registers late in both passes and left
+# hold misses behind them, so make signoff still leaves it out (make
+# signoff RELEASE_ECO='csvp_bank csvp' takes it in).
 RELEASE_ECO ?= csvp_bank
-RELEASE_ECO_PASSES ?= 2
+RELEASE_ECO_PASSES ?= 3
 #
 # A release that stopped is taken up again by make signoff: the flow's stages
 # are files, a repair pass leaves results/6_eco_pass_N.done newer than the

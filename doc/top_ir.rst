@@ -117,3 +117,16 @@ of the first VSS bump column (x = 50 um), over the tokenizer and the top's
 clock delay cells, draws its current up to 46 um along M8 to that column,
 and the south edge under ``u_bank3`` lies below the first VSS bump row
 (y = 50 um). The check stays open (``csvp:ir``).
+
+On the eighth round's own routed top the check read VDD 1.08% and VSS
+2.32%, VSS worst at (5.0, 180.4) at the west edge. The ninth round moved
+the bump sites rather than the grid: with the pins of that top moved in a
+scratch copy (``top_pdn_pins.tcl`` on it), rows of bumps shared by both
+rails and centred on the die's height, VSS from x = 10 um and VDD from
+x = 35 um along each row, read VDD 1.79% at (424.3, 3.6), the south-east
+corner over ``u_bank3``, and VSS 1.49%: the check passes on that copy.
+Three other placings of the sites read 2.28%, 2.14% and 1.97% at their
+worst (run record "Ninth back-end round", section "The bump sites").
+These are figures of a copy: no top has yet been built on these sites,
+and ``csvp:ir`` stays open until one is, and for the sign-off command's
+own figure.

@@ -1,4 +1,19 @@
 name,figure,value
+csvp_bank-base,bench_chunk_rate_pct,100
+csvp_bank-base,bench_conflict_rate_pct,80
+csvp_bank-base,bench_cycles,6094
+csvp_bank-base,cell_area_um2,4807.38
+csvp_bank-base,core_area_um2,11595.2
+csvp_bank-base,die_area_um2,11914.9
+csvp_bank-base,excepted_endpoints,0
+csvp_bank-base,exceptions,2
+csvp_bank-base,hold_slack_ns,0.016008
+csvp_bank-base,period_ns,0.889
+csvp_bank-base,power_mw,47.1026
+csvp_bank-base,setup_slack_ns,0.003571
+csvp_bank-base,synth_cells,31574
+csvp_bank-base,timed_endpoints,17544
+csvp_bank-base,wire_length_um,300999
 csvp_tokenizer-base,bench_chunk_rate_pct,100
 csvp_tokenizer-base,bench_conflict_rate_pct,80
 csvp_tokenizer-base,bench_cycles,6094
