@@ -100,7 +100,9 @@ release-build:
 # the top is to join the list. Its repair ran to its end twice in the ninth
 # round, and its port-register aim, which counts no wire from the tap to
 # the new buffer, moved the same registers late in both passes and left
-# hold misses behind them, so make signoff still leaves it out (make
+# hold misses behind them, and its detailed route ended at the iteration
+# limit with router violations (641, then 249), so make signoff still
+# leaves it out (make
 # signoff RELEASE_ECO='csvp_bank csvp' takes it in).
 RELEASE_ECO ?= csvp_bank
 RELEASE_ECO_PASSES ?= 3

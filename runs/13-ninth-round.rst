@@ -123,8 +123,9 @@ The top
 3,901 s, on the bank's first-pass views): 16 port registers over 30 ps
 from the mean, 14 moved to other taps, 2 left (no better tap); 320
 changed cells and 615 nets routed again; detailed routing stopped once on a
-pin without access (DRT-1231, ``g_bank[0].u_xbar_compact.first[422]``)
-and routed clean with that pin's five nets taken up. Final report: setup
+pin without access (DRT-1231, ``g_bank[0].u_xbar_compact.first[422]``),
+and the second attempt, with that pin's five nets taken up, ended at the
+flow's iteration limit with **641 router violations**. Final report: setup
 +6.2 ps, hold +4.3 ps at SS and -6.8 ps at FF on 4 endpoints, scan inputs
 of ``u_status_queue.out_data[5]``, ``[8]``, ``[9]`` and
 ``u_xbar_rank.pass_byte[124]``: the capture clock of the first reaches it
@@ -132,8 +133,12 @@ through ``csvp_port_aim_buffer_3``, which the aim hung on a 21-load trunk
 net (52.3 fF), 43.4 ps from that net's driver to the register at FF, where
 the aim had counted 30 ps for the buffer and nothing for its wire.
 
-**Second pass** (``make eco-csvp``, eight threads, from 14:11, on the bank's
-second-pass views): the
+**Second pass** (``make eco-csvp``, eight threads, 14:11 to 15:23, on the
+bank's second-pass views; 44 changed cells, 80 nets routed again, one stop
+on a pin without access, ``u_xbar_rank.half_distance[61]``, and **249
+router violations** at the iteration limit of the second attempt; final
+report setup +11.5 ps, hold +11.5 ps at SS and -6.9 ps at FF on the
+same three ``u_status_queue.out_data`` scan inputs): the
 registers that the first pass had moved read 33 to 52 ps off the mean
 again and went back to the same tap (``net7435``), and the four that had
 been 116 ps late read 121 and 157 ps late, with no better tap. The aim

@@ -489,3 +489,33 @@ run stopped before global routing.
      - 0 router violations; drc and lvs passed
      - 72.9% of the core
      - 12-eighth-round.rst
+   * - bank 9, second repair pass (15 ps margin)
+     - ``csvp_bank``
+     - repaired again on the routed database, sign-off FAIL on its rows (slack open)
+     - -6.1 (sign-off)
+     - -15.7
+     - 0
+     - 0
+     - 0 router violations
+     - 51.6%
+     - 13-ninth-round.rst
+   * - bank 9, third repair pass
+     - ``csvp_bank``
+     - repaired again on the routed database, sign-off PASS
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 0
+     - 0 router violations; drc passed
+     - 51.65%
+     - 13-ninth-round.rst
+   * - top 9, two repair passes on the routed database
+     - ``csvp``
+     - repaired twice, final report (sign-off run below in the record)
+     - +11.5 (final report)
+     - 0
+     - 3 at FF (-6.9 ps)
+     - 0
+     - 249 router violations (641 after the first pass)
+     - 72.9% of the core (eighth round)
+     - 13-ninth-round.rst

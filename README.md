@@ -18,8 +18,9 @@ magenta strips are the placement blockages that keep the plain channels free.
 The placed tokenizer and bank are in `doc/images/`, and so are the routed
 partitions (`csvp_tokenizer_route.png`, the signed-off tokenizer, which the
 eighth round built again to the same result, and `csvp_bank_route.png`, the
-eighth round's bank after its repair on the routed database; written by
-`make image-LEVEL STAGE=6_final`), both at their 52% outlines.
+signed-off bank of the ninth round after its third repair pass on the
+routed database; written by `make image-LEVEL STAGE=6_final`), both at
+their 52% outlines.
 
 ## Status
 
@@ -28,31 +29,37 @@ seventh back-end rounds call for no further RTL change (their misses are
 physical, or are the listed size miss). From here an RTL change needs a
 reason from a report, the review or a failing test, recorded in `runs/`.
 
-This is the trial netlist in its eighth back-end round
-(runs/12-eighth-round.rst): `make signoff` ran as one, from an empty build
-folder, in 4 h 24 min 36 s (commit `66860c2`; four commits landed during
-it, each before the stage that reads it began, as the record lists). The
-**tokenizer is signed off** (SIGNOFF PASS); the bank and the top are not.
+This is the trial netlist in its ninth back-end round
+(runs/13-ninth-round.rst), which took the eighth round's build
+(runs/12-eighth-round.rst: `make signoff` as one, from an empty build
+folder, 4 h 24 min 36 s at commit `66860c2`) through two more repair passes
+of the bank and two of the top on their routed databases, target by target.
+The **tokenizer and the bank are signed off** (SIGNOFF PASS); the top is
+not.
 
 - **Tokenizer**: SIGNOFF PASS, 28 checks, both modes at SS, TT and FF:
   setup +16.3 ps, hold +8.0 ps, clock-pin slew 31.1 ps, port skew
   36.0 ps, IR drop 0.75%, 40.48 mW, utilization 51.4%, no DRC marker.
   Figures in `runs/signoff.csv`.
-- **Bank**: routed and repaired once on its routed database (no router
-  violation); SIGNOFF OPEN, 26 checks pass, open on slack: setup -27.4 ps
-  on 13 endpoints, behind a 44-load net that the repair added and timed
-  without its wire's resistance. Clock-pin slews (55.3 ps at TT) and port
-  skew (42.5 ps) now meet; hold +8.2 ps (FF), IR 0.82%, 47.10 mW,
-  utilization 51.6%. A second repair pass, run as a probe on a copy,
-  reached -1.5 ps on 2 endpoints with clocks met; `make signoff` now
-  makes two passes.
-- **Top**: routed to GDS with no router violation and no overflow, on a
-  denser M8 and M9 grid; its sign-off run meets setup (+9.8 ps) and hold
-  (+0.6 ps at FF) in both modes, and passes drc and lvs. Open: port skew
-  (111.2 ps on 7 of 44 port registers, limit 44.45 ps; the repair on the
-  routed database, which aims them, was not run at the top), the size
-  bar, the drop ('tool:' row; the project's own check reads VDD 1.08% and
-  VSS 2.32% against 2%), and the bank's open run; 255.03 mW.
+- **Bank**: SIGNOFF PASS, 27 checks, both modes at SS, TT and FF, after
+  three repair passes on its routed database (ninth round, commit
+  `273cdeb`'s 15 ps margin for the second and third): setup +3.6 ps,
+  hold +16.0 ps (FF), clock-pin slew 55.2 ps, port skew 42.6 ps, IR drop
+  0.82%, 47.10 mW, utilization 51.65%, SLVT 20.0%, no router or DRC
+  marker. Figures in `runs/signoff.csv`.
+- **Top**: the eighth round's top, routed to GDS with no router violation
+  and no overflow, met setup (+9.8 ps) and hold (+0.6 ps at FF) at
+  sign-off and passed drc and lvs; open there: port skew (111.2 ps on 7
+  of 44 port registers, limit 44.45 ps), the size bar, the drop ('tool:'
+  row; the project's own check read VDD 1.08% and VSS 2.32% against 2%),
+  255.03 mW. In the ninth round its repair on the routed database ran to
+  its end twice: its port-register aim, which counts no wire from a tap
+  to the tree buffer it adds, moved the same registers late in both
+  passes and left hold at FF -6.9 ps on three scan inputs behind them
+  (final report; setup +11.5 ps), and each pass's detailed route ended at
+  its iteration limit with router violations (641, then 249). New bump sites (commit `837e27f`) take
+  the own drop check to VDD 1.79% and VSS 1.49% on a copy of the eighth
+  round's top with its pins moved.
 
 Open items stand in `signoff/pending`; each names its figure and cause.
 
@@ -69,10 +76,11 @@ Closed:
 - floorplan, macro and pin placement, power grids, scan swap and stitching
   (each scan input now buffered at its port), and placement of every level
 - the tokenizer at its 52% outline: routed, streamed to GDS and signed off
-  (SIGNOFF PASS, seventh and eighth rounds); both partitions' routed
-  floorplan checks, utilization among them (51.4% and 51.6%, `make
-  check-floorplan-LEVEL STAGE=6_final`); the bank's clock-pin slews, port
-  skew and stall output, met after its repair on the routed database
+  (SIGNOFF PASS, seventh and eighth rounds)
+- the bank at its 52% outline: routed, repaired three times on its routed
+  database, streamed to GDS and signed off (SIGNOFF PASS, ninth round);
+  both partitions' routed floorplan checks, utilization among them (51.4%
+  and 51.7%, `make check-floorplan-LEVEL STAGE=6_final`)
 - the top's setup and hold at sign-off, both modes, SS, TT and FF (+9.8 ps,
   +0.6 ps; eighth round), with drc and lvs passing
 - `make signoff` run as one from an empty build folder, 4 h 24 min 36 s:
@@ -87,22 +95,31 @@ Open:
 - the top's own cell count is over the size bar (53,650 routed, against
   45,000)
 - the top's port skew: 111.2 ps at SS on 7 of 44 port registers (limit
-  44.45 ps), the `u_port_stage` registers at the die's east edge clocked
-  about 110 ps after the mean; the repair on the routed database (`make
-  eco-csvp`), whose port-register aim moves such registers, has run at the
-  top only as a probe on the seventh round's top, stopped in its detailed
-  route, and `make signoff` leaves it out until it has run to its end
-- the bank's setup (-27.4 ps on 13 endpoints; one repair pass); the second
-  pass that `make signoff` now makes reached -1.5 ps on 2 endpoints in a
-  probe, and has not yet been part of a release
-- flat timing on the eighth round's top: flat setup -27.6 ps, the banks'
-  own misses, none in the top (`make flat-timing`, runs/12-eighth-round.rst)
+  44.45 ps) on the eighth round's top; the repair on the routed database
+  (`make eco-csvp`) ran twice at the top in the ninth round and its
+  port-register aim did not converge (it counts a fixed 30 ps for the
+  buffer it adds and nothing for the wire of up to 150 um from its tap),
+  so `make signoff` still leaves the top out of `RELEASE_ECO`
+- the top's hold after those passes: -6.9 ps at FF on three scan inputs
+  clocked through the aim's buffers (final report of the ninth round); and
+  the routed repair's detailed route at the top, which ended at the flow's
+  iteration limit with 641 and 249 router violations after stopping once
+  each time on a pin without access (the partitions' passes routed clean)
+- the bank's three repair passes lengthen `make signoff` by about 1 h 40 min
+  against the eighth round's single pass; it has not yet run as one with
+  them
+- flat timing on the eighth round's top: flat setup -27.6 ps, that round's
+  bank misses, none in the top (`make flat-timing`,
+  runs/12-eighth-round.rst); not run again on the signed-off bank
 - the top's power grid: the project's own drop check, with each
   partition's current spread over its vias and the bump pins alone as
-  sources, reads VDD 1.08% and VSS 2.32% against 2% (`make top-ir`, eighth
-  round), VSS worst west of the first VSS bump column; the sign-off
+  sources, read VDD 1.08% and VSS 2.32% against 2% on the eighth round's
+  top (`make top-ir`), VSS worst west of the first VSS bump column; the
+  bump sites of commit `837e27f` read 1.79% and 1.49% on a copy of that
+  top with its pins moved, and no top has been built on them; the sign-off
   command's drop check injects each partition's power along one column at
-  its centre ('tool:' row `csvp:ir`, tried again: 7.34% and 6.57%)
+  its centre ('tool:' row `csvp:ir`, tried again with signoff 1.6d: 7.34%
+  and 6.57%)
 - the flow's final report and the repair on the routed database read the
   SDC that the repair writes; until commit `8560088` that SDC held zero
   loads on the nets the repair had loaded, which blinded both to those
@@ -124,7 +141,11 @@ Open:
 
 Figures name their run record in `runs/`; "bench" figures are from
 `signoff run signoff/csvp.toml --only bench` at commit `65a404c`. The
-levels' figures are the eighth round's (runs/12-eighth-round.rst): built
+bank's figures are the ninth round's (runs/13-ninth-round.rst): the eighth
+round's bank repaired twice more on its routed database with `eco.tcl` of
+commit `8560088` and the margin of commit `273cdeb`, signed off with the
+pending rows of commit `16a8e45`. The tokenizer's and the top's figures
+are the eighth round's (runs/12-eighth-round.rst): built
 by `make signoff` at commit `66860c2`, the bank's repair on its routed
 database with `flow/scripts/eco.tcl` and `port_registers.tcl` of commit
 `780da4c`, the top's grid of commit `4eef43d`; the bank and the top signed
@@ -134,18 +155,18 @@ the top's drop check of commit `4eef43d`. RTL of `80d2901` throughout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.3 ps (PASS), bank -27.4 ps on 13 endpoints, top +9.8 ps; flat -27.6 ps (the banks' own), none at the top | runs/12-eighth-round.rst |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.3 ps (PASS), bank +3.6 ps (PASS, ninth round), top +9.8 ps; flat on the eighth round's levels -27.6 ps (that round's bank), none at the top | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
 | in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer met on both clocks, worst +16.3 ps; top met (worst in_clk path +356.6 ps at its final report) | runs/12-eighth-round.rst |
-| hold | met | sign-off at FF: tokenizer +9.4 ps (+8.0 ps at SS), bank +8.2 ps, top +0.6 ps; flat equals the top | runs/12-eighth-round.rst |
+| hold | met | sign-off at FF: tokenizer +9.4 ps (+8.0 ps at SS), bank +16.0 ps (ninth round), top +0.6 ps; flat equals the top | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
 | cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties; 181,483 over all levels at the top's sign-off (sixth round) | runs/01-first-synthesis.rst, runs/10 |
-| utilization | 52% per partition | routed tokenizer 51.4%, bank 51.6%; top 72.9% of its core, partitions included | runs/12-eighth-round.rst |
-| SLVT share | at most 32% | routed: tokenizer 6.3%, bank 19.8% after its repair, top 7.8% (`make check-floorplan-LEVEL STAGE=6_final`) | runs/12-eighth-round.rst |
+| utilization | 52% per partition | routed tokenizer 51.4%, bank 51.7% (ninth round); top 72.9% of its core, partitions included | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
+| SLVT share | at most 32% | routed: tokenizer 6.3%, bank 20.0% after its three repairs, top 7.8% (`make check-floorplan-LEVEL STAGE=6_final`) | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
 | channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end | doc/floorplan.rst |
 | layers | partitions M1-M6, top M1-M7 | routed partitions M2 to M6; routed top M2 to M7 with every third M7 track left free | `make check-floorplan-LEVEL` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82%; top: sign-off 7.34% VDD, 6.57% VSS ('tool:' row), own check with the current spread and bump sources VDD 1.08%, VSS 2.32% | runs/12-eighth-round.rst, doc/top_ir.rst |
+| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82%; top: sign-off 7.34% VDD, 6.57% VSS ('tool:' row), own check with the current spread and bump sources VDD 1.08%, VSS 2.32%; with the new bump sites on a copy of that top 1.79% and 1.49% | runs/12-eighth-round.rst, runs/13-ninth-round.rst, doc/top_ir.rst |
 | power | | workload at TT: tokenizer 40.48 mW, bank 47.10 mW, top 255.03 mW with its five partitions | runs/12-eighth-round.rst |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
@@ -167,9 +188,9 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case. From a
-clean checkout of commit `43bbe03` it took 13 minutes 45 seconds of wall
-time on 15 cores, with the top's sign-off run going beside it at eight
-jobs.
+clean checkout of commit `837e27f` it took 14 minutes 0 seconds of wall
+time on 15 cores, with the top's repair and the bank's sign-off run going
+beside it.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
 check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEVEL` and
@@ -181,9 +202,9 @@ check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEV
 level (`KEEP='4_1_cts 4_cts 5_1_grt'` keeps stages as they stand);
 `make image-LEVEL`; `make signoff`, which builds every level from a clean
 checkout to GDS and signs it off, its steps as make jobs: the two
-partitions side by side, the bank repaired on its routed database in two
+partitions side by side, the bank repaired on its routed database in three
 passes (`RELEASE_ECO`, `RELEASE_ECO_PASSES`; the eighth round's release
-made one); each partition's sign-off run
+made one, the ninth round added two by hand); each partition's sign-off run
 as soon as it is built, beside the rest (`RELEASE_BESIDE_CORES` = 3
 jobs); the top once both partitions' views exist; the top's sign-off run
 (`RELEASE_TOP_SIGNOFF_CORES` = 8) with the project's own layout checks
