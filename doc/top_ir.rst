@@ -127,6 +127,9 @@ x = 35 um along each row, read VDD 1.79% at (424.3, 3.6), the south-east
 corner over ``u_bank3``, and VSS 1.49%: the check passes on that copy.
 Three other placings of the sites read 2.28%, 2.14% and 1.97% at their
 worst (run record "Ninth back-end round", section "The bump sites").
-These are figures of a copy: no top has yet been built on these sites,
-and ``csvp:ir`` stays open until one is, and for the sign-off command's
-own figure.
+The ninth round's own top, repaired twice on its routed database and
+then given these sites, reads VDD 2.12% at ``csvp_port_aim_buffer_7``
+(428.6, 173.6), a tree buffer that the repair added at the die's east
+edge, 44 um east of the last VDD bump column, and VSS 1.49%: the check
+fails there, and ``csvp:ir`` stays open, for the sign-off command's own
+figure as well.

@@ -125,7 +125,7 @@ from the mean, 14 moved to other taps, 2 left (no better tap); 320
 changed cells and 615 nets routed again; detailed routing stopped once on a
 pin without access (DRT-1231, ``g_bank[0].u_xbar_compact.first[422]``),
 and the second attempt, with that pin's five nets taken up, ended at the
-flow's iteration limit with **641 router violations**. Final report: setup
+flow's iteration limit with **641 router violations** in the flow's log. Final report: setup
 +6.2 ps, hold +4.3 ps at SS and -6.8 ps at FF on 4 endpoints, scan inputs
 of ``u_status_queue.out_data[5]``, ``[8]``, ``[9]`` and
 ``u_xbar_rank.pass_byte[124]``: the capture clock of the first reaches it
@@ -147,3 +147,36 @@ neither the wire from the tap to the buffer (up to 150 um at the top) nor
 the tap's added load, so at the top it moves registers late. The next
 round gives the aim the wire's delay and the tap's load before the top's
 repair goes into ``make signoff``.
+
+**Bump pins and sign-off run.** After the second pass the top's supply
+pins were moved to the sites of commit ``837e27f`` by ``top_pdn_pins.tcl``
+on its ``results/6_1_fill.odb`` (36 VSS and 32 VDD pins; the old 32 and 36
+bump pins and each rail's edge pin replaced; no cell or wire depends on
+them), and the final report and GDS were made again (339 s, to 15:28).
+``make signoff-csvp SIGNOFF_CORES=12`` (15:35 to 16:15): **SIGNOFF FAIL**,
+24 checks passed, failing only on the row ``csvp:levels``, which had
+nothing left under it (both partitions' runs now pass; the row is
+removed); open on size, ir, slack, clocks and record:
+
+::
+
+   setup   func SS +11.2 ps, TT +137.2 ps, FF +205.4 ps
+   hold    func SS +11.5 ps, FF -6.9 ps on 3 of 22,522 endpoints (shift the same)
+   clocks  port skew 149.7 ps at SS on 9 of 44 port registers (limit 44.45),
+           worst u_port_stage.core_port_open[2] at 659.6 ps, mean 509.8 ps;
+           clock-pin slew 23.0 ps
+   ir      VDD 7.08%, VSS 6.43%, both at u_bank3 (the command's own figure, 'tool:' row)
+   power   255.15 mW           cells 53,650 (size bar 45,000)
+   routing 547,621 um, 0 router violations at sign-off's own check; drc passed
+           (194 of 968 windows), lvs passed
+
+The flow's own log of the repair's last detailed route ended with 249
+violations at its iteration limit; sign-off's routing check, which runs
+the router's checker afresh, found none on the final database. Which of
+the two counts the other misses was not traced in this round.
+
+``make top-ir`` on this top (with the power figures of this sign-off run
+and of both partitions' runs): **FAIL**, VDD 2.12% at
+``csvp_port_aim_buffer_7`` (428.6, 173.6), a tree buffer that the repair
+added at the die's east edge, 44 um east of the last VDD bump column; VSS
+1.49%. The eighth round's top with its pins moved read 1.79% and 1.49%.

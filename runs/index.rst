@@ -511,11 +511,11 @@ run stopped before global routing.
      - 13-ninth-round.rst
    * - top 9, two repair passes on the routed database
      - ``csvp``
-     - repaired twice, final report (sign-off run below in the record)
-     - +11.5 (final report)
+     - repaired twice, bump pins moved, sign-off FAIL on an emptied row (open: size, ir, slack, clocks, record)
+     - +11.2 (sign-off)
      - 0
      - 3 at FF (-6.9 ps)
      - 0
-     - 249 router violations (641 after the first pass)
+     - 0 at sign-off (the repair's log: 249, 641 after the first pass); drc and lvs passed
      - 72.9% of the core (eighth round)
      - 13-ninth-round.rst

@@ -53,13 +53,16 @@ not.
   of 44 port registers, limit 44.45 ps), the size bar, the drop ('tool:'
   row; the project's own check read VDD 1.08% and VSS 2.32% against 2%),
   255.03 mW. In the ninth round its repair on the routed database ran to
-  its end twice: its port-register aim, which counts no wire from a tap
-  to the tree buffer it adds, moved the same registers late in both
-  passes and left hold at FF -6.9 ps on three scan inputs behind them
-  (final report; setup +11.5 ps), and each pass's detailed route ended at
-  its iteration limit with router violations (641, then 249). New bump sites (commit `837e27f`) take
-  the own drop check to VDD 1.79% and VSS 1.49% on a copy of the eighth
-  round's top with its pins moved.
+  its end twice, and its port-register aim, which counts no wire from a
+  tap to the tree buffer it adds, moved the same registers late in both
+  passes. The ninth round's top, with the new bump sites of commit
+  `837e27f`, at sign-off: **SIGNOFF FAIL** only on the emptied row
+  `csvp:levels` (both partitions' runs pass; the row is removed), 24
+  checks passed, drc, lvs and routing among them; open: port skew 149.7
+  ps on 9 of 44 port registers, hold -6.9 ps at FF on three scan inputs
+  behind the aim's buffers (setup +11.2 ps), the size bar, the drop
+  ('tool:' row, 7.08% and 6.43%; the project's own check reads VDD 2.12%
+  at an aim buffer on the east edge and VSS 1.49%), record; 255.15 mW.
 
 Open items stand in `signoff/pending`; each names its figure and cause.
 
@@ -101,10 +104,11 @@ Open:
   buffer it adds and nothing for the wire of up to 150 um from its tap),
   so `make signoff` still leaves the top out of `RELEASE_ECO`
 - the top's hold after those passes: -6.9 ps at FF on three scan inputs
-  clocked through the aim's buffers (final report of the ninth round); and
-  the routed repair's detailed route at the top, which ended at the flow's
-  iteration limit with 641 and 249 router violations after stopping once
-  each time on a pin without access (the partitions' passes routed clean)
+  clocked through the aim's buffers (sign-off, ninth round); and the
+  routed repair's detailed route at the top, whose log ended at the flow's
+  iteration limit with 641 and 249 violations after stopping once each
+  time on a pin without access, where sign-off's own routing check finds
+  none on the final database (not traced)
 - the bank's three repair passes lengthen `make signoff` by about 1 h 40 min
   against the eighth round's single pass; it has not yet run as one with
   them
@@ -114,9 +118,11 @@ Open:
 - the top's power grid: the project's own drop check, with each
   partition's current spread over its vias and the bump pins alone as
   sources, read VDD 1.08% and VSS 2.32% against 2% on the eighth round's
-  top (`make top-ir`), VSS worst west of the first VSS bump column; the
-  bump sites of commit `837e27f` read 1.79% and 1.49% on a copy of that
-  top with its pins moved, and no top has been built on them; the sign-off
+  top (`make top-ir`), VSS worst west of the first VSS bump column; with
+  the bump sites of commit `837e27f` it reads 1.79% and 1.49% on a copy of
+  that top with its pins moved, and VDD 2.12% and VSS 1.49% on the ninth
+  round's top, worst at a buffer that the routed repair added at the east
+  edge; the sign-off
   command's drop check injects each partition's power along one column at
   its centre ('tool:' row `csvp:ir`, tried again with signoff 1.6d: 7.34%
   and 6.57%)
@@ -166,7 +172,7 @@ the top's drop check of commit `4eef43d`. RTL of `80d2901` throughout.
 | SLVT share | at most 32% | routed: tokenizer 6.3%, bank 20.0% after its three repairs, top 7.8% (`make check-floorplan-LEVEL STAGE=6_final`) | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
 | channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end | doc/floorplan.rst |
 | layers | partitions M1-M6, top M1-M7 | routed partitions M2 to M6; routed top M2 to M7 with every third M7 track left free | `make check-floorplan-LEVEL` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82%; top: sign-off 7.34% VDD, 6.57% VSS ('tool:' row), own check with the current spread and bump sources VDD 1.08%, VSS 2.32%; with the new bump sites on a copy of that top 1.79% and 1.49% | runs/12-eighth-round.rst, runs/13-ninth-round.rst, doc/top_ir.rst |
+| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82%; top: sign-off 7.34% VDD, 6.57% VSS ('tool:' row), own check with the current spread and bump sources VDD 1.08%, VSS 2.32%; with the new bump sites on a copy of that top 1.79% and 1.49%, on the ninth round's top 2.12% and 1.49% | runs/12-eighth-round.rst, runs/13-ninth-round.rst, doc/top_ir.rst |
 | power | | workload at TT: tokenizer 40.48 mW, bank 47.10 mW, top 255.03 mW with its five partitions | runs/12-eighth-round.rst |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
@@ -188,9 +194,9 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case. From a
-clean checkout of commit `837e27f` it took 14 minutes 0 seconds of wall
-time on 15 cores, with the top's repair and the bank's sign-off run going
-beside it.
+clean checkout of commit `3534d16` it took 15 minutes 29 seconds of wall
+time on 15 cores, with the top's sign-off run going beside it at twelve
+jobs.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
 check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEVEL` and
