@@ -86,7 +86,7 @@ sign-off does. The pass began at -27.374 ps on the packers and ended with
 no endpoint under +15 ps in its own session; what moved the pass gate's
 enable by 21 ps is the route of nets near it or of its clock, which this
 round did not trace. The enable runs from (143, 42) um to the gate at
-(30, 17) um through six buffers, and the gate is clocked 164 ps before the
+(30, 17) um through eight buffers, and the gate is clocked 164 ps before the
 counter that launches it.
 
 **Third pass** (``make eco-csvp_bank``, four threads, 14:24 to 15:07,
