@@ -111,6 +111,15 @@ export CSVP_PORT_AIM_TOLERANCE ?= 30
 # Input ports that the function mode holds by case analysis: they are on no
 # port path there
 export CSVP_PORT_AIM_CONSTANT ?= scan_en
+# A level that sets CSVP_PORT_AIM_STEP (um) moves them to a chain of tree
+# buffers at most that far apart, the candidates timed with their wires
+# (port_registers.tcl): CSVP_PORT_AIM_TRIED taps built and timed for each
+# group, each wire CSVP_PORT_AIM_DETOUR times its Manhattan length (the
+# ninth round's top: 31.8 ps over 127 um and 8.5 ps over 62 um in the
+# SPEF, where the clock wire layer's Elmore delay into a 1 fF pin gives
+# 29.4 and 7.6 ps over the Manhattan length, 32.2 and 8.3 over 1.05 times it)
+export CSVP_PORT_AIM_TRIED ?= 6
+export CSVP_PORT_AIM_DETOUR ?= 1.05
 
 # Repairs of slew aim this far (percent) under the Liberty limit, because
 # the routed wires' slews came out up to 24% over the placed estimates (run

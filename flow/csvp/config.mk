@@ -42,6 +42,13 @@ export POST_PDN_TCL = $(CSVP_SCRIPTS)/top_pdn_pins.tcl
 # back-end round").
 export CSVP_GATE_CLONES = u_xbar_rank.u_stage_gate.u_icg
 
+# Port registers off the mean move to chains of tree buffers, timed with
+# their wires (port_registers.tcl): the ninth round's single buffers,
+# counted without their wires, left u_port_stage's registers in the east
+# channel 150 ps after the mean (run record "Ninth back-end round"). 100 um
+# is near the spacing at which a BUFx12 and its M5 wire take least time a um.
+export CSVP_PORT_AIM_STEP = 100
+
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Spine cells out of the die-edge channels before the chains are stitched

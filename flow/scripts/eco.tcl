@@ -47,6 +47,9 @@ csvp_gate_masters
 # lifted for the edits
 source $::env(CSVP_ROOT)/flow/scripts/port_registers.tcl
 set ::csvp_port_aim_left {}
+# Nets that the chain aim gives a pi model and Elmore delays of their own,
+# which no wire load then replaces
+set ::csvp_modeled_names [dict create]
 set names_before [dict create]
 foreach net [$block getNets] {
   dict set names_before [$net getName] 1
@@ -99,7 +102,7 @@ proc csvp_load_new_nets {block names_before per_um} {
   set count 0
   foreach net [$block getNets] {
     if {[dict exists $names_before [$net getName]] || [dict exists $::csvp_loaded_names [$net getName]] ||
-        [$net getSigType] in {POWER GROUND}} {
+        [dict exists $::csvp_modeled_names [$net getName]] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set xs {}

@@ -62,6 +62,9 @@ proc csvp_aim_port_registers {} {
   if {![info exists ::env(CSVP_PORT_AIM_TOLERANCE)] || $::env(CSVP_PORT_AIM_TOLERANCE) eq ""} {
     return 0
   }
+  if {[info exists ::env(CSVP_PORT_AIM_STEP)] && $::env(CSVP_PORT_AIM_STEP) ne ""} {
+    return [csvp_aim_port_chains]
+  }
   set tolerance $::env(CSVP_PORT_AIM_TOLERANCE)
   set buffer_delay 30
   set block [ord::get_db_block]
@@ -249,5 +252,552 @@ proc csvp_aim_port_registers {} {
     incr index
   }
   puts "Port registers: $moved moved to another tap"
+  return $moved
+}
+
+# The chain aim (CSVP_PORT_AIM_STEP set, in um). The single buffer above
+# counts 30 ps for itself and nothing for its wire from the tap, which on
+# the ninth round's top ran up to 127 um (31.8 ps in that round's SPEF,
+# from wire7432 to csvp_port_aim_buffer_7), and it may take a tap as late
+# as the mean less 30 ps: in both of that round's passes the registers of
+# u_port_stage in the die's east channel, 250 um from the tree's trunk,
+# came out 33 to 157 ps after the mean (run record "Ninth back-end
+# round"). Here each group of port registers gets a chain of tree buffers
+# from its tap, the first beside the tap, the last at the group's centre
+# and the others at most CSVP_PORT_AIM_STEP um apart along an L-shaped
+# path through the channels, moved out of the hardened blocks. Every tap
+# under the group's root is a candidate. An estimate (a buffer's delay
+# and each segment's Elmore delay on the clock wire layer) ranks them;
+# the best few are built and timed, each new net with a pi model and
+# Elmore delays of its wire (CSVP_CLOCK_WIRE_LAYER in the platform's RC
+# settings, with CSVP_PORT_AIM_DETOUR times the Manhattan length), and
+# the one whose registers' arrival at the slow corner lies nearest the
+# clock's mean is kept. The models stay on the new nets for the repair
+# that follows, since the SPEF has none of them.
+
+# Resistance (kohm) and capacitance (fF) per um of the clock wire layer
+proc csvp_aim_wire_rc {} {
+  set layer $::env(CSVP_CLOCK_WIRE_LAYER)
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text -> r c]} {
+    error "port registers: no resistance and capacitance of $layer in the platform's RC settings"
+  }
+  return [list $r $c]
+}
+
+# A point moved out of every hardened block (with a margin of 1.5 um) and
+# into the core, in database units
+proc csvp_aim_legal_point {block x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(1.5 * $dbu)}]
+  set core [$block getCoreArea]
+  if {![info exists ::csvp_aim_blocks]} {
+    set ::csvp_aim_blocks {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::csvp_aim_blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach box $::csvp_aim_blocks {
+      lassign $box x0 y0 x1 y1
+      set x0 [expr {$x0 - $margin}]
+      set y0 [expr {$y0 - $margin}]
+      set x1 [expr {$x1 + $margin}]
+      set y1 [expr {$y1 + $margin}]
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set choices {}
+      if {$x0 > [$core xMin]} { lappend choices [list [expr {$x - $x0}] $x0 $y] }
+      if {$x1 < [$core xMax]} { lappend choices [list [expr {$x1 - $x}] $x1 $y] }
+      if {$y0 > [$core yMin]} { lappend choices [list [expr {$y - $y0}] $x $y0] }
+      if {$y1 < [$core yMax]} { lappend choices [list [expr {$y1 - $y}] $x $y1] }
+      lassign [lindex [lsort -real -index 0 $choices] 0] - x y
+      set moved 1
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# The group's centre moved 6 um along the row, or across it, away from
+# any other tree buffer within 6 um: on the ninth round's top, the chain's
+# buffer beside the leaf buffer clkbuf_leaf_49_core_clk_regs in the east
+# channel dropped VDD by 2.12%, where that channel's cells read 1.5%
+# (make top-ir on that round's top)
+proc csvp_aim_clear_point {block leaf_net x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set clear [expr {6 * $dbu}]
+  set near {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" ||
+        [$output getNet] eq $leaf_net} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    if {abs($bx - $x) < $clear && abs($by - $y) < $clear} {
+      lappend near [list $bx $by]
+    }
+  }
+  if {![llength $near]} {
+    return [list $x $y]
+  }
+  foreach shift [list [list 0 $clear] [list 0 -$clear] [list $clear 0] [list -$clear 0]] {
+    lassign $shift sx sy
+    lassign [csvp_aim_legal_point $block [expr {$x + $sx}] [expr {$y + $sy}]] px py
+    set ok 1
+    foreach point $near {
+      lassign $point bx by
+      if {abs($bx - $px) < $clear && abs($by - $py) < $clear} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      return [list $px $py]
+    }
+  }
+  return [list $x $y]
+}
+
+# Points of a chain from the tap (tx, ty) to the centre (cx, cy), database
+# units: the first beside the tap, the last at the centre, at most step
+# um apart along the L-shaped path whose corner lies outside the blocks
+proc csvp_aim_chain_points {block tx ty cx cy step} {
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  foreach corner [list [list $cx $ty] [list $tx $cy]] {
+    lassign $corner kx ky
+    set legs [list [list $tx $ty $kx $ky] [list $kx $ky $cx $cy]]
+    set length [expr {abs($cx - $tx) + abs($cy - $ty)}]
+    set count [expr {max(1, int(ceil($length / ($step * double($dbu)))))}]
+    set points [list [csvp_aim_legal_point $block $tx $ty]]
+    for {set k 1} {$k <= $count} {incr k} {
+      set along [expr {$length * $k / double($count)}]
+      set first [expr {abs($kx - $tx) + abs($ky - $ty)}]
+      if {$along <= $first} {
+        set f [expr {$first > 0 ? $along / double($first) : 0}]
+        set px [expr {$tx + ($kx - $tx) * $f}]
+        set py [expr {$ty + ($ky - $ty) * $f}]
+      } else {
+        set second [expr {$length - $first}]
+        set f [expr {$second > 0 ? ($along - $first) / double($second) : 0}]
+        set px [expr {$kx + ($cx - $kx) * $f}]
+        set py [expr {$ky + ($cy - $ky) * $f}]
+      }
+      lappend points [csvp_aim_legal_point $block $px $py]
+    }
+    # Path length after the moves out of the blocks
+    set total 0
+    for {set k 1} {$k < [llength $points]} {incr k} {
+      lassign [lindex $points [expr {$k - 1}]] ax ay
+      lassign [lindex $points $k] bx by
+      set total [expr {$total + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    if {$best eq "" || $total < [lindex $best 0]} {
+      set best [list $total $points]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Clock pin capacitance (fF) of an instance terminal at the slow corner,
+# from its library pin; 1 fF where the library gives none
+proc csvp_aim_pin_cap {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin ne ""} {
+    set lib_pin [get_lib_pins -quiet [get_property [get_cells [[$iterm getInst] getName]] ref_name]/[[$iterm getMTerm] getName]]
+    if {$lib_pin ne ""} {
+      set cap [get_property [lindex $lib_pin 0] capacitance]
+      if {[string is double -strict $cap] && $cap > 0} {
+        return $cap
+      }
+    }
+  }
+  return 1.0
+}
+
+# Gives a new net its wire as a pi model at its driver and an Elmore delay
+# to each load: per load, the Manhattan length from the driver times the
+# detour, on the clock wire layer; the net's wire is the sum of those
+# lengths beyond the first load's, as a star from the driver would be, or
+# the half perimeter where that is longer
+proc csvp_aim_model_net {net} {
+  lassign [csvp_aim_wire_rc] r c
+  set detour $::env(CSVP_PORT_AIM_DETOUR)
+  set block [$net getBlock]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set driver [csvp_driver $net]
+  if {$driver eq ""} {
+    return
+  }
+  lassign [csvp_iterm_xy $driver] dx dy
+  set loads {}
+  set xs [list $dx]
+  set ys [list $dy]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [csvp_iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    lappend loads [list $iterm [expr {$detour * (abs($x - $dx) + abs($y - $dy)) / $dbu}] [csvp_aim_pin_cap $iterm]]
+  }
+  if {![llength $loads]} {
+    return
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set hpwl [expr {$detour * ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  set lengths [lsort -real [lmap load $loads {lindex $load 1}]]
+  set star [expr {[lindex $lengths end] + 0.5 * ([tcl::mathop::+ 0 {*}$lengths] - [lindex $lengths end])}]
+  set wire [expr {max($hpwl, $star)}]
+  set cw [expr {$c * $wire}]
+  set rw [expr {$r * [lindex $lengths end]}]
+  set drvr [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  # A uniform line's pi model (O'Brien and Savarino): C/6 at the driver,
+  # 12R/25, 5C/6 beyond
+  sta::set_pi_model $drvr [expr {max($cw / 6.0, 1e-4)}] [expr {max(12.0 * $rw / 25.0, 1e-6)}] [expr {max(5.0 * $cw / 6.0, 1e-4)}]
+  foreach load $loads {
+    lassign $load iterm length cap
+    # The wire to this load, and the share of the net's other wire that
+    # hangs on the common trunk, as half
+    set rl [expr {$r * $length}]
+    set elmore [expr {$rl * (0.5 * $c * $length + $cap) + 0.5 * $rl * max(0.0, $cw - $c * $length) / max(1, [llength $loads])}]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    sta::set_elmore $drvr $pin [expr {max($elmore, 1e-4)}]
+  }
+  dict set ::csvp_modeled_names [$net getName] 1
+}
+
+# Creates the chain at the points, fed from tap_net, and returns its
+# instances and nets; the last net has no loads yet
+proc csvp_aim_build_chain {block master tap_net points} {
+  set ::csvp_aim_index 0
+  set insts {}
+  set nets {}
+  set input $tap_net
+  foreach point $points {
+    set index $::csvp_aim_index
+    while {[$block findInst "csvp_port_aim_buffer_$index"] ne "NULL" ||
+           [$block findNet "csvp_port_aim_net_$index"] ne "NULL"} {
+      incr index
+    }
+    set ::csvp_aim_index [expr {$index + 1}]
+    set buffer [odb::dbInst_create $block $master "csvp_port_aim_buffer_$index"]
+    set net [odb::dbNet_create $block "csvp_port_aim_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    lassign $point x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend insts $buffer
+    lappend nets $net
+    set input $net
+  }
+  return [list $insts $nets]
+}
+
+proc csvp_aim_destroy_chain {chain} {
+  lassign $chain insts nets
+  foreach inst $insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    dict unset ::csvp_modeled_names [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+
+# Times a chain for a group: models every net but the last as built, the
+# last with the group's pins as its loads by a pi model alone, and returns
+# the mean arrival (slow corner, rising) at the group's pins
+proc csvp_aim_time_chain {chain members} {
+  lassign [csvp_aim_wire_rc] r c
+  set detour $::env(CSVP_PORT_AIM_DETOUR)
+  lassign $chain insts nets
+  foreach net [lrange $nets 0 end-1] {
+    csvp_aim_model_net $net
+  }
+  set last [lindex $insts end]
+  set dbu [expr {double([[$last getBlock] getDbUnitsPerMicron])}]
+  lassign [csvp_iterm_xy [$last findITerm Y]] dx dy
+  set lengths {}
+  set caps 0
+  set elmores {}
+  foreach member $members {
+    set iterm [lindex $member 0]
+    lassign [csvp_iterm_xy $iterm] x y
+    set length [expr {$detour * (abs($x - $dx) + abs($y - $dy)) / $dbu}]
+    lappend lengths $length
+    set cap [csvp_aim_pin_cap $iterm]
+    set caps [expr {$caps + $cap}]
+    lappend elmores [expr {$r * $length * (0.5 * $c * $length + $cap)}]
+  }
+  set wire [tcl::mathop::+ 0 {*}$lengths]
+  set cw [expr {$c * $wire}]
+  set drvr [get_pins [$last getName]/Y]
+  sta::set_pi_model $drvr [expr {max($cw / 6.0, 1e-4)}] [expr {max(12.0 * $r * [tcl::mathfunc::max {*}$lengths] / 25.0, 1e-6)}] [expr {5.0 * $cw / 6.0 + $caps}]
+  set arrival [get_property $drvr arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    return ""
+  }
+  return [expr {$arrival + [tcl::mathop::+ 0 {*}$elmores] / double([llength $elmores])}]
+}
+
+proc csvp_aim_port_chains {} {
+  set tolerance $::env(CSVP_PORT_AIM_TOLERANCE)
+  set step $::env(CSVP_PORT_AIM_STEP)
+  set buffer_delay 27
+  set tried $::env(CSVP_PORT_AIM_TRIED)
+  lassign [csvp_aim_wire_rc] r c
+  set detour $::env(CSVP_PORT_AIM_DETOUR)
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set master [csvp_clock_master]
+  if {![info exists ::csvp_modeled_names]} {
+    set ::csvp_modeled_names [dict create]
+  }
+  set ::csvp_aim_index 0
+
+  # Mean arrival of all registers, per clock
+  set means [dict create]
+  foreach clock [all_clocks] {
+    set times {}
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        lappend times $arrival
+      }
+    }
+    if {[llength $times]} {
+      dict set means [get_name $clock] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+
+  # Port registers off the mean, grouped by their leaf net
+  set groups [dict create]
+  set count 0
+  dict for {name cell} [csvp_port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || ![dict exists $means [get_name [lindex $clocks 0]]]} {
+      continue
+    }
+    set mean [dict get $means [get_name [lindex $clocks 0]]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || abs($arrival - $mean) <= $tolerance} {
+      continue
+    }
+    incr count
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict lappend groups [$net getName] [list $iterm $arrival $mean]
+  }
+  puts "Port registers: $count over $tolerance ps from their clock's mean, on [dict size $groups] leaf nets"
+  # Farthest off first
+  set order {}
+  dict for {leaf members} $groups {
+    set offsets [lmap member $members {expr {[lindex $member 1] - [lindex $member 2]}}]
+    lappend order [list $leaf [expr {abs([tcl::mathop::+ {*}$offsets] / double([llength $offsets]))}]]
+  }
+  set order [lmap entry [lsort -real -decreasing -index 1 $order] {lindex $entry 0}]
+
+  set ::csvp_port_aim_left {}
+  set moved 0
+  foreach leaf $order {
+    set members [dict get $groups $leaf]
+    set leaf_net [$block findNet $leaf]
+    if {$leaf_net eq "NULL"} {
+      set leaf_net [[lindex $members 0 0] getNet]
+    }
+    set mean [lindex $members 0 2]
+    # The root above the leaf, through tree buffers only
+    set net $leaf_net
+    while {1} {
+      set driver [csvp_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[[$driver getInst] findITerm A] getNet]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net $input
+    }
+    set root $net
+    # The group's centre and offset
+    set xs {}
+    set ys {}
+    set offsets {}
+    foreach member $members {
+      lassign $member iterm arrival
+      lassign [csvp_iterm_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      lappend offsets [expr {$arrival - $mean}]
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+    lassign [csvp_aim_clear_point $block $leaf_net $cx $cy] cx cy
+    # Taps: tree buffers' outputs under the root, but not the group's own
+    # leaf, nor the nets below it
+    set taps {}
+    set queue [list $root]
+    while {[llength $queue]} {
+      set current [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL" || [$output getNet] eq $leaf_net} {
+          continue
+        }
+        set arrival [csvp_pin_arrival $output]
+        if {$arrival eq "" || $arrival eq "INF"} {
+          continue
+        }
+        lappend taps [list [$output getNet] $arrival {*}[csvp_iterm_xy $output]]
+        lappend queue [$output getNet]
+      }
+    }
+    # Estimates: a buffer's delay at each point, and each segment's Elmore
+    # delay from the tap
+    set estimates {}
+    foreach tap $taps {
+      lassign $tap tap_net arrival tx ty
+      set points [csvp_aim_chain_points $block $tx $ty $cx $cy $step]
+      set estimate $arrival
+      set px $tx
+      set py $ty
+      foreach point $points {
+        lassign $point x y
+        set length [expr {$detour * (abs($x - $px) + abs($y - $py)) / $dbu}]
+        set estimate [expr {$estimate + $buffer_delay + $r * $length * 0.5 * $c * $length}]
+        set px $x
+        set py $y
+      }
+      lappend estimates [list $tap $points $estimate]
+    }
+    # The best few built and timed; then the estimates corrected by the
+    # mean difference a buffer between timed and estimated chains, and the
+    # best few of those not yet timed (in the ninth round's top, the
+    # estimate came out 5 to 12 ps a buffer early)
+    set best ""
+    set timed_taps [dict create]
+    set bias 0.0
+    foreach round {1 2} {
+      set ranked [lsort -real -index 0 [lmap entry $estimates {
+        lassign $entry tap points estimate
+        if {[dict exists $timed_taps [[lindex $tap 0] getName]]} {
+          continue
+        }
+        list [expr {abs($estimate + $bias * [llength $points] - $mean)}] {*}$entry
+      }]]
+      set differences {}
+      foreach entry [lrange $ranked 0 [expr {$tried - 1}]] {
+        lassign $entry - tap points estimate
+        set tap_net [lindex $tap 0]
+        dict set timed_taps [$tap_net getName] 1
+        set chain [csvp_aim_build_chain $block $master $tap_net $points]
+        set timed [csvp_aim_time_chain $chain $members]
+        csvp_aim_destroy_chain $chain
+        if {$timed eq ""} {
+          continue
+        }
+        lappend differences [expr {($timed - $estimate) / double([llength $points])}]
+        set error [expr {abs($timed - $mean)}]
+        puts [format "Port registers: %s, tap %s (%.1f ps), %d buffers, estimate %.1f, timed %.1f" \
+                $leaf [$tap_net getName] [lindex $tap 1] [llength $points] \
+                [expr {$estimate + $bias * [llength $points]}] $timed]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $tap $points $timed]
+        }
+      }
+      if {![llength $differences] || ($best ne "" && [lindex $best 0] <= $tolerance / 4.0)} {
+        break
+      }
+      set bias [expr {[tcl::mathop::+ {*}$differences] / double([llength $differences])}]
+    }
+    if {$best eq ""} {
+      puts [format "Port registers: %d on %s, %.1f ps off the mean, no tap" [llength $members] $leaf $offset]
+      continue
+    }
+    lassign $best error tap points timed
+    if {$error >= abs($offset) - $tolerance / 2.0} {
+      puts [format "Port registers: %d on %s, %.1f ps off the mean, no better tap (best %.1f)" \
+              [llength $members] $leaf $offset [expr {$timed - $mean}]]
+      continue
+    }
+    set tap_net [lindex $tap 0]
+    set chain [csvp_aim_build_chain $block $master $tap_net $points]
+    lassign $chain insts nets
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect [lindex $nets end]
+    }
+    foreach net $nets {
+      csvp_aim_model_net $net
+    }
+    # The old leaf keeps wires to the pins it lost: the repair routes it again
+    lappend ::csvp_port_aim_left [$leaf_net getName]
+    # Tree buffers left driving nothing go, up the chain
+    set net $leaf_net
+    while {1} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      set driver [csvp_driver $net]
+      if {$loads || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [[$inst findITerm A] getNet]
+      dict unset ::csvp_modeled_names [$net getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$input eq "NULL"} {
+        break
+      }
+      set net $input
+    }
+    set arrivals [lmap member $members {
+      get_property [get_pins [[[lindex $member 0] getInst] getName]/CLK] arrival_max_rise
+    }]
+    puts [format "Port registers: %d on %s, %.1f ps off the mean, moved to a chain of %d from %s (%.1f ps): timed %.1f, %.1f to %.1f at the pins" \
+            [llength $members] $leaf $offset [llength $points] [$tap_net getName] [lindex $tap 1] \
+            [expr {$timed - $mean}] [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+    incr moved [llength $members]
+  }
+  puts "Port registers: $moved moved to a chain"
   return $moved
 }
