@@ -487,7 +487,7 @@ proc csvp_aim_model_net {net} {
 # Creates the chain at the points, fed from tap_net, and returns its
 # instances and nets; the last net has no loads yet
 proc csvp_aim_build_chain {block master tap_net points} {
-  set ::csvp_aim_index 0
+  set ::csvp_aim_index $::csvp_aim_floor
   set insts {}
   set nets {}
   set input $tap_net
@@ -573,7 +573,22 @@ proc csvp_aim_port_chains {} {
   if {![info exists ::csvp_modeled_names]} {
     set ::csvp_modeled_names [dict create]
   }
-  set ::csvp_aim_index 0
+  # New buffers and nets are numbered above every existing one, since a
+  # name that an earlier pass used and this one frees would be taken for an
+  # old cell by the repair, which holds old cells in place while the new
+  # ones are legalized (eight of this aim's first buffers were left off the
+  # sites so: the tenth round's first top pass)
+  set ::csvp_aim_floor 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^csvp_port_aim_buffer_(\d+)$} [$inst getName] -> number]} {
+      set ::csvp_aim_floor [expr {max($::csvp_aim_floor, $number + 1)}]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^csvp_port_aim_net_(\d+)$} [$net getName] -> number]} {
+      set ::csvp_aim_floor [expr {max($::csvp_aim_floor, $number + 1)}]
+    }
+  }
 
   # Mean arrival of all registers, per clock
   set means [dict create]
