@@ -98,14 +98,18 @@ release-build:
 # global routing had met by 11.8 ps, and port skew by 33.8 ps, misses that
 # only the routed database shows (run record "Seventh back-end round"), so
 # the top is to join the list. Its repair ran to its end twice in the ninth
-# round, and its port-register aim, which counts no wire from the tap to
+# round, and its port-register aim, which counted no wire from the tap to
 # the new buffer, moved the same registers late in both passes and left
-# hold misses behind them, and its detailed route ended at the iteration
-# limit with router violations (641, then 249), so make signoff still
-# leaves it out (make
-# signoff RELEASE_ECO='csvp_bank csvp' takes it in).
-RELEASE_ECO ?= csvp_bank
+# hold misses behind them. With the chain aim (port_registers.tcl), a third
+# pass on that top met port skew (17.9 ps), setup (+1.5 ps) and hold
+# (+8.4 ps) at sign-off and routed with no violation (run record "Tenth
+# back-end round"), so the top joins the list, with two passes: one to
+# aim and repair, one for what the first pass's route leaves. A level's
+# own count, RELEASE_ECO_PASSES_LEVEL, stands in for the common one.
+RELEASE_ECO ?= csvp_bank csvp
 RELEASE_ECO_PASSES ?= 3
+RELEASE_ECO_PASSES_csvp ?= 2
+release_eco_passes = $(or $(RELEASE_ECO_PASSES_$(1)),$(RELEASE_ECO_PASSES))
 #
 # A release that stopped is taken up again by make signoff: the flow's stages
 # are files, a repair pass leaves results/6_eco_pass_N.done newer than the
@@ -116,7 +120,7 @@ define release_rules
 release-$(1):
 	$(MAKE) place-$(1)
 	$(MAKE) finish-$(1)
-	$(if $(filter $(1),$(RELEASE_ECO)),for pass in $$$$(seq $(RELEASE_ECO_PASSES)); do \
+	$(if $(filter $(1),$(RELEASE_ECO)),for pass in $$$$(seq $(call release_eco_passes,$(1))); do \
 	  if $(call release_fresh,$(1),results/6_eco_pass_$$$$pass.done,results/5_route.odb); then \
 	    echo "release: repair pass $$$$pass of $(1) stands"; continue; fi; \
 	  $(MAKE) eco-$(1) && touch $(call run_dir,$(1))/results/6_eco_pass_$$$$pass.done || exit 1; done)

@@ -133,3 +133,11 @@ then given these sites, reads VDD 2.12% at ``csvp_port_aim_buffer_7``
 edge, 44 um east of the last VDD bump column, and VSS 1.49%: the check
 fails there, and ``csvp:ir`` stays open, for the sign-off command's own
 figure as well.
+The spot was local: the east channel's other cells read about 1.5%, and
+the aim's buffer stood beside the leaf buffer
+``clkbuf_leaf_49_core_clk_regs``. The tenth round's aim keeps the last
+buffer of each chain 6 um from other tree buffers, and its top, repaired a
+third time, reads VDD 1.79% at (424.3, 3.6) and VSS 1.49% at
+(380.0, 3.2): the check passes (run record "Tenth back-end round"). The
+row ``csvp:ir`` stays open for the sign-off command's own figure, 7.08%
+and 6.43% on that top.

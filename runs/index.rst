@@ -519,3 +519,13 @@ run stopped before global routing.
      - 0 at sign-off (the repair's log: 249, 641 after the first pass); drc and lvs passed
      - 72.9% of the core (eighth round)
      - 13-ninth-round.rst
+   * - top 10, third repair pass (chain aim)
+     - ``csvp``
+     - repaired on the routed database, sign-off FAIL on two emptied rows (open: size, ir, record)
+     - +1.5 (sign-off)
+     - 0
+     - 0 (+8.4 ps)
+     - 0
+     - 0 router violations; drc and lvs passed
+     - 73.0% of the core
+     - 14-tenth-round.rst

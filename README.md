@@ -11,8 +11,8 @@ column bank, placed four times. Together they hold 20 register-file macros.
 
 ![The routed engine: tokenizer on the west, the spine, four banks on the east](doc/images/csvp_route.png)
 
-The picture is the routed top of the eighth back-end round
-(runs/12-eighth-round.rst), written by `make image-csvp STAGE=6_final` from
+The picture is the routed top of the tenth back-end round
+(runs/14-tenth-round.rst), after its third repair pass, written by `make image-csvp STAGE=6_final` from
 `build/csvp/base/results/6_final.odb`. Partitions are drawn as blocks, and the
 magenta strips are the placement blockages that keep the plain channels free.
 The placed tokenizer and bank are in `doc/images/`, and so are the routed
@@ -29,13 +29,16 @@ seventh back-end rounds call for no further RTL change (their misses are
 physical, or are the listed size miss). From here an RTL change needs a
 reason from a report, the review or a failing test, recorded in `runs/`.
 
-This is the trial netlist in its ninth back-end round
-(runs/13-ninth-round.rst), which took the eighth round's build
-(runs/12-eighth-round.rst: `make signoff` as one, from an empty build
-folder, 4 h 24 min 36 s at commit `66860c2`) through two more repair passes
-of the bank and two of the top on their routed databases, target by target.
-The **tokenizer and the bank are signed off** (SIGNOFF PASS); the top is
-not.
+This is the trial netlist in its tenth back-end round
+(runs/14-tenth-round.rst), which took the ninth round's build
+(runs/13-ninth-round.rst: the eighth round's `make signoff`, 4 h 24 min
+36 s from an empty build folder at commit `66860c2`, then further repair
+passes target by target) through a third repair pass of the top on its
+routed database, with its port registers moved to chains of tree buffers
+timed with their wires. The **tokenizer and the bank are signed off**
+(SIGNOFF PASS). The **top** now passes every sign-off check but three that
+no closure work reaches: the size bar (53,650 cells against 45,000), the
+drop check ('tool:' row) and the record row that waits on them.
 
 - **Tokenizer**: SIGNOFF PASS, 28 checks, both modes at SS, TT and FF:
   setup +16.3 ps, hold +8.0 ps, clock-pin slew 31.1 ps, port skew
@@ -47,22 +50,17 @@ not.
   hold +16.0 ps (FF), clock-pin slew 55.2 ps, port skew 42.6 ps, IR drop
   0.82%, 47.10 mW, utilization 51.65%, SLVT 20.0%, no router or DRC
   marker. Figures in `runs/signoff.csv`.
-- **Top**: the eighth round's top, routed to GDS with no router violation
-  and no overflow, met setup (+9.8 ps) and hold (+0.6 ps at FF) at
-  sign-off and passed drc and lvs; open there: port skew (111.2 ps on 7
-  of 44 port registers, limit 44.45 ps), the size bar, the drop ('tool:'
-  row; the project's own check read VDD 1.08% and VSS 2.32% against 2%),
-  255.03 mW. In the ninth round its repair on the routed database ran to
-  its end twice, and its port-register aim, which counts no wire from a
-  tap to the tree buffer it adds, moved the same registers late in both
-  passes. The ninth round's top, with the new bump sites of commit
-  `837e27f`, at sign-off: **SIGNOFF FAIL** only on the emptied row
-  `csvp:levels` (both partitions' runs pass; the row is removed), 24
-  checks passed, drc, lvs and routing among them; open: port skew 149.7
-  ps on 9 of 44 port registers, hold -6.9 ps at FF on three scan inputs
-  behind the aim's buffers (setup +11.2 ps), the size bar, the drop
-  ('tool:' row, 7.08% and 6.43%; the project's own check reads VDD 2.12%
-  at an aim buffer on the east edge and VSS 1.49%), record; 255.15 mW.
+- **Top** (tenth round, commit `3907b88`'s flow, the ninth round's bump
+  sites of commit `837e27f`): `make signoff-csvp` gives **SIGNOFF FAIL**,
+  25 checks passed, failing only on the rows `csvp:slack` and
+  `csvp:clocks`, under which nothing failed any more (removed; slack and
+  clocks pass alone without them); open: size, ir, record. Setup
+  +1.5 ps at SS (+118.9 TT, +182.9 FF), hold +8.4 ps (worst, TT; +8.5
+  at FF), port skew 17.9 ps at SS (was 149.7 ps; limit 44.45), clock-pin
+  slew 23.0 ps, 0 router violations, drc and lvs passed, 255.44 mW,
+  73.0% of the core; the project's own drop check passes (VDD 1.79%, VSS
+  1.49% against 2%); flat timing has no failing endpoint (setup +5.48 ps
+  at SS).
 
 Open items stand in `signoff/pending`; each names its figure and cause.
 
@@ -84,8 +82,13 @@ Closed:
   database, streamed to GDS and signed off (SIGNOFF PASS, ninth round);
   both partitions' routed floorplan checks, utilization among them (51.4%
   and 51.7%, `make check-floorplan-LEVEL STAGE=6_final`)
-- the top's setup and hold at sign-off, both modes, SS, TT and FF (+9.8 ps,
-  +0.6 ps; eighth round), with drc and lvs passing
+- the top's setup, hold, port skew and clock-pin slew at sign-off, both
+  modes, SS, TT and FF (+1.5 ps, +8.4 ps, 17.9 ps, 23.0 ps; tenth round,
+  after three repair passes on its routed database), with routing, drc
+  and lvs passing; the top's own drop check (VDD 1.79%, VSS 1.49%) and
+  flat timing (no failing endpoint; flat setup +5.48 ps at SS against the
+  top's +0.59 ps in the same script) on that top; its floorplan check
+  (22 items)
 - `make signoff` run as one from an empty build folder, 4 h 24 min 36 s:
   every level routed with no violation and through a whole sign-off run;
   the project's own checks on that design: scan shift (20 chains), flat
@@ -97,35 +100,28 @@ Open:
 
 - the top's own cell count is over the size bar (53,650 routed, against
   45,000)
-- the top's port skew: 111.2 ps at SS on 7 of 44 port registers (limit
-  44.45 ps) on the eighth round's top; the repair on the routed database
-  (`make eco-csvp`) ran twice at the top in the ninth round and its
-  port-register aim did not converge (it counts a fixed 30 ps for the
-  buffer it adds and nothing for the wire of up to 150 um from its tap),
-  so `make signoff` still leaves the top out of `RELEASE_ECO`
-- the top's hold after those passes: -6.9 ps at FF on three scan inputs
-  clocked through the aim's buffers (sign-off, ninth round); and the
-  routed repair's detailed route at the top, whose log ended at the flow's
-  iteration limit with 641 and 249 violations after stopping once each
-  time on a pin without access, where sign-off's own routing check finds
-  none on the final database (not traced)
-- the bank's three repair passes lengthen `make signoff` by about 1 h 40 min
-  against the eighth round's single pass; it has not yet run as one with
-  them
-- flat timing on the eighth round's top: flat setup -27.6 ps, that round's
-  bank misses, none in the top (`make flat-timing`,
-  runs/12-eighth-round.rst); not run again on the signed-off bank
-- the top's power grid: the project's own drop check, with each
-  partition's current spread over its vias and the bump pins alone as
-  sources, read VDD 1.08% and VSS 2.32% against 2% on the eighth round's
-  top (`make top-ir`), VSS worst west of the first VSS bump column; with
-  the bump sites of commit `837e27f` it reads 1.79% and 1.49% on a copy of
-  that top with its pins moved, and VDD 2.12% and VSS 1.49% on the ninth
-  round's top, worst at a buffer that the routed repair added at the east
-  edge; the sign-off
-  command's drop check injects each partition's power along one column at
-  its centre ('tool:' row `csvp:ir`, tried again with signoff 1.6d: 7.34%
-  and 6.57%)
+- the top's setup at SS is +1.5 ps after its third repair pass: the
+  port-register aim put `u_status_queue.out_data[0]` at the clock's mean,
+  and its input path from `m_axis_status_tready` now has the budget's
+  margin and no more
+- `make signoff` now repairs the bank in three passes and the top in two
+  (`RELEASE_ECO`); it has not run as one with them (the eighth round's
+  run, with one bank pass and none at the top, took 4 h 24 min 36 s);
+  the top's chain aim has run only on the ninth round's routed top, after
+  two passes of the older aim, not on a top fresh from routing
+- the bank keeps the single-buffer port-register aim of its signed-off
+  run, which re-moved the same register in each pass (it passes port
+  skew at 42.6 ps against 44.45)
+- the top's drop: the sign-off command's drop check injects each
+  partition's power along one column at its centre ('tool:' row
+  `csvp:ir`, tried again with signoff 1.6d on the tenth round's top: 7.08%
+  and 6.43%); the project's own check (`make top-ir`, each partition's
+  current spread over its vias, the bump pins alone as sources) stands in
+  and passes
+- the ninth round's two top repair passes ended their detailed routes at
+  the flow's iteration limit with 641 and 249 violations in the flow's log,
+  where sign-off's routing check found none on the final database; which
+  count misses what was not traced (the tenth round's pass routed to 0)
 - the flow's final report and the repair on the routed database read the
   SDC that the repair writes; until commit `8560088` that SDC held zero
   loads on the nets the repair had loaded, which blinded both to those
@@ -134,8 +130,8 @@ Open:
   that flaw, sign-off's do not
 - the pipeline meets the 18-cycle latency with no cycle to spare, so closure
   cannot add a repeater stage
-- the spine (125.82 um) is sized from the synthesis estimate, 35.4% of it
-  in top cells against the planned 30% (eighth round)
+- the spine (125.82 um) is sized from the synthesis estimate, 35.5% of it
+  in top cells against the planned 30% (tenth round)
 - the register files are clocked at the registers' mean rather than the
   80 ps ahead that `CSVP_MACRO_CLOCK_LEAD` asks (the trunk and buffer take
   about 130 ps, runs/09-fifth-round.rst)
@@ -150,7 +146,11 @@ Figures name their run record in `runs/`; "bench" figures are from
 bank's figures are the ninth round's (runs/13-ninth-round.rst): the eighth
 round's bank repaired twice more on its routed database with `eco.tcl` of
 commit `8560088` and the margin of commit `273cdeb`, signed off with the
-pending rows of commit `16a8e45`. The tokenizer's and the top's figures
+pending rows of commit `16a8e45`. The top's figures are the tenth round's
+(runs/14-tenth-round.rst): the ninth round's top repaired a third time on
+its routed database with the flow of commit `3907b88`, signed off with the
+pending rows of that round's commit. The tokenizer's figures, and the
+top's where the tenth round names none,
 are the eighth round's (runs/12-eighth-round.rst): built
 by `make signoff` at commit `66860c2`, the bank's repair on its routed
 database with `flow/scripts/eco.tcl` and `port_registers.tcl` of commit
@@ -161,19 +161,19 @@ the top's drop check of commit `4eef43d`. RTL of `80d2901` throughout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.3 ps (PASS), bank +3.6 ps (PASS, ninth round), top +9.8 ps; flat on the eighth round's levels -27.6 ps (that round's bank), none at the top | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS: tokenizer +16.3 ps (PASS), bank +3.6 ps (PASS, ninth round), top +1.5 ps (tenth round); flat on the tenth round's top +5.48 ps, no failing endpoint | runs/12-eighth-round.rst, runs/13-ninth-round.rst, runs/14-tenth-round.rst |
 | in_clk | 1,000 ps, uncertainty 30 ps | sign-off: tokenizer met on both clocks, worst +16.3 ps; top met (worst in_clk path +356.6 ps at its final report) | runs/12-eighth-round.rst |
-| hold | met | sign-off at FF: tokenizer +9.4 ps (+8.0 ps at SS), bank +16.0 ps (ninth round), top +0.6 ps; flat equals the top | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
+| hold | met | sign-off at FF: tokenizer +9.4 ps (+8.0 ps at SS), bank +16.0 ps (ninth round), top +8.5 ps (+8.4 ps at TT, tenth round); flat equals the top | runs/12-eighth-round.rst, runs/13-ninth-round.rst, runs/14-tenth-round.rst |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
 | cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties; 181,483 over all levels at the top's sign-off (sixth round) | runs/01-first-synthesis.rst, runs/10 |
-| utilization | 52% per partition | routed tokenizer 51.4%, bank 51.7% (ninth round); top 72.9% of its core, partitions included | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
-| SLVT share | at most 32% | routed: tokenizer 6.3%, bank 20.0% after its three repairs, top 7.8% (`make check-floorplan-LEVEL STAGE=6_final`) | runs/12-eighth-round.rst, runs/13-ninth-round.rst |
+| utilization | 52% per partition | routed tokenizer 51.4%, bank 51.7% (ninth round); top 73.0% of its core, partitions included (tenth round) | runs/12-eighth-round.rst, runs/13-ninth-round.rst, runs/14-tenth-round.rst |
+| SLVT share | at most 32% | routed: tokenizer 6.3%, bank 20.0% after its three repairs, top 7.8% (tenth round) (`make check-floorplan-LEVEL STAGE=6_final`) | runs/12-eighth-round.rst, runs/13-ninth-round.rst, runs/14-tenth-round.rst |
 | channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end | doc/floorplan.rst |
 | layers | partitions M1-M6, top M1-M7 | routed partitions M2 to M6; routed top M2 to M7 with every third M7 track left free | `make check-floorplan-LEVEL` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82%; top: sign-off 7.34% VDD, 6.57% VSS ('tool:' row), own check with the current spread and bump sources VDD 1.08%, VSS 2.32%; with the new bump sites on a copy of that top 1.79% and 1.49%, on the ninth round's top 2.12% and 1.49% | runs/12-eighth-round.rst, runs/13-ninth-round.rst, doc/top_ir.rst |
-| power | | workload at TT: tokenizer 40.48 mW, bank 47.10 mW, top 255.03 mW with its five partitions | runs/12-eighth-round.rst |
+| static IR drop | 3% per rail (2% top, 1% each partition) | sign-off: tokenizer 0.75%, bank 0.82%; top (tenth round): sign-off 7.08% VDD, 6.43% VSS ('tool:' row), own check with the current spread and bump sources VDD 1.79%, VSS 1.49% (PASS) | runs/12-eighth-round.rst, runs/13-ninth-round.rst, runs/14-tenth-round.rst, doc/top_ir.rst |
+| power | | workload at TT: tokenizer 40.48 mW, bank 47.10 mW, top 255.44 mW with its five partitions (tenth round) | runs/12-eighth-round.rst, runs/14-tenth-round.rst |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/csvp.toml --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 28 and 15 | `signoff run ... --only mutants`, doc/verification.rst |
 
@@ -209,8 +209,10 @@ level (`KEEP='4_1_cts 4_cts 5_1_grt'` keeps stages as they stand);
 `make image-LEVEL`; `make signoff`, which builds every level from a clean
 checkout to GDS and signs it off, its steps as make jobs: the two
 partitions side by side, the bank repaired on its routed database in three
-passes (`RELEASE_ECO`, `RELEASE_ECO_PASSES`; the eighth round's release
-made one, the ninth round added two by hand); each partition's sign-off run
+passes and the top in two (`RELEASE_ECO`, `RELEASE_ECO_PASSES`,
+`RELEASE_ECO_PASSES_csvp`; the eighth round's release made one pass of
+the bank and none of the top, the ninth and tenth rounds added the rest
+by hand); each partition's sign-off run
 as soon as it is built, beside the rest (`RELEASE_BESIDE_CORES` = 3
 jobs); the top once both partitions' views exist; the top's sign-off run
 (`RELEASE_TOP_SIGNOFF_CORES` = 8) with the project's own layout checks
