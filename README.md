@@ -94,7 +94,8 @@ Closed:
   the project's own checks on that design: scan shift (20 chains), flat
   timing, latency, four-state reset, floorplan checks of all three levels,
   the top's drop check; the hand-off views of every level (`make handoff`)
-  (eighth round)
+  (eighth round; the top's views and hand-off copy written again from its
+  tenth-round database)
 
 Open:
 
@@ -194,9 +195,9 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case. From a
-clean checkout of commit `3534d16` it took 15 minutes 29 seconds of wall
-time on 15 cores, with the top's sign-off run going beside it at twelve
-jobs.
+clean checkout of commit `cb99b79` it took 12 minutes 44 seconds of wall
+time on 15 cores, with the top's views and hand-off copy being written
+beside it.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
 check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEVEL` and
