@@ -44,7 +44,12 @@ release_step = $(call release_run,$(1),$(2)); exit $$$$status
 # the tokenizer's sign-off run, which failed only on its record.
 release_verdict_step = $(call release_run,$(1),$(2)); exit 0
 
+# A checkout dates its files at the checkout, so make signoff first dates
+# each file by its last commit (flow/scripts/commit_dates.py): a stage kept
+# in the build folder from an earlier run then restarts only when a file
+# that it reads has changed since.
 signoff:
+	$(PYTHON) flow/scripts/commit_dates.py
 	mkdir -p $(RELEASE_CHECKS)
 	echo "signoff started `date -u +%FT%TZ` at commit `git rev-parse --short HEAD`" >> $(RELEASE_CHECKS)/times.txt
 	$(MAKE) floorplan-files

@@ -94,9 +94,10 @@ export CSVP_GATE_CLONE_SINKS ?= 32
 # clock's register mean move to another tap (clock_leaves.tcl)
 export CSVP_GATE_AIM_TOLERANCE ?= 20
 
-# Register files clocked this much ahead of the registers' mean arrival, in
-# ps at the slow corner (cts_post.tcl)
-export CSVP_MACRO_CLOCK_LEAD = 80
+# Delay of a register file's clock trunk and buffer from their tap, in ps at
+# the slow corner (cts_post.tcl). The fifth round measured 119 to 145 ps
+# (tokenizer: tap at 234.1 ps, write clocks at 352.8 to 378.7 ps).
+export CSVP_MACRO_CLOCK_PATH = 140
 
 # Setup margin of the repair on the routed database (eco.tcl), in ps: the
 # reroute of the repaired nets takes back a little
@@ -164,7 +165,7 @@ CSVP_STAGE_FILES_grt = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(CSVP_S
 CSVP_STAGE_FILES_route = $(PRE_DETAIL_ROUTE_TCL)
 CSVP_STAGE_FILES_final = $(POST_FINAL_REPORT_TCL) $(CSVP_STAGE_REPORT)
 CSVP_STAGE_SETTINGS_cts = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  CTS_BUF_DISTANCE CSVP_CLOCK_WIRE_LAYER CSVP_HOLD_MARGIN CSVP_MACRO_CLOCK_LEAD CSVP_HOLD_CELLS CSVP_MAX_BUFFER_PERCENT \
+  CTS_BUF_DISTANCE CSVP_CLOCK_WIRE_LAYER CSVP_HOLD_MARGIN CSVP_MACRO_CLOCK_PATH CSVP_HOLD_CELLS CSVP_MAX_BUFFER_PERCENT \
   CSVP_LEAF_SPAN CSVP_LEAF_GROUP_SPAN CSVP_LEAF_SLEW CSVP_GATE_DELAYS \
   CSVP_GATE_CLONES CSVP_GATE_CLONE_SPAN CSVP_GATE_CLONE_SINKS CSVP_GATE_AIM_TOLERANCE \
   CSVP_GATE_MASTER

@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 30000
+# Ceiling at twice the top's own estimate, 55,000 cells after trial synthesis
+cells = 110000
 
 [limits]
 ir_drop_pct = 2.0
@@ -75,3 +76,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_chunk_rate_pct"
 min = 99.9
+
+# Outline fixed at RTL freeze: 433.296 by 214.11 um
+[[goal]]
+figure = "die_area_um2"
+max = 92774

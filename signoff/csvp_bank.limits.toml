@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline fixed at RTL freeze, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11915

@@ -40,3 +40,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 3.0
+
+# Outline fixed at RTL freeze, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9301

@@ -49,6 +49,14 @@ export CSVP_GATE_CLONES = u_xbar_rank.u_stage_gate.u_icg
 # is near the spacing at which a BUFx12 and its M5 wire take least time a um.
 export CSVP_PORT_AIM_STEP = 100
 
+# Setup margin of the repair on the routed database, as the bank's: the
+# tenth round's top met setup by +1.5 ps at sign-off on
+# m_axis_status_tready into u_status_queue.out_data[0], whose path keeps
+# three hold buffers (153 ps at SS) that its hold at FF no longer needs
+# (41 ps of hold slack through them), and which the repair left alone at
+# its 5 ps margin
+export CSVP_ECO_SETUP_MARGIN = 15
+
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Spine cells out of the die-edge channels before the chains are stitched

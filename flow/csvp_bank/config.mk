@@ -54,6 +54,14 @@ export CSVP_HOLD_MARGIN = 16
 # back-end round")
 export CSVP_ECO_SETUP_MARGIN = 15
 
+# Port registers off the mean move to chains of tree buffers timed with
+# their wires, as at the top. The single buffer, timed without its wire,
+# moved the same register under g_packer[4]'s gate in the ninth round's
+# second and third passes and left it 41.7 ps off the mean both times; on
+# the second pass's bank the chain puts it 14.7 ps off, inside the 30 ps
+# that ends the moves.
+export CSVP_PORT_AIM_STEP = 100
+
 # Slew repair after global routing 30% under the limit: with 20% (the
 # placement's), 16 pins of the routed fourth round still reached up to
 # 328.9 ps at SS against 320

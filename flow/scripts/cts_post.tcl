@@ -55,12 +55,10 @@ foreach clock [all_clocks] {
 # eight of them on a tap's net brought it to 11 loads over 72 um, and a clock
 # gate on it reached 135.8 ps of slew at TT (run record "Fourth back-end
 # round"). The tap is taken from the ungated tree where its arrival is
-# closest to the registers' mean less CSVP_MACRO_CLOCK_LEAD and the two
-# buffers' delay (slow corner). The macros' write pins need 50 ps of hold,
-# and their clock-to-output of 218 ps leaves the read side slack, so an
-# early macro clock saves hold buffers at every data pin.
-set lead $::env(CSVP_MACRO_CLOCK_LEAD)
-set buffer_delay 30
+# closest to the registers' mean less the trunk and the buffer
+# (CSVP_MACRO_CLOCK_PATH), so the register files are clocked at about the
+# registers' mean.
+set clock_path $::env(CSVP_MACRO_CLOCK_PATH)
 set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set count 0
 set trunks [dict create]
@@ -69,7 +67,7 @@ foreach entry $::csvp_macro_clock_pins {
   if {![dict exists $means $root]} {
     error "clock tree: no clock with its source on $root"
   }
-  set target [expr {[dict get $means $root] - $lead - 2 * $buffer_delay}]
+  set target [expr {[dict get $means $root] - $clock_path}]
   set best ""
   foreach tap [csvp_taps [$block findNet $root]] {
     lassign $tap net arrival
