@@ -256,3 +256,4 @@ include ci.mk
 include scan.mk
 include flat.mk
 include release.mk
+include eco.mk

@@ -103,6 +103,19 @@ over the core.
      - 575.5
      - 7,902.1
 
+The specification's cell figures are estimates, and the size ceilings are
+twice each one: tokenizer about 20,000 cells (ceiling 40,000), bank about
+18,000 (36,000), and the top about 55,000 cells of its own (110,000). The
+top's estimate was corrected from the plan's 15,000 after trial synthesis,
+which gave 58,022 cells, and the routed top has 53,650 without buffers and
+ties (tenth back-end round). The difference is the crossbar. Each of its
+four compaction networks carries 32 lanes, each lane with its byte, engine
+column, valid bit and remaining distance, through five shift stages in
+three registered cycles (10,530 flops at first synthesis). The bank's
+31,752 cells at first synthesis, against its 18,000, are mostly its eight
+packers with 16 bytes of staging each and the file-end queue (run record
+"First synthesis and the columns per bank").
+
 The scan area is 0.0729 um2 for every flop that the swap turns into an SDFH
 (SDFHx1 against DFFHQNx1), so the synchronizer flops are left out. From the
 scanned netlist, the first placement grew the tokenizer by 8% and the bank by

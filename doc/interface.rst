@@ -289,6 +289,91 @@ A stream offers at most one beat a cycle. While ``tready`` is low, the columns
 of that bank fill their buffers and the engine stalls the input once a buffer
 is full. Nothing is lost.
 
+Write groups
+~~~~~~~~~~~~
+
+The two local buffers of a write group (buffers *g* and *g* + 4 of a bank)
+share one memory, which writes one 8-byte word a cycle. Each buffer gathers
+its column's bytes in 16 bytes of staging, which hold the word being filled
+and the start of the next, and asks for the memory's write port with its first
+word. It asks for a full write once that word holds 8 bytes, and for a partial
+write (under byte mask) while the word holds bytes not yet written or has been
+closed by a file end. A buffer whose column buffer is full asks for nothing.
+Two buffers meet when both ask in the same cycle, and the meeting is a tie
+when both ask for the same kind of write.
+
+Each group has a toggle that names the buffer written at its last tie. A tie
+that the rules below leave to the toggle goes to the other buffer, and the
+first tie after reset goes to buffer *g* + 4. The toggle is updated at every
+tie, to the buffer written, whatever decided it, and at no other meeting.
+
+A buffer is urgent in a cycle when the pass that its bank handles in that
+cycle brings it more bytes than its staging has free. The free staging is 16
+bytes less the bytes staged, where the bytes staged at a file end count as
+whole words. Unless its first word is written in that cycle, an urgent
+buffer's staging would overflow. A pass brings a buffer at most 8 bytes, so an
+urgent buffer holds at least 9 and asks for a full write unless its column
+buffer is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - base revision
+     - ECO revision
+   * - full against partial
+     - full word written
+     - full word written
+   * - two partial
+     - toggle
+     - toggle
+   * - two full, neither urgent
+     - toggle, pass held
+     - toggle
+   * - two full, one urgent
+     - toggle, pass held
+     - urgent buffer written
+   * - two full, both urgent
+     - toggle, pass held
+     - toggle, pass held
+
+The bank also holds the pass in a cycle in which an urgent buffer is not
+written because its column buffer is full, and at a file end while 4 file ends
+wait, in both revisions. A held pass is handled again in the next cycle, and
+the input stalls once the bank's two-entry skid is full, so a stream of passes
+loses one cycle for each cycle held. In the ECO revision a pass is held only
+where a buffer would otherwise overflow.
+
+The two buffers of a group never send blocks at the same time, because the
+drain reads one memory for one block at a time. All four beats of one block
+leave before the first beat of the other, though beats of a column in another
+memory may come between them. When a drain lane is free it takes the first
+ready buffer after the buffer taken last, in cyclic order of buffer number,
+and skips the memory that the other lane is reading. When both buffers of a
+group write the last word of a block at one meeting, the word written first
+makes its block ready one cycle before the other. With the drain idle that
+block leaves first. With the drain busy both are ready when a lane is next
+free, and the cyclic order decides, in the same way in both revisions.
+
+The revisions can therefore send such blocks in different orders, for two
+reasons:
+
+- The ECO revision writes an urgent buffer first even where the toggle names
+  the other one.
+- The toggles part after the first meeting of two full words. In the base
+  revision the second full word is written in the next cycle, which handles
+  the held pass again and brings the first buffer no new bytes. In the ECO
+  revision it is written while the next pass arrives, and it meets the first
+  buffer's partial word, which is no tie. Under steady input the ECO revision
+  thus counts one tie fewer for each such meeting.
+
+In the conflict run (every buffer of bank 0 gains 2 bytes a chunk) all eight
+buffers complete a word every fourth chunk. The base revision writes buffer
+*g* first at every meeting and sends each round of blocks as buffers 0 to 7.
+The ECO revision writes buffer *g* first at odd meetings and buffer *g* + 4 at
+even ones. A block holds eight words, so it is completed at an even meeting,
+and the blocks leave as buffers 4 to 7 and then 0 to 3.
+
 Status stream
 -------------
 
@@ -344,13 +429,16 @@ cycles. The ``in_clk`` side accepts a beat every ``in_clk`` cycle into a
 
 The engine also loses cycles where the configuration changes (the pipeline
 drains), where a status word or a column buffer cannot leave, where more than
-two records end in a chunk, and at write conflicts. A write conflict occurs
-when both buffers of a write group complete a word in the same cycle. The base
-revision then stalls the input for one cycle. Under the reset map, the columns
-of a write group are 16 fields apart, so records of 64 bytes or more never
-meet one. A file also costs each bank at least 8 cycles on its column stream
-for the final beats, so a stream of very short files runs slower than one
-chunk a cycle. Each bank keeps up to 4 file ends waiting for their tails.
+two records end in a chunk, and where the buffers of a write group meet (see
+Write groups). A write conflict occurs when both buffers of a write group
+complete a word in the same cycle. The base revision then stalls the input for
+one cycle. The ECO revision writes one of the words in that cycle and the
+other in the next, and stalls the input only where a buffer would otherwise
+overflow. Under the reset map, the columns of a write group are 16 fields
+apart, so records of 64 bytes or more never meet one. A file also costs each
+bank at least 8 cycles on its column stream for the final beats, so a stream
+of very short files runs slower than one chunk a cycle. Each bank keeps up to
+4 file ends waiting for their tails.
 
 Latency
 ~~~~~~~
@@ -361,10 +449,11 @@ conflict is a cycle in which both buffers of a write group want the group's
 write port, for a full word or a partial one. Every stall holds the whole
 pipeline behind it, so the bound counts the cycles from the read to the write
 less those in which the stage holding the byte was held by a stall of any
-source: a bank conflict, an extra crossbar pass or record-end cycle, a held
-pass in any bank, column or status backpressure, or a configuration change. A
-byte that waits in its packer for a free port is not held, and those cycles
-count.
+source: a write conflict in the base revision, an extra crossbar pass or
+record-end cycle, a held pass in any bank, column or status backpressure, or a
+configuration change. A byte that waits in its packer for a free port is not
+held, and those cycles count. In the ECO revision a write conflict holds no
+stage, so the word written second waits a cycle in its packer, which counts.
 
 Reset
 -----

@@ -566,3 +566,175 @@ chains, and no chain mixes clocks. Clock gates are ICG cells behind
      - banks 0 to 3
      - 2 each
      - ``core_clk``
+
+ECO revision
+------------
+
+The ECO revision changes only how the bank's write arbiter settles a write
+group whose two packers meet. Ports, pins, memories, the drain, the packers'
+staging and the clock gates are those of the base revision, and no register is
+added or renamed. The revision is kept as a patch on the base RTL, which
+``make eco-rtl`` applies to a copy of ``rtl/`` in the build folder. The
+Interface document states the rule as seen at the ports (section Write groups),
+with the order in which a group's blocks then leave.
+
+Urgency
+~~~~~~~
+
+Each packer reports ``urgent`` when the pass at B2 is valid and brings it more
+bytes than its staging has free (``pass_count`` > ``room``). ``room`` is 16
+less the bytes staged. A file end rounds the fill up to a whole word, so
+``room`` is 0 or 8 after one. An urgent packer's staging would overflow at the
+next edge unless its first word is written in this cycle. The crossbar gives a
+packer at most 8 bytes a pass, so an urgent packer holds at least 9 bytes and
+its first word is full. It asks for a full write unless its buffer is full
+(``blocked``), and never for a partial one.
+
+Arbiter rule
+~~~~~~~~~~~~
+
+A tie is a cycle in which both members of a group ask for the same kind of
+write, both full or both partial.
+
+.. list-table:: One write group in one cycle
+   :header-rows: 1
+
+   * -
+     - base revision
+     - ECO revision
+   * - grant
+     - a full word beats a partial one, and a tie goes to the member after
+       the one in the toggle
+     - the urgent member where it is the only urgent member asking, and
+       otherwise as in the base revision
+   * - toggle (reset to member 0)
+     - at every tie, the member granted
+     - at every tie, the member granted, also where urgency chose it
+   * - pass held
+     - two full words (a conflict), a packer that would overflow, or a file
+       end with the file-end queue full
+     - a packer that would overflow, or a file end with the file-end queue
+       full
+
+A packer would overflow when it is urgent and is not granted. In the ECO
+revision that leaves two cases. Where both members are urgent, the toggle
+picks the winner as in any tie and the pass is held. In the next cycle, which
+handles the same pass again, the loser is the only urgent member and is
+written. Where an urgent member is blocked, the pass is held until the drain
+frees its buffer. A conflict of two full words no longer holds the pass. The
+toggle's member is written, and the other one in the next cycle, unless the
+first one is then the only urgent member.
+
+A held pass keeps the skid's head, and the skid raises ``bank_stall`` when both
+of its entries are full. With a pass arriving every cycle, the crossbar
+therefore stalls for one cycle for each cycle in which the pass is held.
+
+Hold path
+~~~~~~~~~
+
+The pass register's hold is the enable of ``u_pass_gate``, the bank's most
+critical path, with a few ps of setup margin at 889 ps. In the base revision
+it ran through the arbiter, because each packer's overflow term waited for its
+grant. The ECO revision forms the hold of a group from its members' urgent
+terms (u0, u1) and full requests (f0, f1) alone::
+
+    stall = (u0 and u1) or (u0 and not f0) or (u1 and not f1)
+
+This equals "an urgent member is not granted". One port grants at most one
+member, so of two urgent members one is not granted. An urgent member without
+a full request is blocked and asks for nothing, so it is not granted either.
+Conversely, an urgent member that asks while the other is not urgent is the
+only urgent member asking, and it is granted. The hold is then the urgent
+compare, which the base already had, an AND and the OR into the gate, and it
+needs neither the grant nor the toggle. The grant now waits for the compare
+instead, on its way to the write registers and the packers' next state, which
+do not feed the pass gate. With 9 to 12 columns a bank a group has three
+members, and the stall is two or more urgent members, or an urgent member
+without a full request.
+
+Size
+~~~~
+
+The plan's estimate for the change was about 80 gates and two flops a bank.
+The rule needs no state. Urgency is a compare of two registers that the base
+already has (``pass_count`` and ``room``), and the toggle stays one flop a
+group, so no flop is added. We synthesized the base and ECO banks with Yosys
+(``read_slang`` and ``synth``), once to its generic gates and once mapped by
+ABC to the kit's RVT cells at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - base
+     - ECO
+     - difference
+   * - arbiter, generic cells
+     - 47
+     - 83
+     - +36
+   * - arbiter, ASAP7 cells
+     - 34
+     - 75
+     - +41
+   * - bank, generic cells, modules kept
+     - 37,180
+     - 37,207
+     - +27
+   * - bank, generic cells, flattened
+     - 33,508
+     - 33,576
+     - +68
+   * - bank, ASAP7 cells, flattened
+     - 25,563
+     - 25,690
+     - +127
+   * - bank, flops
+     - 3,990
+     - 3,990
+     - 0
+
+Each group gains its urgent requests, the override of the round robin and its
+stall terms, about ten gates, and loses its conflict test. Each packer's
+overflow term loses its AND with the retire term and leaves the compare that
+it already had. That puts the change at about half the estimate's gates. The
+totals of the whole bank are less exact than the arbiter's own count, because
+ABC's result depends on the order of its input. With the modules kept, the
+unchanged drain and match came out 9 cells larger and 13 smaller in the ECO
+run. The ECO's arbiter maps to 7.3 um2 of cells (3.1 um2 in the base), well
+inside the 80 um2 that the keep-outs beside the write-enable pins hold
+(Floorplan, section Keep-outs).
+
+Conflict rate
+~~~~~~~~~~~~~
+
+The bench's conflict run measures ``conflict_rate_pct`` on 1,024 records of 16
+one-byte fields, timed from the 256th chunk. A record is 32 bytes, one chunk,
+and the run's map puts columns 0 to 7 on bank 0. Banks 1 and 2 take four busy
+columns each, one in every write group, so only bank 0 meets conflicts. Each
+of bank 0's packers gains 2 bytes a chunk (its field's byte and the delimiter
+after it), so all eight fill a word in the same cycle every fourth chunk, and
+the four write groups meet at once.
+
+In the base revision every such meeting is a conflict. The toggle's member is
+written in the meeting's cycle, which holds the pass, and the other member in
+the next cycle, which handles the same pass again. Four chunks take five
+cycles, and ``conflict_rate_pct`` is 80%.
+
+In the ECO revision no packer of this run is ever urgent. A packer holds at
+most 10 bytes (its full word and the 2 bytes of the meeting's pass), so its
+room is at least 6 bytes against 2 a pass. At a meeting the toggle's member is
+written and the pass is taken. In the next cycle the other member's full word
+meets the first member's partial word and is written. No pass is held, four
+chunks take four cycles, and ``conflict_rate_pct`` is 100%, to be held to the
+chunk rate's band (99.9% to 100%) in place of the base revision's 79.5% to
+80.5%. Bank 0's stream then needs a beat every cycle, which is the drain's
+full rate. Its round robin takes the columns in turn, and neighbouring columns
+lie in different memories, so neither lane waits for the other's memory and
+no buffer fills.
+
+The same rule gives the run's exact-cycle windows, which count one extra cycle
+for every chunk with a conflict in the base revision and none in the ECO
+revision. Bank 0's packers there gain 1 or 2 bytes a chunk and hold at
+most 11 bytes, so none is urgent. The busy packers of banks 1 and 2, which
+gain up to 8 bytes, have an idle partner, so an urgent one is always granted.
