@@ -257,3 +257,4 @@ include scan.mk
 include flat.mk
 include release.mk
 include eco.mk
+include eco_layout.mk

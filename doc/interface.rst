@@ -312,8 +312,11 @@ cycle brings it more bytes than its staging has free. The free staging is 16
 bytes less the bytes staged, where the bytes staged at a file end count as
 whole words. Unless its first word is written in that cycle, an urgent
 buffer's staging would overflow. A pass brings a buffer at most 8 bytes, so an
-urgent buffer holds at least 9 and asks for a full write unless its column
-buffer is full.
+urgent buffer holds at least 9 bytes, or 16 after a file end. It asks for the
+port unless its column buffer is full: for a full write, or for a partial one
+where a file end closed a first word of fewer than 8 bytes. In the ECO
+revision an urgent buffer that asks is written when it is the only urgent
+buffer of its group that asks, whatever the other one asks for.
 
 .. list-table::
    :header-rows: 1
@@ -321,9 +324,12 @@ buffer is full.
    * - meeting
      - base revision
      - ECO revision
-   * - full against partial
+   * - full against partial, the partial one not urgent
      - full word written
      - full word written
+   * - full against partial, the partial one urgent (after a file end)
+     - full word written, pass held
+     - partial word written
    * - two partial
      - toggle
      - toggle

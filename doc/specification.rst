@@ -586,9 +586,12 @@ bytes than its staging has free (``pass_count`` > ``room``). ``room`` is 16
 less the bytes staged. A file end rounds the fill up to a whole word, so
 ``room`` is 0 or 8 after one. An urgent packer's staging would overflow at the
 next edge unless its first word is written in this cycle. The crossbar gives a
-packer at most 8 bytes a pass, so an urgent packer holds at least 9 bytes and
-its first word is full. It asks for a full write unless its buffer is full
-(``blocked``), and never for a partial one.
+packer at most 8 bytes a pass, so an urgent packer holds at least 9 bytes
+and its first word is full, or it holds 16 after a file end and its first
+word is full or was closed by the file end. It asks for the port unless its
+buffer is full (``blocked``): for a full write, or for a partial one where a
+file end closed a first word of fewer than 8 bytes. Either way a granted
+urgent packer writes its first word and frees 8 bytes, which the pass needs.
 
 Arbiter rule
 ~~~~~~~~~~~~
@@ -636,13 +639,13 @@ The pass register's hold is the enable of ``u_pass_gate``, the bank's most
 critical path, with a few ps of setup margin at 889 ps. In the base revision
 it ran through the arbiter, because each packer's overflow term waited for its
 grant. The ECO revision forms the hold of a group from its members' urgent
-terms (u0, u1) and full requests (f0, f1) alone::
+terms (u0, u1) and requests (r0, r1, for a full or a partial write) alone::
 
-    stall = (u0 and u1) or (u0 and not f0) or (u1 and not f1)
+    stall = (u0 and u1) or (u0 and not r0) or (u1 and not r1)
 
 This equals "an urgent member is not granted". One port grants at most one
 member, so of two urgent members one is not granted. An urgent member without
-a full request is blocked and asks for nothing, so it is not granted either.
+a request is blocked, so it is not granted either.
 Conversely, an urgent member that asks while the other is not urgent is the
 only urgent member asking, and it is granted. The hold is then the urgent
 compare, which the base already had, an AND and the OR into the gate, and it
@@ -650,7 +653,7 @@ needs neither the grant nor the toggle. The grant now waits for the compare
 instead, on its way to the write registers and the packers' next state, which
 do not feed the pass gate. With 9 to 12 columns a bank a group has three
 members, and the stall is two or more urgent members, or an urgent member
-without a full request.
+without a request.
 
 Size
 ~~~~

@@ -161,13 +161,13 @@ diff -ru a/rtl/csvp_bank_write_arbiter.sv b/rtl/csvp_bank_write_arbiter.sv
        request[g] = (full[g] != '0) ? full[g] : partial[g];
        for (int m = 0; m < GROUP_SIZE; m++) begin
 -        full_count[g] = full_count[g] + 2'(full[g][m]);
-+        urgent_request[g][m] = urgent_member[g][m] && full[g][m];
++        urgent_request[g][m] = urgent_member[g][m] && (full[g][m] || partial[g][m]);
 +        urgent_count[g] = urgent_count[g] + 2'(urgent_member[g][m]);
 +        urgent_request_count[g] = urgent_request_count[g] + 2'(urgent_request[g][m]);
          request_count[g] = request_count[g] + 2'(request[g][m]);
          after_last[g][m] = request[g][m] && m > int'(toggle[TOGGLE_BITS*g +: TOGGLE_BITS]);
        end
-@@ -57,13 +68,26 @@
+@@ -57,13 +68,27 @@
          if (after_last[g][m]) winner[g] = TOGGLE_BITS'(m);
        end
  
@@ -185,11 +185,12 @@ diff -ru a/rtl/csvp_bank_write_arbiter.sv b/rtl/csvp_bank_write_arbiter.sv
 -      if (full_count[g] > 2'd1) conflict = 1'b1;
 +
 +      // Overflow. An urgent member goes without the port exactly when two
-+      // members are urgent or an urgent one asks for nothing (it is blocked,
-+      // as its first word is full). We form the hold from these terms and not
-+      // from the grant, to keep the round robin off the pass gate's enable.
++      // members are urgent or an urgent one asks for nothing (it is blocked).
++      // An urgent member's first word is full or closed by a file end, so a
++      // granted one always retires it. We form the hold from these terms and
++      // not from the grant, to keep the round robin off the pass gate's enable.
 +      for (int m = 0; m < GROUP_SIZE; m++) begin
-+        if (urgent_member[g][m] && !full[g][m]) overflow = 1'b1;
++        if (urgent_member[g][m] && !full[g][m] && !partial[g][m]) overflow = 1'b1;
 +      end
 +      if (urgent_count[g] > 2'd1) overflow = 1'b1;
      end
