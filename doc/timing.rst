@@ -75,6 +75,45 @@ have only a typical view, which is used at every corner, so their cell delays
 get 10%. The top holds no register file of its own, and the partitions' views
 at the top have all three corners, so they take the 5% like any cell.
 
+Register files
+--------------
+
+Each register file's clock pin has a buffer of its own beside the macro,
+fed by a trunk buffer beside a tap of the ungated tree. The tap is the tree
+buffer whose arrival at the slow corner lies closest to the registers' mean
+less the trunk and buffer's delay (``CSVP_MACRO_CLOCK_PATH``, 140 ps), so the
+register files are clocked at about the registers' mean. An earlier macro
+clock was planned once, to save hold buffers at the write pins, but the tree
+has no tap early enough for it: the trunk and buffer alone take 119 to
+145 ps. The hold repair covers the write pins instead.
+
+The slacks below were read with the sign-off run's netlist, SPEF and
+libraries of each level, in the function mode. The macros' only view is
+typical, so these figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (run)
+     - macro clock pins at SS (clock mean)
+     - input pins, setup at SS
+     - input pins, hold at FF
+     - read paths, setup at SS
+     - read paths, hold at FF
+   * - ``csvp_tokenizer`` (closure run)
+     - write 229.7 to 280.0 ps (``in_clk``, 254.3 ps), read 267.7 to
+       315.6 ps (``core_clk``, 269.0 ps)
+     - +79.1 ps (``ren_in``)
+     - +9.4 ps (``wdata_in``)
+     - +541.7 ps
+     - +135.0 ps
+   * - ``csvp_bank`` (ninth round)
+     - 394.1 to 411.9 ps (402.5 ps)
+     - +24.5 ps (``raddr_in``)
+     - +17.1 ps (``wdata_in``)
+     - +171.9 ps
+     - +215.7 ps
+
 Drivers and loads
 -----------------
 

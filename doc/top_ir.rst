@@ -18,6 +18,21 @@ bank. The command's figure at the top is therefore that of a load the design
 does not have, and the item stays open in ``signoff/pending`` with a reason
 that starts with 'tool:'. This check stands in for it.
 
+The command's own voltage and current files show the same on the tenth
+round's top (``python3 scripts/top_ir/tool_files.py --ir`` on the ``ir``
+folder of its sign-off run). The voltage file holds a single node for each
+partition, on M6 at the partition's centre column, and the worst node of
+either rail is the one of ``u_bank3``: VDD drops 49.6 mV (7.08%) at
+(302.211, 25.197) um and VSS 45.0 mV (6.43%) at (302.211, 24.813) um, where
+x = 302.211 um is the bank's centre. The other banks' nodes drop 46.7 to
+47.4 mV on VDD at the same x, and the tokenizer's, at (28.890, 103.497) um,
+9.4 mV. The two M6 segments that meet a bank's node carry 7.2 to 8.3 mA.
+On the same top this check, with each partition's power spread over its
+vias, finds its worst VDD drop, 1.79%, at (424.3, 3.6) um in the east
+channel. Its lumped run, which puts each partition's power on the
+partition's instance as the command does, gives 49.56 mV (7.08%) at
+``u_bank3`` (302.211, 25.197) um, the command's own figure and place.
+
 What it does
 ------------
 

@@ -158,7 +158,39 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)
 repair_design_helper
-repair_timing_helper
+
+# The global routes of the incremental router come from the guides in the
+# database. In the closure run's third pass on the bank, those of
+# u_pass_gate.enable no longer reached its four loads after two passes,
+# and the repair stopped on the net (RSZ-0074). Where that happens, every
+# net is routed globally again, with the global route stage's layer
+# settings, and the repair goes on from there.
+proc csvp_repair_timing {} {
+  if {![catch {repair_timing_helper} message]} {
+    return
+  }
+  if {![string match "*RSZ-0074*" $message]} {
+    error $message
+  }
+  puts "ECO: repair stopped on a global route that misses its pins, routing every net globally again: $message"
+  global_route -end_incremental
+  if {[info exists ::env(CSVP_GRT_LAYER_ADJUSTMENT)] && $::env(CSVP_GRT_LAYER_ADJUSTMENT) ne ""} {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      $::env(CSVP_GRT_LAYER_ADJUSTMENT)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  }
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set arguments {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+  if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne ""} {
+    set arguments $::env(GLOBAL_ROUTE_ARGS)
+  }
+  global_route {*}$arguments
+  global_route -start_incremental
+  repair_timing_helper
+}
+csvp_repair_timing
 # The nets that the repair adds are in no SPEF either, and were timed with
 # no wire: in the seventh round's bank it split a 47-load net with a buffer
 # whose 44 loads it saw as pins alone, timed the path through it at
@@ -171,7 +203,7 @@ foreach round {1 2} {
     break
   }
   repair_design_helper
-  repair_timing_helper
+  csvp_repair_timing
 }
 # The loads stand in for wires only until the route is extracted: the SDC
 # that this stage writes, which the final report reads with the SPEF, must
