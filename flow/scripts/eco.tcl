@@ -159,12 +159,12 @@ set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)
 repair_design_helper
 
-# The global routes of the incremental router come from the guides in the
-# database. In the closure run's third pass on the bank, those of
-# u_pass_gate.enable no longer reached its four loads after two passes,
-# and the repair stopped on the net (RSZ-0074). Where that happens, every
-# net is routed globally again, with the global route stage's layer
-# settings, and the repair goes on from there.
+# In the closure run's third pass on the bank the repair stopped at once on
+# u_pass_gate.enable (RSZ-0074: the incremental global router's route of
+# the net reached one of its four loads), and again after every net had
+# been routed globally afresh. Where that happens, the repair times the
+# nets it changes by their placement from there on, as it does the new
+# nets, and the routed nets keep their SPEF.
 proc csvp_repair_timing {} {
   if {![catch {repair_timing_helper} message]} {
     return
@@ -172,22 +172,9 @@ proc csvp_repair_timing {} {
   if {![string match "*RSZ-0074*" $message]} {
     error $message
   }
-  puts "ECO: repair stopped on a global route that misses its pins, routing every net globally again: $message"
-  global_route -end_incremental
-  if {[info exists ::env(CSVP_GRT_LAYER_ADJUSTMENT)] && $::env(CSVP_GRT_LAYER_ADJUSTMENT) ne ""} {
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      $::env(CSVP_GRT_LAYER_ADJUSTMENT)
-  } else {
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-  }
-  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set arguments {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
-  if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne ""} {
-    set arguments $::env(GLOBAL_ROUTE_ARGS)
-  }
-  global_route {*}$arguments
-  global_route -start_incremental
+  puts "ECO: repair stopped on a net's global route, timing changed nets by placement: $message"
+  estimate_parasitics -placement
+  csvp_read_final_spef
   repair_timing_helper
 }
 csvp_repair_timing
