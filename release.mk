@@ -119,7 +119,10 @@ release_eco_passes = $(or $(RELEASE_ECO_PASSES_$(1)),$(RELEASE_ECO_PASSES))
 # A release that stopped is taken up again by make signoff: the flow's stages
 # are files, a repair pass leaves results/6_eco_pass_N.done newer than the
 # routed database, and views newer than the final database stand, so that
-# neither the repair runs twice nor new views restart the top's tree.
+# neither the repair runs twice nor new views restart the top's tree. The
+# flow merges the GDS again at every finish (its rule hangs on a phony
+# target), so the views take the new GDS by a copy: judged by the GDS's date,
+# the closure run's first restart wrote the tokenizer's views again.
 release_fresh = test -f $(call run_dir,$(1))/$(2) -a $(call run_dir,$(1))/$(2) -nt $(call run_dir,$(1))/$(3)
 define release_rules
 release-$(1):
@@ -130,9 +133,10 @@ release-$(1):
 	    echo "release: repair pass $$$$pass of $(1) stands"; continue; fi; \
 	  $(MAKE) eco-$(1) && touch $(call run_dir,$(1))/results/6_eco_pass_$$$$pass.done || exit 1; done)
 	if $(call release_fresh,$(1),views/$(1)_FF.lib,results/6_final.odb) && \
-	   $(call release_fresh,$(1),views/$(1).gds,results/6_final.gds) && \
 	   test "`cat $(call run_dir,$(1))/views/SOURCE`" = 6_final; then \
-	  echo "release: views of $(1) stand"; else $(MAKE) views-$(1); fi
+	  echo "release: views of $(1) stand"; \
+	  cp $(call run_dir,$(1))/results/6_final.gds $(call run_dir,$(1))/views/$(1).gds; \
+	else $(MAKE) views-$(1); fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call release_rules,$(level))))
 

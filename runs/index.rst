@@ -529,3 +529,23 @@ run stopped before global routing.
      - 0 router violations; drc and lvs passed
      - 73.0% of the core
      - 14-tenth-round.rst
+   * - closure run, first part (``make signoff`` at ``980abd2``, taken up at ``6949e7a``)
+     - ``csvp_tokenizer``
+     - routed, SIGNOFF PASS (28 checks)
+     - +16.3 (sign-off)
+     - 0
+     - 0 (+8.0 ps)
+     - 0
+     - 0 router violations; drc passed
+     - 51.4%
+     - 15-closure-run.rst
+   * - closure run, first part
+     - ``csvp_bank``
+     - routed, repaired twice on the routed database; third pass stopped (RSZ-0074) and running again
+     - -3.7 (flow, after the second pass)
+     - -16.6
+     - 0 (+15.5 ps at FF, flow)
+     - 0
+     - 0 after the second pass (1,924 in the router's report after the first)
+     - outline of the ninth round
+     - 15-closure-run.rst

@@ -29,6 +29,16 @@ seventh back-end rounds call for no further RTL change (their misses are
 physical, or are the listed size miss). From here an RTL change needs a
 reason from a report, the review or a failing test, recorded in `runs/`.
 
+The **closure run**, one `make signoff` of a clean checkout that is to give
+the figures of record (runs/15-closure-run.rst), is under way. Started at
+commit `980abd2` from an empty build folder, it rebuilt the tokenizer to the
+eighth round's figures (SIGNOFF PASS, 28 checks) and routed the bank with
+0 violations. The bank's third repair pass stopped on a net whose global
+route, read back from the database, no longer reached its pins (RSZ-0074);
+commit `6949e7a` routes every net globally again in that case, and the run was taken up again at that commit with
+the finished stages standing. The top has not started yet. Until the run
+ends, the figures below are those of the rounds named.
+
 This is the trial netlist in its tenth back-end round
 (runs/14-tenth-round.rst), which took the ninth round's build
 (runs/13-ninth-round.rst: the eighth round's `make signoff`, 4 h 24 min
@@ -139,7 +149,20 @@ Open:
   (`CSVP_MACRO_CLOCK_PATH`, 140 ps), which picks the same taps
 - three surviving mutants (top 90, bank 91 and 98) change only timing that
   the interface does not fix
-- the ECO revision
+- the closure run has not finished: the bank's third pass, the top's build
+  with two repair passes, every sign-off run and the project's own checks
+  on it are still to come; its bank's first repair pass ended with 1,924
+  markers in the router's report, which the second pass routed to 0
+- the trial of the top's repair passes on a top fresh from routing was
+  stopped twice for memory beside the closure run, so the closure run is
+  the first to run them on such a top
+- the ECO revision: the RTL patch, its rule in the Specification and
+  Interface, and the ECO stage on the routed bank are in; the stage's
+  first trials (on the ninth round's bank, against a reference of the rule
+  written before an urgent buffer's partial word was counted as a request)
+  pass sign-off's equiv and frozen checks with 153 cells added or moved,
+  and miss setup by 76.1 ps on the packers' state; the bench, model,
+  hand-off of both revisions and release 1.0 are still to come
 
 ## Targets and results
 
