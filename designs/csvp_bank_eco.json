@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=throughput +in_period_ns=0.8",
-      "+test=conflict +in_period_ns=0.8",
+      "+test=conflict,eco_edge,eco_both,eco_file_end,eco_order +in_period_ns=0.8",
       "+test=quotes",
       "+test=long_fields",
       "+test=config",
@@ -70,7 +70,10 @@
       "+test=eof",
       "+test=fields"
     ],
-    "instance": "dut.u_bank0"
+    "instance": "dut.u_bank0",
+    "defines": [
+      "CSVP_ECO"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,

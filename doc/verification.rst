@@ -187,6 +187,153 @@ Limits of the check:
   traffic or on one port alone.
 - Scan shift is not run.
 
+ECO revision
+------------
+
+The same testbench runs on both revisions of the bank's write arbiter. It
+checks the base revision unless it is built with ``CSVP_ECO`` defined or run
+with ``+revision=eco``. Every case carries the expectations of both revisions,
+and the bench takes those of the revision it checks. They come from the
+reference model, whose ``BankWrites`` class plays one bank's packers and write
+arbiter cycle by cycle under the rule of either revision (Interface, section
+Write groups). It is fed one pass a chunk and gives the cycles in which the
+pass is held, the grants and the cycle in which every word is written. Its
+base revision gives exactly the conflict counts that the ``conflict`` run has
+always been held to.
+
+Sign-off allows 12 runs, and the base bench uses all of them. A run can
+therefore name several cases, as in ``+test=conflict,eco_edge``. The bench
+plays them in turn, each from a reset of both ports with every option back at
+its default, and passes only if every case passes. The ECO's list of runs is
+the base list with ``CSVP_ECO`` defined and the ECO cases added to the
+``conflict`` run (``+test=conflict,eco_edge,eco_both,eco_file_end,eco_order``).
+
+Directed runs
+~~~~~~~~~~~~~
+
+The ECO cases are written by ``python3 model/make_cases.py`` like every other
+case. Each bank in turn takes columns 0 to 7 under the conflict run's map, so
+that only that bank can meet a write conflict, and a reset of both ports comes
+between the banks, so that each starts with its toggles and its drain's round
+robin as the model does. Records are one chunk of 16 fields, so that every
+chunk gives one status word and goes in one pass. The generator picks the
+bytes of the busy bank's columns chunk by chunk, with both revisions' models
+running alongside, until the meeting it wants happens in the group it steers.
+The other groups stay calm meanwhile, and every meeting lies at least 16
+chunks from either end of its window. Each bank's part is one exact-cycle
+window as in the ``conflict`` run: from its 16th chunk on, every chunk must
+take one cycle, plus one for each cycle in which the model holds the pass.
+Every byte and status word is checked as in every other run, so a packer that
+overflows shows as wrong data. To make sure that it does, a meeting with an
+urgent buffer is only taken where a byte that would be lost differs from the
+byte 16 before it, which the staging slot would still hold (one of the two is
+a delimiter), unless the byte lies in the first 16 of its file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - meetings, in every group of every bank
+     - held cycles a bank (base, ECO)
+   * - ``eco_edge``
+     - a buffer holds a full word and more, and the pass brings it one byte
+       more than its room while the toggle names its partner, which holds a
+       full word (urgent, so it is written first in the ECO revision). Then
+       the same with exactly its room (not urgent, so the partner is written
+       first). Each with either buffer of the group.
+     - 16, 0
+   * - ``eco_both``
+     - the first pass of a file makes both buffers urgent, both having more
+       than 8 bytes at the file end, with the toggle on either buffer
+     - 8, 8
+   * - ``eco_file_end``
+     - a file's last pass meets two full words, with the toggle on either
+       buffer. The next file's first pass makes one buffer urgent through the
+       room that the file end rounded away, against the toggle.
+     - 16, 0
+   * - ``eco_file_end``, closed words
+     - under a map that gives the bank columns 0 to 3 and 16 to 19, a file
+       end leaves buffers 0 and 4 a closed partial word each. The next record
+       gives buffer 0 a whole word and buffer 4 none, and the toggle gives the
+       port to buffer 4. The record after makes buffer 0 urgent while its
+       first word is still the closed one, so that it asks for a partial
+       write, alone, and is granted.
+     - 0, 0
+   * - ``eco_order``
+     - 254 chunks of the conflict run's records after a calm file, all four
+       groups meeting every fourth chunk
+     - 63, 0
+
+Where both buffers of a group write the last word of a block within a cycle
+of each other, the case also gives the order in which the two blocks must
+leave. The model plays the drain as the Interface describes it (section Write
+groups) under six timings that the description leaves open: the block ready
+1, 2 or 3 cycles after its last word is written, and either drain lane
+choosing first. Only orders on which all six agree are kept. The bench then
+requires the four beats of the first block to have left before the first beat
+of the second one. ``eco_order`` holds 127 such pairs in each revision, 83 of
+which differ between the revisions. There buffer *g* leaves before *g* + 4 in
+the base revision and after it in the ECO revision, as the Interface states
+for the conflict run.
+
+Conflict rate
+~~~~~~~~~~~~~
+
+The ``conflict`` run prints ``conflict_rate_pct`` in both revisions. The base
+revision is held to 79.5% to 80.5%, as before. For the ECO revision the case
+carries the model's held cycles for one repetition of the record pattern,
+which is 0, so the expected rate is 100% and the band is the chunk rate's
+(99.9% to 100%), as the Specification derives it (section Conflict rate). The
+run's exact-cycle windows are held to the model's counts, 0 in the ECO
+revision. The generator checks that the model's base counts equal the
+conflicts that the case counts, and that no other bank holds a pass in either
+revision.
+
+Every ECO case was seen to fail where its behaviour is wrong. On the base RTL
+with the ECO expectations, ``eco_edge`` and ``eco_file_end`` take 16 cycles a
+bank more than expected and ``eco_order`` sends the blocks of every group in
+the base order. ``eco_both`` counts the same in both revisions, and it fails
+with wrong data when the ECO's hold for two urgent buffers is removed.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - runs passed
+     - ``conflict_rate_pct``
+   * - base
+     - 12 of 12
+     - 80.00
+   * - ECO
+     - 12 of 12
+     - 100.00
+
+The closed-word windows of ``eco_file_end`` are where a hold expression that
+takes an urgent packer to ask always for a full write would stall one cycle
+too many. The other runs meet that case by chance too, in the busy bank after
+a file end that left both buffers urgent and in the banks whose busy columns
+have an idle partner, 16 cycles in 12 windows in all.
+
+Limits of the ECO runs:
+
+- No urgent buffer is blocked by a full column buffer, and no file end waits
+  behind a full file-end queue.
+- Block orders are checked only where the two blocks are written within a
+  cycle of each other and every drain timing agrees. In these cases the
+  urgent buffer written against the toggle changes no block order, so it is
+  checked by the held cycles and the data alone.
+- A byte lost in a file's first 16 bytes may equal the stale one, so the data
+  need not show an overflow at the first pass of a file (``eco_both`` and the
+  second meeting of ``eco_file_end``).
+- No run has an urgent buffer whose closed partial word meets its partner's
+  full word (the Interface's second row). With every column gaining a byte a
+  chunk the partner cannot keep a full word for long enough, so only the
+  model's own tests check that row.
+- Only the two-member groups of ``COLS_PER_BANK`` = 8 are run.
+
 Mutants
 -------
 

@@ -1,6 +1,6 @@
 """Reference model of Dungannon-CSVP at its ports."""
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 BANKS = 4
 COLS_PER_BANK = 8
@@ -258,6 +258,281 @@ def split_file(text, sizes=None):
     last = beats[-1]
     beats[-1] = Beat(last.tdata, last.tkeep, False, True)
     return beats
+
+
+# Write ports of one bank, cycle by cycle
+
+REVISIONS = ("base", "eco")
+GROUPS = 4
+WORD_BYTES = 8
+STAGING_BYTES = 16
+
+
+@dataclass
+class Staging:
+    """One packer's staging. A file end rounds `fill` up to a word, so that `room`
+    counts the closed word as taken."""
+    fill: int = 0
+    first: int = 0
+    second: int = 0
+    dirty: bool = False
+
+    @property
+    def room(self):
+        return STAGING_BYTES - self.fill
+
+    @property
+    def full(self):
+        return self.first == WORD_BYTES
+
+    @property
+    def closed(self):
+        return self.fill >= WORD_BYTES and not self.full
+
+    def wants(self):
+        if self.full:
+            return "full"
+        if self.dirty or self.closed:
+            return "partial"
+        return None
+
+    def step(self, count, last, take, granted):
+        """Returns True when the first word was written and left staging."""
+        retire = granted and (self.full or self.closed)
+        fill, first, second, third = self.fill, self.first, self.second, 0
+        if take:
+            total = self.fill + count
+            fill = -(-total // WORD_BYTES) * WORD_BYTES if last else total
+            if self.fill < WORD_BYTES:
+                first = min(total, WORD_BYTES)
+            if self.fill < STAGING_BYTES:
+                second = max(0, min(total - WORD_BYTES, WORD_BYTES))
+            third = max(0, total - STAGING_BYTES)
+        if retire:
+            self.fill, self.first, self.second = fill - WORD_BYTES, second, third
+            self.dirty = second != 0
+        else:
+            self.dirty = take and self.fill < WORD_BYTES and count != 0 or self.dirty and not granted
+            self.fill, self.first, self.second = fill, first, second
+        return retire
+
+
+@dataclass(frozen=True)
+class WriteCycle:
+    """One cycle of a bank. `passed` is the pass at B2 or None, and the other fields
+    hold one entry a local buffer (room, wants, urgent, grant, written) or a write group
+    (conflict, and the member that the toggle chose at a tie, else None)."""
+    cycle: int
+    passed: tuple
+    held: bool
+    room: tuple
+    wants: tuple
+    urgent: tuple
+    grants: tuple
+    written: tuple
+    conflicts: tuple
+    ties: tuple
+
+
+class BankWrites:
+    """The packers and write arbiter of one bank, fed one pass a cycle. Each pass is a
+    tuple of byte counts, one for each local buffer, and the file-end flag. The buffers
+    are taken never to fill up, and the file-end queue never to be full."""
+
+    def __init__(self, revision="base", buffers=COLS_PER_BANK):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision!r} is not one of {REVISIONS}")
+        self.revision = revision
+        self.buffers = buffers
+        self.staging = [Staging() for _ in range(buffers)]
+        self.toggle = [0] * GROUPS
+        self.cycles = []
+        self.writes = [[] for _ in range(buffers)]
+        self.staged = [0] * buffers
+        self.file_ends = []
+
+    def members(self, group):
+        return [buffer for buffer in (group, group + GROUPS) if buffer < self.buffers]
+
+    def tie(self, group, asking):
+        """The member after the last tie's winner, which the toggle keeps."""
+        later = [index for index in asking if index > self.toggle[group]]
+        return later[0] if later else asking[0]
+
+    def cycle(self, passed):
+        counts, last = passed if passed else ((0,) * self.buffers, False)
+        room = tuple(staging.room for staging in self.staging)
+        wants = tuple(staging.wants() for staging in self.staging)
+        urgent = tuple(passed is not None and counts[buffer] > room[buffer]
+                       for buffer in range(self.buffers))
+        grants = [None] * self.buffers
+        conflicts, ties = [], []
+        for group in range(GROUPS):
+            members = self.members(group)
+            kind = "full" if any(wants[buffer] == "full" for buffer in members) else "partial"
+            asking = [index for index, buffer in enumerate(members) if wants[buffer] == kind]
+            conflicts.append(kind == "full" and len(asking) > 1)
+            ties.append(None)
+            if not asking:
+                continue
+            chosen = asking[0]
+            if len(asking) > 1:
+                chosen = self.tie(group, asking)
+                ties[group] = members[chosen]
+
+            # the only urgent member that asks wins, for whatever kind of write it asks
+            pressing = [index for index, buffer in enumerate(members) if urgent[buffer] and wants[buffer]]
+            if self.revision == "eco" and len(pressing) == 1:
+                chosen = pressing[0]
+            if len(asking) > 1:
+                self.toggle[group] = chosen
+            grants[members[chosen]] = wants[members[chosen]]
+
+        # a packer overflows unless the pass waits or its first word leaves now
+        leaving = [grants[buffer] is not None and (staging.full or staging.closed)
+                   for buffer, staging in enumerate(self.staging)]
+        overflow = any(urgent[buffer] and not leaving[buffer] for buffer in range(self.buffers))
+        held = passed is not None and (overflow or self.revision == "base" and any(conflicts))
+
+        take = passed is not None and not held
+        written = tuple(staging.step(counts[buffer], last, take, grants[buffer] is not None)
+                        for buffer, staging in enumerate(self.staging))
+        for buffer in range(self.buffers):
+            if written[buffer]:
+                self.writes[buffer].append(len(self.cycles))
+        if take:
+            self.staged = [staged + count for staged, count in zip(self.staged, counts)]
+            if last:
+                self.file_ends.append((len(self.cycles), tuple(self.staged)))
+                self.staged = [0] * self.buffers
+        record = WriteCycle(len(self.cycles), passed, held, room, wants, urgent, tuple(grants),
+                            written, tuple(conflicts), tuple(ties))
+        self.cycles.append(record)
+        return record
+
+    def take(self, passed):
+        """Handles one pass, again in every cycle that holds it; returns those cycles."""
+        start = len(self.cycles)
+        while self.cycle(passed).held:
+            pass
+        return self.cycles[start:]
+
+    def run(self, passes):
+        """Feeds the passes back to back, then lets every packer empty."""
+        for passed in passes:
+            self.take(passed)
+        while any(staging.wants() for staging in self.staging):
+            self.cycle(None)
+        return self.cycles
+
+    def copy(self):
+        """The same packers and toggles, without the history."""
+        other = BankWrites(self.revision, self.buffers)
+        other.staging = [replace(staging) for staging in self.staging]
+        other.toggle = list(self.toggle)
+        return other
+
+    @property
+    def stalls(self):
+        return sum(record.held for record in self.cycles)
+
+
+@dataclass(frozen=True)
+class DrainJob:
+    """A block (4 beats) or a tail of one buffer, ready once its last word is written."""
+    buffer: int
+    file: int
+    block: int
+    beats: int
+    written: int
+
+    @property
+    def tail(self):
+        return self.block is None
+
+
+def drain_jobs(bank):
+    """Every block and tail of a finished run of BankWrites, in each buffer's order."""
+    jobs = []
+    for buffer in range(bank.buffers):
+        writes = bank.writes[buffer]
+        start = 0
+        for file, (ended, sizes) in enumerate(bank.file_ends):
+            size = sizes[buffer]
+            words = -(-size // WORD_BYTES)
+            for block in range(size // BLOCK_BYTES):
+                jobs.append(DrainJob(buffer, file, block, 4, writes[start + 8 * block + 7]))
+            rest = size % BLOCK_BYTES
+            last = writes[start + words - 1] if words else ended
+            jobs.append(DrainJob(buffer, file, None, max(1, -(-rest // BEAT_BYTES)), max(last, ended)))
+            start += words
+    return jobs
+
+
+def drain_order(bank, delay=2, phase=0):
+    """Order in which the drain sends the jobs of a finished run. Two lanes take turns
+    to choose, each busy two cycles a beat. A free lane takes the first ready buffer
+    after the one taken last, in cyclic order, outside the memory of the other lane's
+    job. A job is ready `delay` cycles after its last word is written, and a tail also
+    once its file end heads the queue, which it leaves when every tail is taken. A
+    buffer's blocks of the next file wait for that too."""
+    queues = [[job for job in drain_jobs(bank) if job.buffer == buffer] for buffer in range(bank.buffers)]
+    busy = [(0, None), (0, None)]
+    last = bank.buffers - 1
+    head = 0
+    tails = set()
+    order = []
+    cycle = 0
+    while any(queues):
+        lane = (cycle + phase) % 2
+        other_until, other_buffer = busy[1 - lane]
+        if busy[lane][0] <= cycle:
+            ready = []
+            for buffer, queue in enumerate(queues):
+                if not queue:
+                    continue
+                job = queue[0]
+                if job.written + delay > cycle or job.file > head:
+                    continue
+                if job.tail and job.file != head:
+                    continue
+                if other_until > cycle and other_buffer % GROUPS == buffer % GROUPS:
+                    continue
+                ready.append(buffer)
+            if ready:
+                buffer = min(ready, key=lambda number: (number - last - 1) % bank.buffers)
+                job = queues[buffer].pop(0)
+                busy[lane] = (cycle + 2 * job.beats, buffer)
+                last = buffer
+                order.append(job)
+                if job.tail:
+                    tails.add(buffer)
+                    if len(tails) == bank.buffers:
+                        head += 1
+                        tails = set()
+        cycle += 1
+    return order
+
+
+def bank_passes(beats, config, bank):
+    """One pass a chunk for `bank`: the bytes of each local buffer and the file-end flag,
+    or None for a chunk that gives the bank neither. Every chunk must be within the
+    one-pass limits."""
+    columns = config.local_buffers(bank)
+    engine = Engine()
+    passes = []
+    for beat in beats:
+        if beat.tuser:
+            engine.push(beat)
+            continue
+        before = [len(engine.current.columns[column]) if engine.current else 0 for column in columns]
+        engine.push(beat)
+        after = [len(engine.files[-1].columns[column]) for column in columns]
+        counts = tuple(now - then for now, then in zip(after, before))
+        if sum(counts) > 16 or any(counts[g] + counts[g + GROUPS] > 8 for g in range(GROUPS)):
+            raise ValueError("a chunk beyond the one-pass limits")
+        passes.append((counts, beat.tlast) if any(counts) or beat.tlast else None)
+    return passes
 
 
 if __name__ == "__main__":

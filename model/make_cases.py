@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Writes the top-level testbench's cases into tests/cases/, one hex file a run."""
+"""Writes the top-level testbench's cases into tests/cases/, one hex file a case."""
 
 import argparse
 import random
 import sys
 from pathlib import Path
 
-from csvp_model import (BANKS, CHUNK_BYTES, COLS_PER_BANK, COLUMNS, Beat, Config, Engine,
-                        split_file)
+from csvp_model import (BANKS, CHUNK_BYTES, COLS_PER_BANK, COLUMNS, GROUPS, REVISIONS, Beat,
+                        BankWrites, Config, Engine, bank_passes, drain_order, split_file)
 
 ROOT = Path(__file__).resolve().parents[1]
 COMMAND = "python3 model/make_cases.py"
@@ -15,7 +15,7 @@ WORD_BITS = 296
 CASE_WORDS = 8192
 MAGIC = 0x43535650
 
-OP_END, OP_SEND, OP_PAUSE, OP_HOLD, OP_RANDOM, OP_RESET, OP_SEGMENT, OP_MEASURE = range(8)
+OP_END, OP_SEND, OP_PAUSE, OP_HOLD, OP_RANDOM, OP_RESET, OP_SEGMENT, OP_MEASURE, OP_ORDER = range(9)
 RESET_CORE, RESET_IN = 1, 2
 STATUS_STREAM, INPUT_STREAM = 1 << 4, 1 << 5
 ALL_STREAMS = 0x1F
@@ -73,19 +73,20 @@ class Case:
     def ready(self, streams, percent):
         self.program.append((OP_RANDOM, streams, percent))
 
-    def measure(self, figure, pattern, chunks, repeat, skip=256):
-        """Times the status words that close each repetition of `pattern`, from chunk `skip` on."""
+    def measure(self, figure, pattern, chunks, repeat, skip=256, eco_stalls=0):
+        """Times the status words that close each repetition of `pattern`, from chunk `skip` on.
+        The ECO revision's conflict rate is held to `eco_stalls` a repetition."""
         records = pattern.count(b"\n")
         base = self.status_words()
         self.program.append((OP_MEASURE, figure, base + skip // chunks * records - 1, records, chunks,
-                             base + repeat * records - 1))
+                             base + repeat * records - 1, 0, eco_stalls))
 
-    def expect_cycles(self, chunks, skip, stalls):
+    def expect_cycles(self, chunks, skip, stalls, eco_stalls):
         """The next `chunks` chunks give one status word each; from the word of chunk `skip`
-        on, they must take one cycle each plus `stalls`."""
+        on, they must take one cycle each plus `stalls` (`eco_stalls` in the ECO revision)."""
         base = self.status_words()
         self.program.append((OP_MEASURE, EXACT_CYCLES, base + skip - 1, 1, 1, base + chunks - 1,
-                             stalls))
+                             stalls, eco_stalls))
 
     def status_words(self):
         engine = Engine()
@@ -297,26 +298,51 @@ def chance_conflicts(rng, files, length, quiet=16):
     return beats, conflicts
 
 
+def model_stalls(beats, config, busy, conflicts=None):
+    """Stalls of the busy bank in each revision, where no other bank may stall. The base
+    count must be the conflicts counted, where given."""
+    stalls = {}
+    for revision in REVISIONS:
+        for bank in range(BANKS):
+            model = BankWrites(revision)
+            model.run(bank_passes(beats, config, bank))
+            assert bank == busy or model.stalls == 0
+            if bank == busy:
+                stalls[revision] = model.stalls
+    assert conflicts is None or stalls["base"] == conflicts
+    return stalls["base"], stalls["eco"]
+
+
 def case_conflict():
     case = Case(303)
     rng = case.random
-    case.config(Config(expected=16, banks=CONFLICT_MAP))
+    config = Config(expected=16, banks=CONFLICT_MAP)
+    case.config(config)
     records = [b",".join(word(rng, 1, LETTERS[:62]) for _ in range(16)) + b"\n" for _ in range(64)]
-    case.measure(FIGURE_CONFLICT_RATE, b"".join(records), 64, 16)
-    case.send([Beat.data(record) for record in records], repeat=16)
+    pattern = [Beat.data(record) for record in records]
+
+    # The ECO revision's rate comes from its stalls in the timed repeats.
+    repeat, skip = 16, 256
+    model = BankWrites("eco")
+    held = [record.held for record in model.run(bank_passes(pattern * repeat, config, 0))]
+    eco_stalls = sum(held[skip:]) // ((repeat * 64 - skip) // 64)
+    case.measure(FIGURE_CONFLICT_RATE, b"".join(records), 64, repeat, skip, eco_stalls)
+    case.send(pattern, repeat=repeat)
     case.send([Beat.data(b"", last=True)])
 
     # conflicts at random offsets and across file ends, counted exactly
-    case.config(Config(banks=CONFLICT_MAP))
+    config = Config(banks=CONFLICT_MAP)
+    case.config(config)
     beats, conflicts = chance_conflicts(rng, 8, 45)
-    case.expect_cycles(len(beats), 16, conflicts)
+    case.expect_cycles(len(beats), 16, *model_stalls(beats, config, 0, conflicts))
     case.send(beats)
 
     # the same in banks 1 to 3, each taking columns 0-7 in turn
     for bank in range(1, BANKS):
-        case.config(Config(banks=busy_bank_map(bank)))
+        config = Config(banks=busy_bank_map(bank))
+        case.config(config)
         beats, conflicts = chance_conflicts(rng, 4, 45)
-        case.expect_cycles(len(beats), 16, conflicts)
+        case.expect_cycles(len(beats), 16, *model_stalls(beats, config, bank, conflicts))
         case.send(beats)
     return case
 
@@ -730,6 +756,369 @@ def case_fields():
     return case
 
 
+# Write groups that meet
+
+PAIRS = [(first, second) for first in range(1, 8) for second in range(1, 8) if first + second <= 8]
+CALM = [(1, 1), (1, 2), (2, 1), (2, 2)]
+TIMINGS = [(delay, phase) for delay in (1, 2, 3) for phase in (0, 1)]
+
+
+def group_chunk(rng, low, last):
+    """A one-chunk record of 16 fields under the conflict map, with low[c] bytes in column c."""
+    while True:
+        high = spread(rng, CHUNK_BYTES - sum(low), 8, 8)
+        if sum(high[:4]) <= 16 and sum(high[4:]) <= 16:
+            break
+    text = b",".join(word(rng, size - 1, LETTERS[:62]) for size in list(low) + high)
+    return Beat.data(text + (b"z" if last else b"\n"), last)
+
+
+def calm_step(first, second, pair):
+    """Bytes short of a word that two members keep after a pass, or None where both fill
+    a word at once. A full word is written in the next cycle, as it meets no other."""
+    after = [first + pair[0], second + pair[1]]
+    if min(after) >= 8:
+        return None
+    return tuple(count - 8 if count >= 8 else count for count in after)
+
+
+def safe_states():
+    """States from which calm pairs can go on for ever."""
+    states = {(first, second) for first in range(8) for second in range(8)}
+    while True:
+        kept = {state for state in states if any(calm_step(*state, pair) in states for pair in CALM)}
+        if kept == states:
+            return kept
+        states = kept
+
+
+SAFE = safe_states()
+
+
+class GroupRun:
+    """Files of one-chunk records, chosen a chunk at a time by what they make the write
+    groups of one bank do. Both revisions' write models run alongside. `chunk` writes a
+    record that gives the bank's buffers the counts asked for under `config`."""
+
+    def __init__(self, rng, config, bank, chunk=group_chunk):
+        self.rng = rng
+        self.config = config
+        self.bank = bank
+        self.chunk = chunk
+        self.models = {revision: BankWrites(revision) for revision in REVISIONS}
+        self.passes = []
+
+    def add(self, low, last=False):
+        passed = (tuple(low), last)
+        for model in self.models.values():
+            model.take(passed)
+        self.passes.append(passed)
+
+    def calm(self, models, low, last=False, steered=None):
+        """Whether a pass leaves no group with two full words, `steered` aside, and is held
+        by no revision where no group is steered."""
+        for model in models.values():
+            model = model.copy()
+            if model.cycle((tuple(low), last)).held and steered is None:
+                return False
+            for group in range(GROUPS):
+                if group != steered and model.staging[group].full and model.staging[group + GROUPS].full:
+                    return False
+        return True
+
+    def quiet_low(self, models, fixed=None, last=False):
+        """The bank's counts for a calm chunk, `fixed` giving some groups' pairs. Each other
+        group stays where calm pairs can keep its members from filling a word together."""
+        fixed = fixed or {}
+        staging = models["eco"].staging
+        left = [part.fill - 8 if part.fill >= 8 else part.fill for part in staging]
+        for _ in range(200):
+            low = [0] * COLS_PER_BANK
+            for group in range(GROUPS):
+                pairs = [fixed[group]] if group in fixed else [
+                    pair for pair in CALM if calm_step(left[group], left[group + GROUPS], pair) in SAFE]
+                low[group], low[group + GROUPS] = self.rng.choice(pairs or CALM)
+            if sum(low) <= 16 and self.calm(models, low, last, *fixed):
+                return low
+        raise RuntimeError("no calm chunk")
+
+    def quiet(self, chunks, end=False):
+        for number in range(chunks):
+            last = end and number == chunks - 1
+            self.add(self.quiet_low(self.models, last=last), last)
+
+    def steer(self, group, goal, depth=4, ends=()):
+        """Chooses up to `depth` chunks for `group` (the others calm) after which its next
+        pass meets `goal`, a test of the revisions' first cycle records of that pass.
+        `ends` lists the steps, counted back from the last (1), that end a file."""
+        def search(models, path, left):
+            pairs = list(PAIRS)
+            self.rng.shuffle(pairs)
+            for pair in pairs:
+                last = left in ends
+                low = self.quiet_low(models, {group: pair}, last)
+                trial = {revision: model.copy() for revision, model in models.items()}
+                records = {revision: model.take((tuple(low), last)) for revision, model in trial.items()}
+                if left == 1 and goal(group, low, records) and self.shows_loss(path, low, records["eco"][0]):
+                    return path + [(low, last)]
+                if left > 1 and not any(record.held for record in records["eco"]):
+                    found = search(trial, path + [(low, last)], left - 1)
+                    if found:
+                        return found
+            return None
+
+        for length in range(1, depth + 1):
+            found = search(self.models, [], length)
+            if found:
+                for low, last in found:
+                    self.add(low, last)
+                return
+        raise RuntimeError(f"{goal.__name__} not reached in group {group}")
+
+    def marks(self, passes):
+        """Each buffer's bytes in the open file after `passes`, and where its delimiters lie."""
+        size = [0] * COLS_PER_BANK
+        delimiters = [set() for _ in range(COLS_PER_BANK)]
+        for low, last in self.passes + passes:
+            for buffer, count in enumerate(low):
+                if count:
+                    size[buffer] += count
+                    delimiters[buffer].add(size[buffer] - 1)
+            if last:
+                size = [0] * COLS_PER_BANK
+                delimiters = [set() for _ in range(COLS_PER_BANK)]
+        return size, delimiters
+
+    def shows_loss(self, path, low, record):
+        """Whether every urgent buffer has a byte that would be lost, were it not written,
+        that differs from the byte 16 before it, which its staging slot then still holds.
+        One is a delimiter and the other is not. A byte of a file's first 16 passes the test."""
+        size, delimiters = self.marks(path)
+        for buffer in range(COLS_PER_BANK):
+            if not record.urgent[buffer]:
+                continue
+            ends = delimiters[buffer] | {size[buffer] + low[buffer] - 1}
+            lost = range(size[buffer] + record.room[buffer], size[buffer] + low[buffer])
+            if not any(place < 16 or (place in ends) != (place - 16 in ends) for place in lost):
+                return False
+        return True
+
+    def orders(self, revision):
+        """Pairs of blocks of the two buffers of a group that are written within a cycle
+        of each other, earlier one first, where every drain timing agrees."""
+        model = BankWrites(revision)
+        model.run(self.passes)
+        found = None
+        for delay, phase in TIMINGS:
+            order = [job for job in drain_order(model, delay, phase) if not job.tail]
+            place = {(job.buffer, job.file, job.block): index for index, job in enumerate(order)}
+            pairs = set()
+            for job in order:
+                partner = (job.buffer + GROUPS) % (2 * GROUPS)
+                for other in order:
+                    if other.buffer == partner and abs(other.written - job.written) <= 1 \
+                            and place[(job.buffer, job.file, job.block)] < place[(other.buffer, other.file, other.block)]:
+                        pairs.add(((job.file, job.buffer, job.block), (other.file, other.buffer, other.block)))
+            found = pairs if found is None else found & pairs
+        return found
+
+    def send(self, case):
+        """The chunks, their exact-cycle window and their block orders."""
+        files = sum(len(Engine().run(segment)) for segment in case.segments)
+        beats = [self.chunk(self.rng, low, last) for low, last in self.passes]
+        assert bank_passes(beats, self.config, self.bank) == self.passes
+        columns = self.config.local_buffers(self.bank)
+        # Stalls must fall well inside the window, which is timed at the checker, ahead of the banks.
+        skip = 16
+        for revision in REVISIONS:
+            model = BankWrites(revision)
+            held = [index for index, passed in enumerate(self.passes) if len(model.take(passed)) > 1]
+            assert not held or skip < min(held) and max(held) < len(self.passes) - skip
+        case.expect_cycles(len(beats), skip, *model_stalls(beats, self.config, self.bank))
+
+        orders = {revision: self.orders(revision) for revision in REVISIONS}
+        for pair in sorted(orders["base"] | orders["eco"]):
+            mask = sum(1 << number for number, revision in enumerate(REVISIONS) if pair in orders[revision])
+            (file, buffer, block), (other_file, other, other_block) = pair
+            case.program.append((OP_ORDER, files + file, columns[buffer], block, files + other_file,
+                                 columns[other], other_block, mask))
+        case.send(beats)
+
+
+# Goals of the steered meetings, each a test of the first cycle that handles a pass
+
+def named(name):
+    def rename(function):
+        function.__name__ = name
+        return function
+    return rename
+
+
+def pair_of(group, member):
+    buffers = (group, group + GROUPS)
+    return buffers[member], buffers[1 - member]
+
+
+def urgent_edge(member, after_end=False):
+    """`member` is urgent by one byte and the toggle names its partner, which holds a full word."""
+    @named(f"urgent_edge_{member}")
+    def goal(group, low, records):
+        record = records["eco"][0]
+        mine, other = pair_of(group, member)
+        return (record.urgent[mine] and not record.urgent[other] and low[mine] == record.room[mine] + 1
+                and record.wants[other] == "full" and record.ties[group] == other
+                and (not after_end or record.room[mine] == 0 and len(records["eco"]) == 1))
+    return goal
+
+
+def exact_edge(member):
+    """`member` holds a full word and more, and the pass fills its staging exactly while the
+    toggle names its partner, which holds a full word: no urgency."""
+    @named(f"exact_edge_{member}")
+    def goal(group, low, records):
+        record = records["eco"][0]
+        mine, other = pair_of(group, member)
+        return (low[mine] == record.room[mine] and record.room[mine] < 8 and record.wants[mine] == "full"
+                and record.wants[other] == "full" and not record.urgent[other]
+                and record.ties[group] == other and len(records["eco"]) == 1)
+    return goal
+
+
+def both_urgent(member):
+    """Both members urgent, the toggle naming `member`."""
+    @named(f"both_urgent_{member}")
+    def goal(group, low, records):
+        record = records["eco"][0]
+        mine, other = pair_of(group, member)
+        return record.urgent[mine] and record.urgent[other] and record.ties[group] == mine
+    return goal
+
+
+def end_conflict(member):
+    """A file's last pass meets two full words, neither urgent, the toggle naming `member`."""
+    @named(f"end_conflict_{member}")
+    def goal(group, low, records):
+        record = records["eco"][0]
+        mine, other = pair_of(group, member)
+        return (record.passed[1] and record.conflicts[group] and record.ties[group] == mine
+                and not record.urgent[mine] and not record.urgent[other])
+    return goal
+
+
+# Runs of the ECO revision's write groups
+
+def next_bank(case):
+    """Lets the outputs drain and resets both ports, so that the next bank starts with its
+    drain's round robin and its toggles as the model does."""
+    case.pause(400)
+    case.reset(RESET_CORE | RESET_IN)
+    case.segment()
+
+
+def eco_case(seed, plan, tail=20):
+    """Steered meetings in every bank in turn, each taking columns 0-7 under the conflict
+    map. `plan` lists (goal, ends, calm chunks before it) for every group."""
+    case = Case(seed)
+    for bank in range(BANKS):
+        if bank:
+            next_bank(case)
+        config = Config(banks=busy_bank_map(bank))
+        case.config(config)
+        run = GroupRun(case.random, config, bank)
+        run.quiet(20)
+        for group in range(GROUPS):
+            for goal, ends, before in plan:
+                run.quiet(before)
+                for _ in range(8):
+                    try:
+                        run.steer(group, goal, depth=3, ends=ends)
+                        break
+                    except RuntimeError:
+                        run.quiet(1)
+                else:
+                    raise RuntimeError(f"{goal.__name__} not reached in bank {bank} group {group}")
+        run.quiet(tail, end=True)
+        run.send(case)
+    return case
+
+
+def case_eco_edge():
+    return eco_case(1201, [(urgent_edge(0), (), 6), (urgent_edge(1), (), 6),
+                           (exact_edge(0), (), 6), (exact_edge(1), (), 6)])
+
+
+def case_eco_both():
+    return eco_case(1302, [(both_urgent(0), (2,), 14), (both_urgent(1), (2,), 14)])
+
+
+# Columns 0-3 and 16-19 on bank 0, so that a record of 16 fields gives buffers 4 to 7 no byte
+SPLIT_MAP = ((0,) * 4 + (1,) * 4 + (2,) * 4 + (3,) * 4) * 2
+
+
+def split_bank_map(bank):
+    """The split map with banks 0 and `bank` swapped."""
+    swap = {0: bank, bank: 0}
+    return tuple(swap.get(home, home) for home in SPLIT_MAP)
+
+
+def split_chunk(rng, low, last):
+    """A one-chunk record under the split map with low[c] bytes in bank 0's buffer c, of 16
+    fields where buffers 4 to 7 get nothing, else of 20."""
+    while True:
+        middle = spread(rng, CHUNK_BYTES - sum(low), 12, 8)
+        if all(sum(middle[start:start + 4]) <= 16 for start in (0, 4, 8)):
+            break
+    sizes = list(low[:4]) + middle + (list(low[4:]) if any(low[4:]) else [])
+    text = b",".join(word(rng, size - 1, LETTERS[:62]) for size in sizes)
+    return Beat.data(text + (b"z" if last else b"\n"), last)
+
+
+def closed_word_run(rng, bank):
+    """A file end leaves buffers 0 and 4 each a closed partial word. The next file's first
+    record gives buffer 0 a whole word and buffer 4 nothing, and the toggle gives the port to
+    buffer 4's closed word. The record after makes buffer 0 urgent while its first word is
+    still the closed one, so it asks for a partial write, alone, and is granted."""
+    first, second = (8, 1, 2, 1, 0, 0, 0, 0), (1, 2, 1, 2, 0, 0, 0, 0)
+    for _ in range(50):
+        run = GroupRun(rng, Config(banks=split_bank_map(bank)), bank, split_chunk)
+        run.quiet(rng.randint(20, 30), end=True)
+        run.add(first)
+        run.add(second)
+        record = run.models["eco"].cycles[-1]
+        if record.urgent[0] and record.wants[0] == "partial" and record.wants[4] is None:
+            run.quiet(20, end=True)
+            return run
+    raise RuntimeError("no closed word met")
+
+
+def case_eco_file_end():
+    case = eco_case(1403, [(end_conflict(0), (1,), 14), (end_conflict(1), (1,), 14),
+                           (urgent_edge(0, True), (2,), 14), (urgent_edge(1, True), (2,), 14)])
+    for bank in range(BANKS):
+        next_bank(case)
+        case.config(Config(banks=split_bank_map(bank)))
+        closed_word_run(case.random, bank).send(case)
+    return case
+
+
+def case_eco_order():
+    """In every bank in turn, a file of calm records, then one of the conflict run's
+    records, in which all eight buffers complete their blocks at the same meetings."""
+    case = Case(1504)
+    for bank in range(BANKS):
+        if bank:
+            next_bank(case)
+        config = Config(banks=busy_bank_map(bank))
+        case.config(config)
+        run = GroupRun(case.random, config, bank)
+        run.quiet(20, end=True)
+        for _ in range(254):
+            run.add((2,) * COLS_PER_BANK)
+        run.quiet(20, end=True)
+        run.send(case)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "throughput": case_throughput,
@@ -742,6 +1131,10 @@ CASES = {
     "backpressure": case_backpressure,
     "eof": case_eof,
     "fields": case_fields,
+    "eco_edge": case_eco_edge,
+    "eco_both": case_eco_both,
+    "eco_file_end": case_eco_file_end,
+    "eco_order": case_eco_order,
 }
 
 
@@ -785,7 +1178,7 @@ def pack(*values):
 
 # A case is one $readmemh image of 296-bit words, each made of 32-bit fields
 # (field 0 lowest). Word 0 holds the magic and the base of each section:
-#   program   op, then up to four arguments (see Case)
+#   program   op, then up to seven arguments (see Case)
 #   beats     tdata, tkeep in bits 287:256, tlast in bit 294, tuser in bit 295
 #   segments  first file, file count, and the status words as length, period,
 #             tail and offset into the status section; one for each reset period

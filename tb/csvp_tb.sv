@@ -23,6 +23,7 @@ module csvp_tb;
   localparam int OP_RESET = 5;
   localparam int OP_SEGMENT = 6;
   localparam int OP_MEASURE = 7;
+  localparam int OP_ORDER = 8;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_IN = 2;
@@ -32,6 +33,13 @@ module csvp_tb;
   // Run options
 
   string test = "workload";
+  string cases [$];
+  int case_number = 0;
+`ifdef CSVP_ECO
+  string revision = "eco";
+`else
+  string revision = "base";
+`endif
   real core_period = 0.889;
   real in_period = 1.000;
   int seed = 1;
@@ -125,6 +133,25 @@ module csvp_tb;
     return case_mem[address][32*index +: 32];
   endfunction
 
+  function automatic bit load_case(string name);
+    string path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < CASE_WORDS; i++) case_mem[i] = '0;
+    $readmemh(path, case_mem);
+    if (field(0, 0) != MAGIC) begin
+      $display("case %s: no case image", path);
+      return 1'b0;
+    end
+    program_base = field(0, 1);
+    beats_base = field(0, 2);
+    segments_base = field(0, 3);
+    segment_count = field(0, 4);
+    files_base = field(0, 5);
+    columns_base = field(0, 6);
+    bytes_base = field(0, 7);
+    status_base = field(0, 8);
+    return 1'b1;
+  endfunction
+
   // Input driver state
 
   int accepted = 0;
@@ -209,6 +236,7 @@ module csvp_tb;
 
   int reset_request = 0;
   int epoch = 0;
+  int epoch_base = 0;
   bit started = 1'b0;
 
   task automatic apply_reset(int kind);
@@ -438,6 +466,31 @@ module csvp_tb;
       end
   endtask
 
+  // Block order where the two columns of a write group meet, as the model gives it for
+  // the revision: the first block must have left whole before the second one starts.
+  localparam int ORDERS = 256;
+
+  int orders = 0;
+  int order_file [ORDERS][2];
+  int order_column [ORDERS][2];
+  int order_block [ORDERS][2];
+  bit order_seen [ORDERS];
+
+  function automatic bit block_sent(int file, int column, int block);
+    int at = file_first + column_file[column];
+    return at > file || at == file && column_beat[column] >= 4 * (block + 1);
+  endfunction
+
+  task automatic check_order(int file, int column, int block);
+    for (int o = 0; o < orders; o++) begin
+      if (order_file[o][1] != file || order_column[o][1] != column || order_block[o][1] != block) continue;
+      order_seen[o] = 1'b1;
+      if (!block_sent(order_file[o][0], order_column[o][0], order_block[o][0]))
+        fail($sformatf("file %0d: block %0d of column %0d started before block %0d of column %0d had left (%s revision)",
+                       file_number(file), block, column, order_block[o][0], order_column[o][0], revision));
+    end
+  endtask
+
   task automatic check_column(int stream, logic [127:0] data, logic [4:0] dest, logic [15:0] keep,
                               logic last, logic user);
     int column = int'(dest);
@@ -479,6 +532,8 @@ module csvp_tb;
       want_user = want_last;
       want_keep = !want_last || rest % 16 == 0 && rest != 0 ? 16'hffff : (16'd1 << (rest % 16)) - 16'd1;
     end
+
+    if (beat < 4 * blocks && beat % 4 == 0) check_order(file, column, beat / 4);
 
     if (keep !== want_keep || last !== want_last || user !== want_user)
       fail($sformatf("file %0d column %0d beat %0d of %0d bytes: tkeep %04x tlast %b tuser %b, expected %04x %b %b",
@@ -528,6 +583,8 @@ module csvp_tb;
   localparam int WINDOWS = 8;
 
   int windows = 0;
+  int program_segment = 0;
+  int window_segment [WINDOWS];
   int window_kind [WINDOWS];
   int window_first [WINDOWS];
   int window_words [WINDOWS];
@@ -540,6 +597,7 @@ module csvp_tb;
 
   task automatic note_status_time();
     for (int w = 0; w < windows; w++) begin
+      if (window_segment[w] != segment) continue;
       if (status_index < window_first[w] || status_index > window_last[w]) continue;
       if ((status_index - window_first[w]) % window_words[w] != 0) continue;
       if (status_index == window_first[w]) window_start[w] = $realtime;
@@ -564,9 +622,11 @@ module csvp_tb;
     // Every chunk within the limits takes one cycle, and a chunk with a write
     // conflict one more, so some windows are held to an exact count.
     if (window_kind[w] == EXACT_CYCLES) begin
+      string stalls = "write conflicts";
+      if (revision == "eco") stalls = "held passes";
       if ($rtoi(cycles + 0.5) != chunks + window_stalls[w])
-        fail($sformatf("rate window %0d: %0d chunks with %0d write conflicts took %0.1f core cycles, expected %0d",
-                       w, chunks, window_stalls[w], cycles, chunks + window_stalls[w]));
+        fail($sformatf("rate window %0d: %0d chunks with %0d %s took %0.1f core cycles, expected %0d",
+                       w, chunks, window_stalls[w], stalls, cycles, chunks + window_stalls[w]));
       return;
     end
 
@@ -575,8 +635,16 @@ module csvp_tb;
       fail($sformatf("chunk rate %0.2f%% is outside 99.9%% to 100%%", rate));
 
     // The base revision stalls one cycle for the four conflicts of every fourth chunk.
-    if (window_kind[w] == FIGURE_CONFLICT_RATE && (rate < 79.5 || rate > 80.5))
+    if (window_kind[w] == FIGURE_CONFLICT_RATE && revision == "base" && (rate < 79.5 || rate > 80.5))
       fail($sformatf("conflict rate %0.2f%% is outside 79.5%% to 80.5%%", rate));
+
+    // The ECO revision's stalls a repetition come with the case, and its rate is held to
+    // the chunk rate's band below that.
+    if (window_kind[w] == FIGURE_CONFLICT_RATE && revision == "eco") begin
+      real expected = 100.0 * window_chunks[w] / (window_chunks[w] + window_stalls[w]);
+      if (rate < expected - 0.1 || rate > expected + 0.001)
+        fail($sformatf("conflict rate %0.2f%% is outside %0.2f%% to %0.2f%%", rate, expected - 0.1, expected));
+    end
   endtask
 
   int idle_cycles = 0;
@@ -588,7 +656,8 @@ module csvp_tb;
   always @(posedge core_clk) begin
     bit moved;
     moved = 1'b0;
-    if (started && epoch - 1 != segment && epoch - 1 < segment_count) open_segment(epoch - 1);
+    if (started && epoch - epoch_base >= 1 && epoch - epoch_base - 1 != segment &&
+        epoch - epoch_base - 1 < segment_count) open_segment(epoch - epoch_base - 1);
     if (started && segment >= 0) begin
       for (int k = 0; k < STREAMS; k++)
         if (col_tvalid[k] === 1'b1 && col_tready[k] === 1'b1) begin
@@ -710,17 +779,30 @@ module csvp_tb;
             repeat (5) @(posedge in_clk);
             if ((a & RESET_IN) != 0) abandoned = 1'b1;
           end
-        OP_SEGMENT: ;
+        OP_SEGMENT: program_segment++;
         OP_MEASURE: if (windows == WINDOWS) fail("case: too many rate windows");
         else begin
           window_kind[windows] = a;
+          window_segment[windows] = program_segment;
           window_first[windows] = b;
           window_words[windows] = c;
           window_chunks[windows] = field(pc, 4);
           window_last[windows] = field(pc, 5);
-          window_stalls[windows] = field(pc, 6);
+          window_stalls[windows] = revision == "eco" ? field(pc, 7) : field(pc, 6);
           window_periods[windows] = 0;
           windows++;
+        end
+        OP_ORDER: if (field(pc, 7) & (revision == "eco" ? 2 : 1)) begin
+          if (orders == ORDERS) fail("case: too many block orders");
+          else begin
+            for (int i = 0; i < 2; i++) begin
+              order_file[orders][i] = field(pc, 1 + 3 * i);
+              order_column[orders][i] = field(pc, 2 + 3 * i);
+              order_block[orders][i] = field(pc, 3 + 3 * i);
+            end
+            order_seen[orders] = 1'b0;
+            orders++;
+          end
         end
         default: begin
           fail($sformatf("case: unknown operation %0d at word %0d", op, pc));
@@ -733,7 +815,10 @@ module csvp_tb;
       if (abandoned) begin
         quiet_input();
         while (field(pc, 0) != OP_SEGMENT && field(pc, 0) != OP_END) pc++;
-        if (field(pc, 0) == OP_SEGMENT) pc++;
+        if (field(pc, 0) == OP_SEGMENT) begin
+          program_segment++;
+          pc++;
+        end
         wait (in_rst_n);
         @(posedge in_clk);
         abandoned = 1'b0;
@@ -743,8 +828,49 @@ module csvp_tb;
 
   // Run
 
-  task automatic finish(bit complete);
+  task automatic close_case();
     for (int w = 0; w < windows; w++) report_rate(w);
+    for (int o = 0; o < orders; o++)
+      if (!order_seen[o])
+        fail($sformatf("block %0d of column %0d in file %0d never left, so its order was not checked",
+                       order_block[o][1], order_column[o][1], file_number(order_file[o][1])));
+  endtask
+
+  // The next case of the run starts from a reset of both ports, with every option back
+  // at its default.
+  task automatic next_case();
+    close_case();
+    $display("%0.3f ns  case %s done, %0d mismatches so far", $realtime, cases[case_number], errors);
+    case_number++;
+    if (!load_case(cases[case_number])) begin
+      finish(1'b0);
+      return;
+    end
+    windows = 0;
+    program_segment = 0;
+    orders = 0;
+    order_reported = -1;
+    valid_percent = 100;
+    for (int k = 0; k <= STREAMS; k++) begin
+      hold_until[k] = 0.0;
+      ready_percent[k] = 100;
+    end
+    driver_done = 1'b0;
+    segment = -1;
+    epoch_base = epoch;
+    reset_request = RESET_CORE | RESET_IN;
+    wait (epoch == epoch_base + 1);
+    fork
+      begin
+        run_program();
+        driver_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic finish(bit complete);
+    if (complete) close_case();
+    else for (int w = 0; w < windows; w++) report_rate(w);
     $display("FIGURE cycles %0d", core_cycles);
     $display("run %s: %0d resets, %0d taken in the first ready cycle, %0d input beats",
              test, epoch - 1, first_cycle_transfers, accepted);
@@ -775,8 +901,13 @@ module csvp_tb;
   endtask
 
   initial begin
-    string path;
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("revision=%s", revision));
+    for (int start = 0, i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        cases.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
 
     // The rate runs need an input side faster than the engine, so that the
     // input queue never runs dry.
@@ -787,23 +918,13 @@ module csvp_tb;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
 
-    path = {"tests/cases/", test, ".hex"};
-    for (int i = 0; i < CASE_WORDS; i++) case_mem[i] = '0;
-    $readmemh(path, case_mem);
-    if (field(0, 0) != MAGIC) begin
-      $display("case %s: no case image", path);
+    if (revision != "base" && revision != "eco") begin
+      $display("revision %s is neither base nor eco", revision);
       finish(1'b0);
     end
-    program_base = field(0, 1);
-    beats_base = field(0, 2);
-    segments_base = field(0, 3);
-    segment_count = field(0, 4);
-    files_base = field(0, 5);
-    columns_base = field(0, 6);
-    bytes_base = field(0, 7);
-    status_base = field(0, 8);
-    $display("run %s: core_clk %0.3f ns, in_clk %0.3f ns, seed %0d, %0d segments", test, core_period,
-             in_period, seed, segment_count);
+    if (!load_case(cases[0])) finish(1'b0);
+    $display("run %s: core_clk %0.3f ns, in_clk %0.3f ns, seed %0d, %0d segments, %s revision", test,
+             core_period, in_period, seed, segment_count, revision);
 
     clocks_on = 1'b1;
 
@@ -826,10 +947,11 @@ module csvp_tb;
 
     forever begin
       @(posedge core_clk);
-      if (driver_done && reset_request == 0 && epoch == segment_count && segment == epoch - 1 &&
-          segment_complete()) begin
+      if (driver_done && reset_request == 0 && epoch - epoch_base == segment_count &&
+          segment == epoch - epoch_base - 1 && segment_complete()) begin
         repeat (300) @(posedge core_clk);
-        finish(1'b1);
+        if (case_number == cases.size() - 1) finish(1'b1);
+        else next_case();
       end
       if (errors > ERROR_LIMIT || extra_beats > EXTRA_LIMIT) begin
         $display("stopped after %0d mismatches, %0d of them beats beyond the expected files", errors,
