@@ -161,8 +161,14 @@ Open:
   first trials (on the ninth round's bank, against a reference of the rule
   written before an urgent buffer's partial word was counted as a request)
   pass sign-off's equiv and frozen checks with 153 cells added or moved,
-  and miss setup by 76.1 ps on the packers' state; the bench, model,
-  hand-off of both revisions and release 1.0 are still to come
+  and miss setup by 76.1 ps on the packers' state; the model and bench
+  run both revisions (in a scratch copy the ECO passes design, bench,
+  coverage and mutants, conflict rate 100% against the base's 80%); the
+  ECO stage's timing, the ECO's sign-off at every level, hand-off of both
+  revisions and release 1.0 are still to come. Not reached by the ECO's
+  runs: an urgent buffer whose partial word beats its partner's full word,
+  an urgent buffer blocked by a full column buffer, and a file end waiting
+  on a full file-end queue
 
 ## Targets and results
 
@@ -219,9 +225,8 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case. From a
-clean checkout of commit `cb99b79` it took 12 minutes 44 seconds of wall
-time on 15 cores, with the top's views and hand-off copy being written
-beside it.
+clean checkout of commit `e7ab0f4` it took 11 minutes 7 seconds of wall
+time on 15 cores, beside the closure run's bank repair.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
 check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEVEL` and
