@@ -124,14 +124,30 @@ release_eco_passes = $(or $(RELEASE_ECO_PASSES_$(1)),$(RELEASE_ECO_PASSES))
 # target), so the views take the new GDS by a copy: judged by the GDS's date,
 # the closure run's first restart wrote the tokenizer's views again.
 release_fresh = test -f $(call run_dir,$(1))/$(2) -a $(call run_dir,$(1))/$(2) -nt $(call run_dir,$(1))/$(3)
+# A pass stands only if the repair's scripts and settings are those it ran
+# with: each marker holds their digest. Where the first pass's marker is
+# older or holds another digest, every pass runs again from the routed
+# database (finish writes 6_1_fill afresh from 5_route). In the closure
+# run a change of the port-register aim after the bank's three passes
+# would otherwise have left them standing.
+release_eco_inputs = flow/scripts/eco.tcl flow/scripts/port_registers.tcl flow/scripts/clock_leaves.tcl \
+  flow/common.mk flow/$(1)/config.mk
+release_eco_digest = `cat $(call release_eco_inputs,$(1)) | sha1sum | cut -d' ' -f1`
+release_pass_stands = $(call release_fresh,$(1),results/6_eco_pass_$(2).done,results/5_route.odb) && \
+  test "`cat $(call run_dir,$(1))/results/6_eco_pass_$(2).done`" = "$(call release_eco_digest,$(1))"
 define release_rules
 release-$(1):
 	$(MAKE) place-$(1)
+	$(if $(filter $(1),$(RELEASE_ECO)),if test -f $(call run_dir,$(1))/results/6_eco_pass_1.done && \
+	  ! { $(call release_pass_stands,$(1),1); }; then \
+	  echo "release: repair passes of $(1) run again from the routed database"; \
+	  rm -f $(call run_dir,$(1))/results/6_eco_pass_*.done $(call run_dir,$(1))/results/6_1_fill.odb \
+	    $(call run_dir,$(1))/results/6_1_fill.sdc; fi)
 	$(MAKE) finish-$(1)
 	$(if $(filter $(1),$(RELEASE_ECO)),for pass in $$$$(seq $(call release_eco_passes,$(1))); do \
-	  if $(call release_fresh,$(1),results/6_eco_pass_$$$$pass.done,results/5_route.odb); then \
+	  if $(call release_pass_stands,$(1),$$$$pass); then \
 	    echo "release: repair pass $$$$pass of $(1) stands"; continue; fi; \
-	  $(MAKE) eco-$(1) && touch $(call run_dir,$(1))/results/6_eco_pass_$$$$pass.done || exit 1; done)
+	  $(MAKE) eco-$(1) && echo "$(call release_eco_digest,$(1))" > $(call run_dir,$(1))/results/6_eco_pass_$$$$pass.done || exit 1; done)
 	if $(call release_fresh,$(1),views/$(1)_FF.lib,results/6_final.odb) && \
 	   test "`cat $(call run_dir,$(1))/views/SOURCE`" = 6_final; then \
 	  echo "release: views of $(1) stand"; \

@@ -701,23 +701,41 @@ proc csvp_aim_port_chains {} {
         lappend queue [$output getNet]
       }
     }
+    # and the root itself, below its gate. In the closure run's bank the
+    # register g_memory[0].mask[2] hung 66.9 ps after the mean under its
+    # write gate, whose first tree buffer was already 31 ps late, and no
+    # chain from a buffer under the gate came nearer than 63.5 ps.
+    set root_driver [csvp_driver $root]
+    if {$root ne $leaf_net && $root_driver ne ""} {
+      set arrival [csvp_pin_arrival $root_driver]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        lappend taps [list $root $arrival {*}[csvp_iterm_xy $root_driver]]
+      }
+    }
     # Estimates: a buffer's delay at each point, and each segment's Elmore
     # delay from the tap
+    # A tap within one step of the centre may also feed a single buffer at
+    # the centre, as the single-buffer aim did, now timed with its wire
     set estimates {}
     foreach tap $taps {
       lassign $tap tap_net arrival tx ty
-      set points [csvp_aim_chain_points $block $tx $ty $cx $cy $step]
-      set estimate $arrival
-      set px $tx
-      set py $ty
-      foreach point $points {
-        lassign $point x y
-        set length [expr {$detour * (abs($x - $px) + abs($y - $py)) / $dbu}]
-        set estimate [expr {$estimate + $buffer_delay + $r * $length * 0.5 * $c * $length}]
-        set px $x
-        set py $y
+      set shapes [list [csvp_aim_chain_points $block $tx $ty $cx $cy $step]]
+      if {abs($cx - $tx) + abs($cy - $ty) <= $step * $dbu} {
+        lappend shapes [list [list $cx $cy]]
       }
-      lappend estimates [list $tap $points $estimate]
+      foreach points $shapes {
+        set estimate $arrival
+        set px $tx
+        set py $ty
+        foreach point $points {
+          lassign $point x y
+          set length [expr {$detour * (abs($x - $px) + abs($y - $py)) / $dbu}]
+          set estimate [expr {$estimate + $buffer_delay + $r * $length * 0.5 * $c * $length}]
+          set px $x
+          set py $y
+        }
+        lappend estimates [list $tap $points $estimate]
+      }
     }
     # The best few built and timed; then the estimates corrected by the
     # mean difference a buffer between timed and estimated chains, and the
@@ -729,7 +747,7 @@ proc csvp_aim_port_chains {} {
     foreach round {1 2} {
       set ranked [lsort -real -index 0 [lmap entry $estimates {
         lassign $entry tap points estimate
-        if {[dict exists $timed_taps [[lindex $tap 0] getName]]} {
+        if {[dict exists $timed_taps "[[lindex $tap 0] getName] [llength $points]"]} {
           continue
         }
         list [expr {abs($estimate + $bias * [llength $points] - $mean)}] {*}$entry
@@ -738,7 +756,7 @@ proc csvp_aim_port_chains {} {
       foreach entry [lrange $ranked 0 [expr {$tried - 1}]] {
         lassign $entry - tap points estimate
         set tap_net [lindex $tap 0]
-        dict set timed_taps [$tap_net getName] 1
+        dict set timed_taps "[$tap_net getName] [llength $points]" 1
         set chain [csvp_aim_build_chain $block $master $tap_net $points]
         set timed [csvp_aim_time_chain $chain $members]
         csvp_aim_destroy_chain $chain
