@@ -5,7 +5,7 @@ Run: ``make signoff`` from an empty build folder in a fresh clone of
 commit ``980abd2``, started at 22:02:09 UTC. The partitions build side by
 side at six threads each, the top at ten; each partition's sign-off run
 uses three threads beside the builds. This record covers the run up to
-03:00 UTC; the run goes on, and the next record takes it up.
+03:50 UTC; the run goes on, and the next record takes it up.
 
 What changed before the run, and why
 ------------------------------------
@@ -117,15 +117,52 @@ routed globally afresh (commit ``6949e7a``, taken up at 02:27:41), so commit
 where it stops so, the routed nets keeping their SPEF. Taken up at that
 commit at 02:41:07, the repair went on from -3.7 ps on 9 endpoints to
 +15.7 ps in its own view, with 6 cells resized, 2 buffers and 7 pin swaps,
-and fixed hold on 12 endpoints. Its route, final report, views and the
-bank's sign-off run were still to come when this record was written.
+and fixed hold on 12 endpoints. Detailed routing ended with 0 violations
+in the flow's log and in its report. Final report: setup +9.8 ps at SS,
+hold +24.0 ps (SS) and +15.7 ps (FF). The bank's build step took 2,267 s
+in this third start, and the top's build and the bank's sign-off run began
+at 03:18:54.
+
+``make signoff-csvp_bank`` (three threads, beside the top's build) failed
+on port skew::
+
+   fail port_skew/func/SS/core_clk: 0.066946 ns (at most 0.04445),
+        g_memory[0].mask[2]$_DFF_P_/CLK at 0.4726, mean 0.4057; 1 of 797 port registers over
+
+That register hangs under ``g_memory[0].u_write_gate``, whose first tree
+buffer is already 31 ps after the mean. The first pass found no chain from
+a buffer under the gate nearer than 69.2 ps (two buffers at least, and the
+gate's own output was no candidate), where the ninth round's single-buffer
+aim had reached 42.6 ps. Commit ``d146f88`` adds the root below the gate
+as a tap and lets a tap within one step of the group's centre feed a single
+buffer there, timed with its wire like every chain. The aim alone (no route)
+on this pass's bank then moves the register to a single buffer on the
+gate's output and puts it 1.0 ps from the mean. The bank's passes run again
+from its routed database in the next part of the run: a pass marker now
+holds a digest of the repair's scripts and settings, and a pass stands only
+where they are unchanged.
+
+Its other figures (SIGNOFF FAIL, 27 passed, failed only on clocks):
+
+::
+
+   setup   func SS +9.8 ps, TT +76.7 ps, FF +103.6 ps
+   hold    func FF +15.7 ps, SS +24.0 ps
+   clocks  port skew 66.9 ps at SS (limit 44.45); clock-pin slew 59.9 ps at TT (limit 60)
+   ir      0.82%            power 47.16 mW          utilization 51.83%
+   routing 302,107 um, 0 router violations; drc passed; die 11,914.9 um2 (goal 11,915)
+
+The clock-pin slew is 0.1 ps under its limit; the ninth round's bank read
+55.2 ps.
 
 
 Top
 ---
 
-Not started when this record was written: the top's build waits for the
-bank's views.
+Started at 03:18:54 on the tokenizer's views and on the bank's views of
+its failed sign-off run, so this top serves as the trial of the top's
+passes on a top fresh from routing; it is built again on the bank's new
+views in the next part of the run. It was in global routing at 03:44.
 
 Router counts
 -------------

@@ -35,9 +35,16 @@ commit `980abd2` from an empty build folder, it rebuilt the tokenizer to the
 eighth round's figures (SIGNOFF PASS, 28 checks) and routed the bank with
 0 violations. The bank's third repair pass stopped on a net whose global
 route, read back from the database, no longer reached its pins (RSZ-0074);
-commit `6949e7a` routes every net globally again in that case, and the run was taken up again at that commit with
-the finished stages standing. The top has not started yet. Until the run
-ends, the figures below are those of the rounds named.
+with commit `c582306` the repair times such nets by placement and goes on,
+and the run was taken up again with the finished stages standing. The bank
+then routed clean at setup +9.8 ps and hold +15.7 ps, and its sign-off run
+failed on port skew alone (66.9 ps on `g_memory[0].mask[2]` under its write
+gate, limit 44.45); commit `d146f88` gives the chain aim the gate's own
+output and single buffers (1.0 ps on that bank, the aim alone), and the
+bank's passes run again in the next part of the run. The top's build on the
+failed bank's views is the trial of its passes on a top fresh from
+routing. Until the run ends, the figures below are those of the rounds
+named.
 
 This is the trial netlist in its tenth back-end round
 (runs/14-tenth-round.rst), which took the ninth round's build
