@@ -71,4 +71,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
-# [power] and [frozen] come with the ECO's layout stage
+[power]
+workload = "test=workload"
+
+# The ECO is placed and routed into the signed-off base bank (make
+# eco-layout-csvp_bank). It adds no flop, so nothing is excepted.
+[frozen]
+start = "build/csvp_bank/base/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the write arbiter's ECO goes into the routed base bank, whose ports, pins, outline and clock tree stand"
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 400

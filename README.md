@@ -232,7 +232,7 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case. From a
-clean checkout of commit `e7ab0f4` it took 11 minutes 7 seconds of wall
+clean checkout of commit `4884266` it took 10 minutes 53 seconds of wall
 time on 15 cores, beside the closure run's bank repair.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
