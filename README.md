@@ -233,7 +233,7 @@ the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case. From a
 clean checkout of commit `4884266` it took 10 minutes 53 seconds of wall
-time on 15 cores, beside the closure run's bank repair.
+time on 15 cores, beside the closure run's top build.
 
 Other targets: `make top-ir` and `make top-ir-bad` (the top's own drop
 check and its failing case, doc/top_ir.rst); `make synth-LEVEL`, `make place-LEVEL` and
