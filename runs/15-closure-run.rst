@@ -188,6 +188,25 @@ it is still to be done. Until then no database is taken as clean on
 sign-off's count alone: the views step of ``make signoff`` refuses a level
 whose last router report holds a marker.
 
+Findings of the read of the tenth round, so far
+-----------------------------------------------
+
+- Thin setup margins. The top's repair now aims 15 ps over setup (above);
+  the bank's closure build reads +9.8 ps at sign-off against the ninth
+  round's +3.6 ps. The ten worst paths of each level are to be read on the
+  run's final databases, which the top does not have yet; the tokenizer's
+  are those of the eighth round (worst +16.3 ps, ``u_classify`` into
+  ``u_escape``'s carry, 24 cells).
+- ``CSVP_MACRO_CLOCK_LEAD``: taken out; the Timing constraints document
+  says how the register files are clocked and gives their slacks.
+- Router counts: read for every routed database of the run so far (above);
+  the ninth round's 249 against sign-off's 0 is not yet traced.
+- The bank's aim: the chain aim left the registers in place in the second
+  pass, so it converges, but it missed port skew on one register, which
+  commit ``d146f88`` addresses.
+- ``csvp:ir``: the top's drop document now reads the command's own voltage
+  and current files, on the tenth round's top; the run's top is to follow.
+
 What failed or went unchecked
 -----------------------------
 
