@@ -7,6 +7,9 @@ ECO_LAYOUT_VARIANT ?= eco
 eco_layout_start = $(BUILD_DIR)/csvp_bank/$(ECO_LAYOUT_START)/results
 eco_layout_dir = $(BUILD_DIR)/csvp_bank/$(ECO_LAYOUT_VARIANT)
 eco_layout_reference = $(wildcard $(eco_layout_dir)/results/1_2_yosys.v)
+# New cells whose start falls within this many um of a keep-out beside the
+# write pins are placed in it, the rest beside the logic they connect to
+ECO_LAYOUT_KEEPOUT_REACH ?= 5
 
 .PHONY: eco-layout-csvp_bank
 eco-layout-csvp_bank: FLOW_VARIANT = $(ECO_LAYOUT_VARIANT)
@@ -18,7 +21,8 @@ eco-layout-csvp_bank:
 	  $(if $(eco_layout_reference),--reference $(eco_layout_reference)) \
 	  --tcl $(eco_layout_dir)/objects/6_eco_logic_patch.tcl --report $(eco_layout_dir)/reports/6_eco_logic.json
 	$(call orfs,csvp_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_logic.tcl RUN_LOG_NAME_STEM=6_eco_logic \
-	  CSVP_ECO_START=$(eco_layout_start) CSVP_ECO_PATCH=$(eco_layout_dir)/objects/6_eco_logic_patch.tcl
+	  CSVP_ECO_START=$(eco_layout_start) CSVP_ECO_PATCH=$(eco_layout_dir)/objects/6_eco_logic_patch.tcl \
+	  CSVP_ECO_KEEPOUT_REACH=$(ECO_LAYOUT_KEEPOUT_REACH)
 	$(call orfs,csvp_bank) do-6_report do-gds
 	cp $(eco_layout_dir)/results/6_1_fill.sdc $(eco_layout_dir)/results/6_final.sdc
 

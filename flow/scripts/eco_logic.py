@@ -308,17 +308,36 @@ def main():
                 found.append((net, positive))
         return found
 
+    # A member asks with a full or a partial word
+    writes_word = {}
+    asks = {}
+    for i in range(BUFFERS):
+        packer = "g_packer[%d].u_packer." % i
+        writes = builder.get(t["writes_word", i], "writes_word[%d]" % i,
+                             lambda: patch.gate("NAND3", builder.literal(packer + "first_count[3]", False),
+                                                builder.literal(packer + "fill[3]", False),
+                                                builder.literal(packer + "fill[4]", False)))
+        writes_word[i] = writes
+
+        def build_asks():
+            other = builder.find(ones ^ t["asks", i], "!asks[%d]" % i)
+            if other is not None:
+                return patch.gate("INV", other)
+            # !blocked & (writes | dirty)
+            return patch.gate("NOR2", builder.literal(packer + "blocked"),
+                              patch.gate("NOR2", writes, builder.literal(packer + "first_dirty")))
+        asks[i] = builder.get(t["asks", i], "asks[%d]" % i, build_asks)
+
     # Urgent requests, either way up
     urgent = {}
     for i in range(BUFFERS):
         room_high = "g_packer[%d].u_packer.room[4]" % i
         not_over = builder.over(i, 4, False)
-        request = builder.term(("request", i))
         valid = builder.literal("pass_valid")
-        # !(pass_valid & !room[4] & request)
-        blocking = builder.get(ones ^ (t["pass_valid"] & (ones ^ patch.register_value(room_high)) & t["request", i]),
+        # !(pass_valid & !room[4] & asks)
+        blocking = builder.get(ones ^ (t["pass_valid"] & (ones ^ patch.register_value(room_high)) & t["asks", i]),
                                "!urgent_gate[%d]" % i,
-                               lambda: patch.gate("NAND3", valid, builder.literal(room_high, False), request))
+                               lambda: patch.gate("NAND3", valid, builder.literal(room_high, False), asks[i]))
         urgent[i] = (builder.get(t["urgent_request", i], "urgent_request[%d]" % i,
                                  lambda: patch.gate("NOR2", not_over, blocking)),
                      builder.get(ones ^ t["urgent_request", i], "!urgent_request[%d]" % i,
@@ -354,26 +373,33 @@ def main():
         for net in negative:
             patch.move_loads(net, eco_negative)
 
-    # Stall. A packer that would overflow after the ECO grant holds the pass.
-    # With the pass valid, packer m over its room overflows unless it is
-    # granted and writes a word. Since at most one member is granted and a
-    # grant implies a request, the group holds the pass exactly when
-    #   over[m] & !(writes[m] & request[m]) | over[o] & !(writes[o] & request[o])
-    #   | over[m] & over[o]
-    # which leaves the grants, the latest of the arbiter's terms, off the
-    # pass gate's enable.
+    # Byte 7 of a group's write mask. Synthesis took it from the full
+    # requests (under the base rule a full word wins whenever one asks),
+    # but a lone urgent member may now win with a partial word, so the
+    # mask registers read the grants.
+    mask_flops = {}
+    for name, (master, connections) in netlist.instances.items():
+        cell = library.cells.get(master)
+        if cell is not None and cell["sequential"] and not cell["clock_gate"] and "D" in connections:
+            mask_flops[register_name(name)] = name
+    for g in range(GROUPS):
+        m, o = g, g + GROUPS
+        name = mask_flops.get("g_memory[%d].mask[7]" % g)
+        if name is None:
+            raise RuntimeError("ECO logic: no register g_memory[%d].mask[7]" % g)
+        mask = patch.gate("AO22", grant[m][0], builder.literal("g_packer[%d].u_packer.first_count[3]" % m),
+                          grant[o][0], builder.literal("g_packer[%d].u_packer.first_count[3]" % o))
+        report["cuts"]["mask[%d]" % g] = {"register": name, "before": netlist.instances[name][1]["D"], "eco": mask}
+        netlist.instances[name][1]["D"] = mask
+
+    # Stall. With the pass valid, the group holds it when a member over its
+    # room asks for nothing or both members are over their room, so the
+    # grants, the latest of the arbiter's terms, stay off the pass gate's
+    # enable.
     lone = {}
-    writes_word = {}
     for i in range(BUFFERS):
-        packer = "g_packer[%d].u_packer." % i
-        writes = builder.get(t["writes_word", i], "writes_word[%d]" % i,
-                             lambda: patch.gate("NAND3", builder.literal(packer + "first_count[3]", False),
-                                                builder.literal(packer + "fill[3]", False),
-                                                builder.literal(packer + "fill[4]", False)))
-        writes_word[i] = writes
-        # room[4] | writes & request: not over, or over and no overflow
-        lone[i] = patch.gate("AO21", writes, builder.term(("request", i)),
-                             builder.literal(packer + "room[4]", True))
+        # room[4] | asks: not over, or over and asking
+        lone[i] = patch.gate("OR2", asks[i], builder.literal("g_packer[%d].u_packer.room[4]" % i, True))
     quiet_groups = []
     quiet_pairs = []
     for g in range(GROUPS):

@@ -159,23 +159,58 @@ global_connect
 csvp_report "patch: [llength $new_insts] cells added, [llength $csvp_eco_removed] removed,\
   [llength $csvp_eco_moves] pins moved to new nets"
 
-# Start each new cell at the mean of the old pins on its nets, pulled into
-# the nearer keep-out; legalization then finds the sites
+# Each new cell starts at the mean of the points it connects to, the
+# driver of every net it reads and the mean of the loads of every net it
+# drives, so that a high-fanout input such as pass_valid counts once. The
+# first trial pulled every cell into the keep-outs beside the write pins,
+# and the urgent, grant and retire terms then crossed the bank twice on
+# their way between the packers; only a cell whose start falls within
+# CSVP_ECO_KEEPOUT_REACH um of a keep-out goes into it now.
+proc csvp_inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc csvp_known {inst} {
+  return [expr {[lsearch -exact $::new_insts $inst] < 0 || [dict exists $::placed [$inst getName]]}]
+}
+proc csvp_net_point {net inst driver} {
+  set xs {}
+  set ys {}
+  foreach other [$net getITerms] {
+    set other_inst [$other getInst]
+    if {$other_inst eq $inst || [$other isOutputSignal] != $driver || ![csvp_known $other_inst]} {
+      continue
+    }
+    lassign [csvp_inst_xy $other_inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
 proc csvp_keepout_spot {x y} {
-  set best ""
+  set reach [expr {$::env(CSVP_ECO_KEEPOUT_REACH) * $::dbu}]
   foreach box $::keepouts {
     lassign $box x0 y0 x1 y1
     set cx [expr {min(max($x, $x0), $x1 - 540)}]
     set cy [expr {min(max($y, $y0), $y1 - 270)}]
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $cx $cy]
+    if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+      return [list $cx $cy]
     }
   }
-  return [lrange $best 1 2]
+  return [list $x $y]
 }
 set placed [dict create]
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5 6} {
   foreach inst $new_insts {
     set xs {}
     set ys {}
@@ -184,21 +219,18 @@ foreach round {1 2 3} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst || ([lsearch -exact $new_insts $other_inst] >= 0 &&
-                                     ![dict exists $placed [$other_inst getName]])} {
-          continue
-        }
-        lassign [$other_inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
+      set point [csvp_net_point $net $inst [expr {![$iterm isOutputSignal]}]]
+      if {[llength $point]} {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
       }
     }
     if {[llength $xs]} {
-      set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-      set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-      $inst setLocation {*}[csvp_keepout_spot $x $y]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      lassign [csvp_keepout_spot $x $y] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
       dict set placed [$inst getName] 1
     }
@@ -258,71 +290,16 @@ foreach inst $new_insts {
 csvp_report [format "placement: %d of %d new cells inside the keep-outs, the farthest %.2f um outside" \
                $inside [llength $new_insts] $farthest]
 
-# Wire loads of the new nets, as in eco.tcl: half perimeter, lengthened for
-# fan-out as a Steiner tree is, at the platform's mean signal capacitance
-proc csvp_signal_capacitance {} {
-  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set text [read $handle]
-  close $handle
-  if {![regexp {set_wire_rc -signal -resistance \S+ -capacitance (\S+)} $text -> capacitance]} {
-    error "ECO logic: no signal wire capacitance in the platform's RC settings"
-  }
-  return $capacitance
-}
-set loaded_nets {}
-set loaded_names [dict create]
-proc csvp_load_new_nets {per_um {changed {}}} {
-  set count 0
-  foreach net [$::block getNets] {
-    set name [$net getName]
-    if {([dict exists $::names_before $name] && ![dict exists $changed $name]) ||
-        [dict exists $::loaded_names $name] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      lappend xs $x
-      lappend ys $y
-    }
-    set pins [llength $xs]
-    if {$pins < 2} {
-      continue
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
-    if {$pins > 3} {
-      set length [expr {$length * (1.0 + 0.08 * ($pins - 3))}]
-    }
-    set sta_net [get_nets -quiet $name]
-    if {[llength $sta_net] != 1} {
-      set sta_net [get_nets -quiet [string map {\\ ""} $name]]
-    }
-    if {[llength $sta_net] != 1} {
-      error "ECO logic: net $name not found by name in the timing graph"
-    }
-    set_load [expr {$length * $per_um}] $sta_net
-    lappend ::loaded_nets $sta_net
-    dict set ::loaded_names $name 1
-    incr count
-  }
-  csvp_report "$count nets given a wire load"
-  return $count
-}
-set per_um [csvp_signal_capacitance]
-csvp_load_new_nets $per_um
-# Old nets that gained or lost pins get one too. With the start's
-# parasitics the first run timed the tap on room[4] of packer 0, a
-# register about 60 um from its new load in a keep-out, at +15.4 ps; the
-# extracted route read -182.6 ps behind it, with 437 ps of slew.
+# Parasitics: every net that the patch changed, old or new, is estimated
+# from its placement with the wire's resistance as well as its
+# capacitance, and every other net keeps the start's SPEF. The first trial
+# gave those nets their wire capacitance alone as a load and read setup
+# +15.1 ps after repair, and the route read -76.1 ps on 349 packer
+# registers, behind new nets of 20 fF and 120 ps of slew. Nets that the
+# repair then adds or changes are estimated as it goes.
 set changed_old [dict create]
 foreach name [dict keys $touched] {
-  if {[$block findNet $name] ne "NULL"} {
+  if {[dict exists $names_before $name] && [$block findNet $name] ne "NULL"} {
     dict set changed_old $name 1
   }
 }
@@ -334,7 +311,27 @@ foreach inst $new_insts {
     }
   }
 }
-csvp_load_new_nets $per_um $changed_old
+set estimated [dict keys $changed_old]
+foreach net [$block getNets] {
+  if {![dict exists $names_before [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    lappend estimated [$net getName]
+  }
+}
+set handle [open $::env(OBJECTS_DIR)/6_eco_logic_estimated_nets.txt w]
+puts $handle [join $estimated "\n"]
+close $handle
+# read_spef replaces every net's parasitics, so the estimate is written
+# out and merged into a copy of the start's SPEF
+estimate_parasitics -placement -spef_file $::env(OBJECTS_DIR)/6_eco_logic_estimate.spef
+set estimate [lindex [lsort [glob $::env(OBJECTS_DIR)/6_eco_logic_estimate*.spef]] 0]
+csvp_report [exec python3 $::env(CSVP_ROOT)/flow/scripts/eco_logic_spef.py --spef $start/6_final.spef \
+  --estimate $estimate --nets $::env(OBJECTS_DIR)/6_eco_logic_estimated_nets.txt \
+  --out $::env(OBJECTS_DIR)/6_eco_logic_merged.spef]
+csvp_report "[dict size $changed_old] old nets changed and [expr {[llength $estimated] - [dict size $changed_old]}] new,\
+  estimated from placement"
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_logic_merged.spef
+}
 csvp_timing "patched, placed"
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {fanout cap slew} -digits 1
 
@@ -346,18 +343,17 @@ set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_design_helper
 repair_timing_helper
-foreach round {1 2} {
-  if {![csvp_load_new_nets $per_um]} {
-    break
-  }
-  repair_design_helper
-  repair_timing_helper
-}
 csvp_timing "repaired, estimated"
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 1 -fields {fanout cap slew} -digits 1
-foreach net $loaded_nets {
-  set_load 0 $net
+# A trial of the placement alone stops here with the placed database and
+# netlist, which the function checks can read
+if {[info exists ::env(CSVP_ECO_PLACE_ONLY)] && $::env(CSVP_ECO_PLACE_ONLY)} {
+  csvp_legalize
+  write_db $::env(RESULTS_DIR)/6_final.odb
+  write_verilog $::env(RESULTS_DIR)/6_final.v
+  close $report
+  exit
 }
 csvp_legalize
 

@@ -40,6 +40,7 @@ def terms(value, ones):
         t["writes_word", i] = first_full | closed
         t["full_want", i] = first_full & (ones ^ blocked)
         t["partial_want", i] = (ones ^ first_full) & (dirty | closed) & (ones ^ blocked)
+        t["asks", i] = t["full_want", i] | t["partial_want", i]
         t["over", i] = _greater(count, room, ones)
         t["urgent", i] = pass_valid & t["over", i]
     conflict = 0
@@ -57,7 +58,7 @@ def terms(value, ones):
         t["conflict_group", g] = t["full_want", m] & t["full_want", o]
         conflict |= t["conflict_group", g]
         for i in (m, o):
-            t["urgent_request", i] = t["urgent", i] & (t["full_want", i] | t["partial_want", i])
+            t["urgent_request", i] = t["urgent", i] & t["asks", i]
         urgent_m, urgent_o = t["urgent_request", m], t["urgent_request", o]
         # MAJ(grant, own urgent request, not the other's)
         for i, own, other in ((m, urgent_m, urgent_o), (o, urgent_o, urgent_m)):
@@ -80,9 +81,11 @@ def terms(value, ones):
         t["retire", i] = t["grant", i] & t["writes_word", i]
         t["eco_retire", i] = t["eco_grant", i] & t["writes_word", i]
         t["would_overflow", i] = t["urgent", i] & (ones ^ (t["grant", i] & t["writes_word", i]))
-        t["eco_would_overflow", i] = t["urgent", i] & (ones ^ (t["eco_grant", i] & t["writes_word", i]))
         overflow |= t["would_overflow", i]
-        eco_overflow |= t["eco_would_overflow", i]
+        # an urgent member that asks for nothing, or two urgent members
+        eco_overflow |= t["urgent", i] & (ones ^ t["asks", i])
+    for g in range(GROUPS):
+        eco_overflow |= t["urgent", g] & t["urgent", g + GROUPS]
     t["overflow"] = overflow
     t["eco_overflow"] = eco_overflow
     t["hold"] = conflict | overflow | t["file_end"]
