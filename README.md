@@ -161,14 +161,24 @@ Open:
   on it are still to come; its bank's first repair pass ended with 1,924
   markers in the router's report, which the second pass routed to 0
 - the trial of the top's repair passes on a top fresh from routing was
-  stopped twice for memory beside the closure run, so the closure run is
-  the first to run them on such a top
+  stopped twice for memory beside the closure run; the closure run's top,
+  built on the bank's views of its failed sign-off run, routed with 0
+  violations (final report before repair: setup -19.7 ps and hold -9.6 ps
+  at SS), and its first repair pass was still running at this commit
+- the repair's fallback after RSZ-0074 estimates parasitics by placement
+  and then reads the SPEF again, which replaces every net's parasitics, so
+  old nets that the repair had already changed keep their old wires in
+  its view
 - the ECO revision: the RTL patch, its rule in the Specification and
   Interface, and the ECO stage on the routed bank are in; the stage's
   first trials (on the ninth round's bank, against a reference of the rule
   written before an urgent buffer's partial word was counted as a request)
-  pass sign-off's equiv and frozen checks with 153 cells added or moved,
-  and miss setup by 76.1 ps on the packers' state; the model and bench
+  passed sign-off's equiv and frozen checks with 153 cells added or
+  moved, routed, and missed setup by 76.1 ps on the packers' state; with
+  its cells placed beside the logic they serve and its changed nets timed
+  by placement, the stage now meets setup at placement (+15.1 ps at SS
+  after repair, 170 cells added, 7 moved) and passes equiv and frozen
+  against the project's ECO RTL, not yet routed; the model and bench
   run both revisions (in a scratch copy the ECO passes design, bench,
   coverage and mutants, conflict rate 100% against the base's 80%); the
   ECO stage's timing, the ECO's sign-off at every level, hand-off of both
