@@ -162,7 +162,13 @@ Top
 Started at 03:18:54 on the tokenizer's views and on the bank's views of
 its failed sign-off run, so this top serves as the trial of the top's
 passes on a top fresh from routing; it is built again on the bank's new
-views in the next part of the run. It was in global routing at 03:44.
+views in the next part of the run. Global routing left no overflow
+(669,698 um; setup -0.4 ps at SS, hold -17.1 ps at FF on 6 endpoints after
+its repair), and detailed routing ended at 05:03 with 0 violations in the
+flow's log and in its report (17,759 markers after the first iteration).
+The final report before repair: setup -19.7 ps at SS on 8 endpoints, hold
+-9.6 ps at SS and -1.6 ps at FF on 2 endpoints each. Its first repair pass
+was running when this record was written.
 
 Router counts
 -------------
