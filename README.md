@@ -206,6 +206,14 @@ database with `flow/scripts/eco.tcl` and `port_registers.tcl` of commit
 off with the pending rows of commit `5c81d26` (the release's own runs,
 with the rows of `66860c2`, differ only in failing on rows left empty);
 the top's drop check of commit `4eef43d`. RTL of `80d2901` throughout.
+Coverage and mutant figures are those of each level's sign-off run named
+above; the closure run's tokenizer run (commit `980abd2`) gives the same.
+Channels and layers are read by `make check-floorplan-LEVEL STAGE=6_final`
+on the same databases. The closure run's figures so far (runs/15-closure-run.rst,
+bank built at commit `c582306`): tokenizer SIGNOFF PASS with the eighth
+round's figures; bank SIGNOFF FAIL on port skew alone, 66.9 ps against
+44.45, with setup +9.8 ps, hold +15.7 ps, clock-pin slew 59.9 ps, 47.16 mW,
+utilization 51.83%; top not yet built on its views.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -215,7 +223,7 @@ the top's drop check of commit `4eef43d`. RTL of `80d2901` throughout.
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100.00 | bench `+test=throughput` |
 | write conflicts (base) | one stall a conflict | `conflict_rate_pct` 80.00, as predicted | bench `+test=conflict` |
 | latency | at most 18 core cycles | 18 at most (workload and sparse case); pipeline 17, 18 for bytes spilling past a word | `make latency`, doc/verification.rst |
-| cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties; 181,483 over all levels at the top's sign-off (sixth round) | runs/01-first-synthesis.rst, runs/10 |
+| cells | about 107,000 | 201,860 at first synthesis; routed top 53,650 without buffers and ties; 181,483 over all levels at the top's sign-off (sixth round) | runs/01-first-synthesis.rst, runs/10-sixth-round.rst |
 | utilization | 52% per partition | routed tokenizer 51.4%, bank 51.7% (ninth round); top 73.0% of its core, partitions included (tenth round) | runs/12-eighth-round.rst, runs/13-ninth-round.rst, runs/14-tenth-round.rst |
 | SLVT share | at most 32% | routed: tokenizer 6.3%, bank 20.0% after its three repairs, top 7.8% (tenth round) (`make check-floorplan-LEVEL STAGE=6_final`) | runs/12-eighth-round.rst, runs/13-ninth-round.rst, runs/14-tenth-round.rst |
 | channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end | doc/floorplan.rst |
