@@ -36,9 +36,13 @@ RELEASE_STEPS = $(foreach level,$(LEVELS),release-step-build-$(level) release-st
   release-step-layout-checks release-step-top-ir \
   $(foreach level,$(LEVELS),release-step-build-eco-$(level) release-step-signoff-eco-$(level)) \
   release-step-eco-checks release-step-top-ir-eco
+# A step's log is appended to, so that a release taken up again keeps the
+# log of its earlier start (the release run's restart overwrote the log of
+# the bank's first two repair passes).
 release_run = mkdir -p $(RELEASE_CHECKS); start=`date +%s`; \
   echo "$(1) started `date -u +%FT%TZ`" >> $(RELEASE_CHECKS)/times.txt; \
-  $(2) > $(RELEASE_CHECKS)/$(1).log 2>&1; status=$$$$?; \
+  echo "== $(1) started `date -u +%FT%TZ`" >> $(RELEASE_CHECKS)/$(1).log; \
+  $(2) >> $(RELEASE_CHECKS)/$(1).log 2>&1; status=$$$$?; \
   echo "$(1) $$$$(( `date +%s` - start )) s exit $$$$status" >> $(RELEASE_CHECKS)/times.txt; \
   echo $$$$status > $(RELEASE_CHECKS)/$(1).status; \
   tail -n 3 $(RELEASE_CHECKS)/$(1).log
@@ -201,6 +205,8 @@ RELEASE_ECO ?= csvp_bank csvp
 RELEASE_ECO_PASSES ?= 3
 RELEASE_ECO_PASSES_csvp ?= 2
 release_eco_passes = $(or $(RELEASE_ECO_PASSES_$(1)),$(RELEASE_ECO_PASSES))
+# Each pass's log and router report are kept as logs/6_eco_pass_N.log and
+# reports/6_eco_pass_N_drc.rpt, since the next pass writes over them.
 #
 # A release that stopped is taken up again by make signoff: the flow's stages
 # are files, a repair pass leaves results/6_eco_pass_N.done newer than the
@@ -233,7 +239,10 @@ release-$(1):
 	$(if $(filter $(1),$(RELEASE_ECO)),for pass in $$$$(seq $(call release_eco_passes,$(1))); do \
 	  if $(call release_pass_stands,$(1),$$$$pass); then \
 	    echo "release: repair pass $$$$pass of $(1) stands"; continue; fi; \
-	  $(MAKE) eco-$(1) && echo "$(call release_eco_digest,$(1))" > $(call run_dir,$(1))/results/6_eco_pass_$$$$pass.done || exit 1; done)
+	  $(MAKE) eco-$(1) && echo "$(call release_eco_digest,$(1))" > $(call run_dir,$(1))/results/6_eco_pass_$$$$pass.done && \
+	  cp $(call run_dir,$(1))/logs/6_eco.log $(call run_dir,$(1))/logs/6_eco_pass_$$$${pass}.log && \
+	  { test ! -f $(call run_dir,$(1))/reports/6_eco_drc.rpt || \
+	    cp $(call run_dir,$(1))/reports/6_eco_drc.rpt $(call run_dir,$(1))/reports/6_eco_pass_$$$${pass}_drc.rpt; } || exit 1; done)
 	if $(call release_fresh,$(1),views/$(1)_FF.lib,results/6_final.odb) && \
 	   test "`cat $(call run_dir,$(1))/views/SOURCE`" = 6_final; then \
 	  echo "release: views of $(1) stand"; \
