@@ -204,6 +204,14 @@ release-build:
 RELEASE_ECO ?= csvp_bank csvp
 RELEASE_ECO_PASSES ?= 3
 RELEASE_ECO_PASSES_csvp ?= 2
+# A pass whose detailed route ends with markers in the router's report is
+# followed by another, up to RELEASE_ECO_EXTRA_PASSES more: a pass routes
+# the markers that the last one left along with its own changes (closure
+# run: the bank's first pass left 1,924 and then 1,500, and its second
+# routed them to 0 both times), where the router within one pass can stall
+# (the release run's third bank pass held 401 markers from its fourth
+# iteration to its limit).
+RELEASE_ECO_EXTRA_PASSES ?= 2
 release_eco_passes = $(or $(RELEASE_ECO_PASSES_$(1)),$(RELEASE_ECO_PASSES))
 # Each pass's log and router report are kept as logs/6_eco_pass_N.log and
 # reports/6_eco_pass_N_drc.rpt, since the next pass writes over them.
@@ -236,7 +244,11 @@ release-$(1):
 	  rm -f $(call run_dir,$(1))/results/6_eco_pass_*.done $(call run_dir,$(1))/results/6_1_fill.odb \
 	    $(call run_dir,$(1))/results/6_1_fill.sdc; fi)
 	$(MAKE) finish-$(1)
-	$(if $(filter $(1),$(RELEASE_ECO)),for pass in $$$$(seq $(call release_eco_passes,$(1))); do \
+	$(if $(filter $(1),$(RELEASE_ECO)),pass=0; \
+	  while test $$$$pass -lt $(call release_eco_passes,$(1)) || \
+	    { test $$$$pass -lt $$$$(( $(call release_eco_passes,$(1)) + $(RELEASE_ECO_EXTRA_PASSES) )) && \
+	      grep -q violation $(call run_dir,$(1))/reports/6_eco_drc.rpt 2>/dev/null; }; do \
+	  pass=$$$$(( pass + 1 )); \
 	  if $(call release_pass_stands,$(1),$$$$pass); then \
 	    echo "release: repair pass $$$$pass of $(1) stands"; continue; fi; \
 	  $(MAKE) eco-$(1) && echo "$(call release_eco_digest,$(1))" > $(call run_dir,$(1))/results/6_eco_pass_$$$$pass.done && \
