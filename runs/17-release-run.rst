@@ -51,14 +51,74 @@ database, with the slow-net split of commit ``f4a0eac``:
   ``net10724`` (44 loads at 314.6 ps) and moved 22 loads to
   ``csvp_slew_buffer_1`` at (88.0, 22.3) um. Setup -2.9 ps at SS on 6
   endpoints, hold +0.2 ps at FF.
-- **Third pass**: stopped with the run.
+- **Third pass**: stopped with the run's first start.
+
+Second start
+------------
+
+Taken up at 13:12:18 UTC at commit ``1cd61ff`` (``make signoff`` in the
+run's checkout, moved to that commit; nothing under ``flow/``, ``rtl/``,
+``constraints/`` or ``eco/`` changed since ``a858ac4``). The release's
+rules now give every sign-off step ``--record``. Both tokenizer runs ran
+again beside the bank:
+
+::
+
+   SIGNOFF PASS csvp_tokenizer-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS csvp_tokenizer-eco: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(863 s and 807 s at three threads each; "record" is not applicable where
+the run writes its row). The bank's first two passes stood by their
+markers and its third ran:
+
+- **Third pass** (to 13:51): no register moved and no net split; the
+  repair stopped at once on ``u_pass_gate.enable`` (RSZ-0074), as in the
+  closure run's third pass, went on timing the changed nets by placement,
+  and resized 8 cells, inserted 2 buffers and swapped 6 pins (+15.1 ps in
+  its own view). Of its 25 changed cells' 62 nets, the first detailed
+  route stopped on a pin without access (DRT-1231,
+  ``u_skid.entry0[314]/SE``); the second, with that pin's 5 nets taken up,
+  went from 1,131 markers to 401 by its fourth iteration and held 401 to
+  its limit (64 iterations): 126 shorts, 120 end-of-line keep-out, 118
+  metal spacing, 20 end-of-line spacing, 13 cut spacing and 4 cut shorts,
+  spread over the whole bank, 85 of them against a supply net. Final
+  report: setup +9.5 ps at SS, hold +15.9 ps at FF.
+
+The views step then refused the bank (``views: router violations in
+6_eco_drc.rpt``), so the bank's build step failed after 2,498 s and the
+top did not start. The step's log of the first start (the first two
+passes) had been overwritten by this start's, so the flow's violation
+counts of those two passes are lost; the second pass's router report,
+which the third overwrote at 13:51, was an empty file (0 markers) when
+read at 13:45. Commit ``b7f307b`` appends to the step logs and keeps each
+pass's log and router report; commit ``e2233fb`` follows a pass whose
+route leaves markers with another, up to two more, since a new pass routes
+what the last one left (the closure run's second passes routed 1,924 and
+1,500 markers to 0).
+
+Third start
+-----------
+
+Taken up at 14:03 UTC at commit ``e2233fb``. The bank's three passes
+stood, and the rule ran a fourth, since the third's report held markers:
+
+- **Fourth pass** (to 14:31): no register moved, no net split, RSZ-0074
+  again, and the repair changed no cell (0 nets to route). Detailed
+  routing went from 238 markers to 143 and to **0** at its third
+  iteration, in the log and in the router's report. Final report: setup
+  +9.2 ps at SS, hold +15.9 ps at FF.
+
+The bank's build step took 1,841 s in this start, and its sign-off run and
+the top's build began at 14:33:33.
 
 What failed or went unchecked
 -----------------------------
 
-- The run has not finished: the bank's third pass, its views and sign-off
-  run, the top, the ECO bank and top, every other sign-off run, the own
-  checks and the hand-off are still to come.
+- The run has not finished: the bank's sign-off run, the top, the ECO
+  bank and top, every other sign-off run, the own checks and the hand-off
+  are still to come.
+- The flow's violation counts of the bank's first two passes were lost
+  with the first start's step log (above).
 - The ECO tokenizer's sign-off run was started by hand, after the
   release's own step failed.
 - The base tokenizer's run in this start did not write its record row
