@@ -100,13 +100,19 @@ typical, so these figures are estimates.
      - input pins, hold at FF
      - read paths, setup at SS
      - read paths, hold at FF
-   * - ``csvp_tokenizer`` (closure run)
+   * - ``csvp_tokenizer`` (release run; the closure run's read the same)
      - write 229.7 to 280.0 ps (``in_clk``, 254.3 ps), read 267.7 to
        315.6 ps (``core_clk``, 269.0 ps)
      - +79.1 ps (``ren_in``)
      - +9.4 ps (``wdata_in``)
      - +541.7 ps
      - +135.0 ps
+   * - ``csvp_bank`` (release run)
+     - 398.6 to 416.5 ps (407.7 ps)
+     - +30.7 ps (``raddr_in``)
+     - +16.4 ps (``wdata_in``)
+     - +179.2 ps
+     - +217.2 ps
    * - ``csvp_bank`` (ninth round)
      - 394.1 to 411.9 ps (402.5 ps)
      - +24.5 ps (``raddr_in``)

@@ -111,6 +111,31 @@ stood, and the rule ran a fourth, since the third's report held markers:
 The bank's build step took 1,841 s in this start, and its sign-off run and
 the top's build began at 14:33:33.
 
+``make signoff-csvp_bank`` (three threads, 1,356 s):
+
+::
+
+   SIGNOFF PASS csvp_bank-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+::
+
+   setup   func SS +9.2 ps, TT +82.0 ps, FF +108.4 ps; shift SS +7,341 ps
+   hold    func FF +15.9 ps, SS +24.4 ps, TT +23.7 ps
+   clocks  port skew 35.2 ps (limit 44.45); clock-pin slew 55.6 ps (limit 60)
+   ir      0.82%            power 47.12 mW          utilization 51.92%
+   routing 302,538 um, 0 router violations; drc passed (0 markers)
+   bench   conflict_rate_pct 80, chunk_rate_pct 100; lines and branches 100%
+   mutants 29 of 30, control 18 of 20
+
+The slow net of the closure run is gone: electrical passes at every
+corner. The five setup paths in the run's report at SS (+9.2 to
++10.6 ps) all start at ``g_packer[4].u_packer.first_dirty`` and end on the
+enable of ``u_pass_gate`` or its clones, through 31 or 32 cells with four
+or five wire buffers, as in the closure run: the pass-hold decision
+gathers every packer's overflow test across the bank in one cycle. The
+register files' slacks from this run's netlist and SPEF are in the Timing
+constraints document (section Register files).
+
 What failed or went unchecked
 -----------------------------
 
