@@ -2,18 +2,18 @@ name,figure,value
 csvp_bank-base,bench_chunk_rate_pct,100
 csvp_bank-base,bench_conflict_rate_pct,80
 csvp_bank-base,bench_cycles,6094
-csvp_bank-base,cell_area_um2,4807.38
+csvp_bank-base,cell_area_um2,4838.66
 csvp_bank-base,core_area_um2,11595.2
 csvp_bank-base,die_area_um2,11914.9
 csvp_bank-base,excepted_endpoints,0
 csvp_bank-base,exceptions,2
-csvp_bank-base,hold_slack_ns,0.016008
+csvp_bank-base,hold_slack_ns,0.01585
 csvp_bank-base,period_ns,0.889
-csvp_bank-base,power_mw,47.1026
-csvp_bank-base,setup_slack_ns,0.003571
+csvp_bank-base,power_mw,47.1247
+csvp_bank-base,setup_slack_ns,0.009225
 csvp_bank-base,synth_cells,31574
 csvp_bank-base,timed_endpoints,17544
-csvp_bank-base,wire_length_um,300999
+csvp_bank-base,wire_length_um,302538
 csvp_tokenizer-base,bench_chunk_rate_pct,100
 csvp_tokenizer-base,bench_conflict_rate_pct,80
 csvp_tokenizer-base,bench_cycles,6094
@@ -30,3 +30,19 @@ csvp_tokenizer-base,setup_slack_ns,0.016309
 csvp_tokenizer-base,synth_cells,16813
 csvp_tokenizer-base,timed_endpoints,22076
 csvp_tokenizer-base,wire_length_um,120076
+csvp_tokenizer-eco,bench_chunk_rate_pct,100
+csvp_tokenizer-eco,bench_conflict_rate_pct,80
+csvp_tokenizer-eco,bench_cycles,6094
+csvp_tokenizer-eco,cell_area_um2,3624.37
+csvp_tokenizer-eco,core_area_um2,9032.31
+csvp_tokenizer-eco,die_area_um2,9300.35
+csvp_tokenizer-eco,excepted_endpoints,192
+csvp_tokenizer-eco,exceptions,8
+csvp_tokenizer-eco,hold_slack_ns,0.007986
+csvp_tokenizer-eco,max_delays_ns,0.889
+csvp_tokenizer-eco,period_ns,0.889
+csvp_tokenizer-eco,power_mw,40.4785
+csvp_tokenizer-eco,setup_slack_ns,0.016309
+csvp_tokenizer-eco,synth_cells,16813
+csvp_tokenizer-eco,timed_endpoints,22076
+csvp_tokenizer-eco,wire_length_um,120076
