@@ -42,16 +42,14 @@ its top in detailed routing, and the **release run**, a `make signoff` of
 a clean checkout at commit `a858ac4` that builds and signs off both
 revisions, started at 08:45 UTC on 25 December to give the figures of
 record. Its tokenizer was built again to the same figures and
-signed off in both revisions (SIGNOFF PASS, 28 checks for the base, and 27
-and its record row for the ECO, whose run was started by hand after the
-release's ECO step had failed on its own status line, fixed in commit
-`bc8cdc0` for the run's next start). Its bank routed with 0 violations,
-its first repair pass gave the closure run's figures again, and its second
-pass split the net that had failed the closure run's slew check
-(`net10724`, 44 loads at 314.6 ps, 22 moved to a new buffer; setup
--2.9 ps and hold +0.2 ps in the flow's report). The run was stopped at
-13:00 UTC in the bank's third pass, with no flow job left running, and its
-next start takes it up from there (run record "Release run"). Until it ends, the figures below are those
+signed off in both revisions (SIGNOFF PASS, 27 checks each with their
+record rows, at commit `1cd61ff`). Its bank's third repair pass left 401
+markers in the router's report, which a fourth pass, added by commit
+`e2233fb` for a pass whose route leaves markers, routed to 0; the bank is
+**signed off** (SIGNOFF PASS, 27 checks: setup +9.2 ps, hold +15.9 ps at
+FF, port skew 35.2 ps, clock-pin slew 55.6 ps, 47.12 mW, electrical
+passing). The top and the ECO bank were building at 15:30 UTC (run record
+"Release run"). Until it ends, the figures below are those
 of the rounds named.
 
 The **ECO revision** was taken through its layout stage, its repair on the
