@@ -136,6 +136,98 @@ gathers every packer's overflow test across the bank in one cycle. The
 register files' slacks from this run's netlist and SPEF are in the Timing
 constraints document (section Register files).
 
+Top
+---
+
+Started at 14:33:33 on the partitions' views of this run (the bank's after
+its fourth pass), at ten threads. Synthesis, floorplan, placement and the
+clock tree took 20 min (setup +1.4 ps at SS and hold +9.8 ps at FF after
+the tree). Global routing ended with no overflow on any layer (668,138 um;
+setup 0.0 ps at SS, hold +10.0 ps at FF), and detailed routing went from
+18,369 markers to **0** in the log and in the router's report. The final
+report before repair: setup +9.9 ps at SS, hold -1.3 ps at SS on 2
+endpoints and +1.5 ps at FF. The repair on the routed database, fresh from
+routing for the first time in full:
+
+- **First pass**: 21 port registers moved to chains (10 groups, 30.2 to
+  44.4 ps off the mean before, within 10.9 ps after, timed with their
+  wires); 13 slow nets buffered; setup repaired on 3 endpoints (2 pin
+  swaps, +16.5 ps in its own view) and hold on 371 (413 hold buffers);
+  447 changed cells and 841 nets to route again. The first detailed route
+  stopped on two pins without access (DRT-1231,
+  ``g_bank[2].u_xbar_compact.second[321]/SI`` and
+  ``u_xbar_rank.pass_bank[39]/D``); the second, with those pins' 10 nets
+  taken up, went from 1,163 markers to **543** at its limit, in the log
+  and in the router's report. Final report: setup +9.8 ps at SS, hold
+  +9.6 ps at SS and -0.5 ps at FF on 2 endpoints.
+- **Second pass**: 4 port registers moved to chains; setup repaired on 3
+  endpoints (1 resize, 1 pin swap), hold on 33 (23 hold buffers); 41
+  changed cells and 77 nets to route again. Detailed routing went from 315
+  markers to **0**, in the log and in the router's report, so no further
+  pass ran. Final report: setup +15.6 ps at SS, hold +10.5 ps at SS and
+  +9.8 ps at FF.
+
+The top's build step took 9,915 s (2 h 45 min), and its sign-off run, the
+own layout checks and the ECO top began at 17:18:48.
+
+ECO bank
+--------
+
+Began at 14:56:09, after the base bank's sign-off run, beside the top: the
+patched RTL (``make eco-rtl``) synthesized, then the ECO stage on the
+signed-off base bank at three threads, and one repair on its routed
+result with the clock tree frozen. The stage's own lines:
+
+::
+
+   ECO logic: start, routed            slow setup      9.2 ps  hold     24.4 ps
+   ECO logic: start, routed            fast setup    108.4 ps  hold     15.9 ps
+   ECO logic: patch: 158 cells added, 91 removed, 91 pins moved to new nets
+   ECO logic: placement: 11 of 158 new cells inside the keep-outs, the farthest 42.98 um outside
+   ECO logic: patched, placed          slow setup   -133.4 ps  hold    -18.5 ps
+   ECO logic: repaired, estimated      slow setup     15.0 ps  hold     21.7 ps
+   ECO logic: repaired, estimated      fast setup    108.4 ps  hold     16.0 ps
+   ECO logic: cells_added 176
+   ECO logic: cells_moved 9
+   ECO logic: router violations 0
+
+Its incremental route went from 2,017 markers to 0 (log and report). The
+routed stage read setup **-41.1 ps at SS on 131 endpoints** (TNS
+-2,518 ps), hold +24.5 ps at SS and +15.7 ps at FF. The repair on that
+routed database (``eco.tcl`` with ``CSVP_ECO_CLOCK_TREE_FROZEN=1``, so no
+port register moved and no clock net changed) resized 2 cells and added 1
+buffer for slew, then resized 28 cells for setup (11 up in size, 17 to a
+faster threshold voltage) and swapped 1 pin (+15.3 ps in its own view),
+and added 5 hold buffers: 19 changed cells and 54 nets routed again, to 0
+markers in the log and in the router's report. Final report: setup
+**+13.3 ps** at SS, hold +23.7 ps at SS and +16.0 ps at FF. The ECO
+bank's build step took 7,152 s.
+
+``make signoff-csvp_bank FLOW_VARIANT=eco`` (three threads, 1,333 s),
+against the base bank's routed database as its frozen start:
+
+::
+
+   SIGNOFF PASS csvp_bank-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+::
+
+   ECO     cells added 182, moved 14 (sum 196, at most 400), resized 60, removed 91; nets rerouted 700
+   frozen  5 of 5 (ports, pins, pin order, outline, clock tree)
+   setup   func SS +13.3 ps, TT +82.1 ps, FF +108.9 ps
+   hold    func FF +16.0 ps, SS +23.7 ps
+   clocks  port skew 35.0 ps; clock-pin slew 55.6 ps
+   ir      0.82%            power 47.14 mW          utilization 51.99%
+   routing 304,481 um, 0 router violations; drc passed
+   bench   conflict_rate_pct 100, chunk_rate_pct 100; lines and branches 100%
+   mutants 29 of 30, control 18 of 20
+
+The sign-off counts 182 added and 14 moved against the stage's 176 and 9:
+the 6 more added are the repair's buffers (1 for slew, 5 for hold), and
+since the repair's legalization locks every old cell of its old size, the
+5 more moved are cells that it resized. Against the base bank the ECO
+draws 0.01 mW more and has 4.1 ps more setup slack at SS.
+
 What failed or went unchecked
 -----------------------------
 
