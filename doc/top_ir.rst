@@ -18,20 +18,53 @@ bank. The command's figure at the top is therefore that of a load the design
 does not have, and the item stays open in ``signoff/pending`` with a reason
 that starts with 'tool:'. This check stands in for it.
 
-The command's own voltage and current files show the same on the tenth
-round's top (``python3 scripts/top_ir/tool_files.py --ir`` on the ``ir``
-folder of its sign-off run). The voltage file holds a single node for each
-partition, on M6 at the partition's centre column, and the worst node of
-either rail is the one of ``u_bank3``: VDD drops 49.6 mV (7.08%) at
-(302.211, 25.197) um and VSS 45.0 mV (6.43%) at (302.211, 24.813) um, where
-x = 302.211 um is the bank's centre. The other banks' nodes drop 46.7 to
-47.4 mV on VDD at the same x, and the tokenizer's, at (28.890, 103.497) um,
-9.4 mV. The two M6 segments that meet a bank's node carry 7.2 to 8.3 mA.
+The command's own voltage and current files show this on the release
+run's top (``python3 scripts/top_ir/tool_files.py --ir`` on the ``ir``
+folder of its sign-off run, run record "Release run"). The voltage file
+holds a single node for each partition, on M6 at the partition's centre
+column, and the worst node of either rail is the one of ``u_bank3``: VDD
+drops 49.6 mV (7.09%) at (302.211, 25.197) um and VSS 45.0 mV (6.43%) at
+(302.211, 24.813) um, where x = 302.211 um is the bank's centre. The other
+banks' nodes drop 46.8 to 47.5 mV on VDD at the same x, and the
+tokenizer's, at (28.890, 103.497) um, 9.4 mV. The two M6 segments that
+meet a bank's node carry 7.2 to 9.5 mA, so each bank's whole current
+enters the top's grid there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - fed at (um)
+     - VDD drop
+     - VSS drop
+   * - ``u_tokenizer``
+     - (28.890, 103.497)
+     - 9.4 mV
+     - 12.0 mV
+   * - ``u_bank0``
+     - (302.211, 187.197)
+     - 47.5 mV
+     - 40.3 mV
+   * - ``u_bank1``
+     - (302.211, 133.197)
+     - 46.8 mV
+     - 39.0 mV
+   * - ``u_bank2``
+     - (302.211, 79.197)
+     - 47.0 mV
+     - 39.9 mV
+   * - ``u_bank3``
+     - (302.211, 25.197)
+     - 49.6 mV
+     - 45.0 mV
+
 On the same top this check, with each partition's power spread over its
-vias, finds its worst VDD drop, 1.79%, at (424.3, 3.6) um in the east
-channel. Its lumped run, which puts each partition's power on the
-partition's instance as the command does, gives 49.56 mV (7.08%) at
-``u_bank3`` (302.211, 25.197) um, the command's own figure and place.
+vias, finds its worst VDD drop, 1.80% (12.56 mV), at (424.3, 3.6) um in
+the east channel, and its worst VSS drop, 1.49%, at (380.0, 3.2) um. Its
+lumped run, which puts each partition's power on the partition's instance
+as the command does, gives 49.58 mV (7.08%) at ``u_bank3``
+(302.211, 25.197) um, the command's own figure and place. The tenth
+round's top read the same figures.
 
 What it does
 ------------
@@ -153,6 +186,7 @@ the aim's buffer stood beside the leaf buffer
 ``clkbuf_leaf_49_core_clk_regs``. The tenth round's aim keeps the last
 buffer of each chain 6 um from other tree buffers, and its top, repaired a
 third time, reads VDD 1.79% at (424.3, 3.6) and VSS 1.49% at
-(380.0, 3.2), and the check passes (run record "Tenth back-end round"). The
-row ``csvp:ir`` stays open for the sign-off command's own figure, 7.08%
-and 6.43% on that top.
+(380.0, 3.2), and the check passes (run record "Tenth back-end round"). The release
+run's top reads VDD 1.80% at the same place and VSS 1.49%, and passes.
+The row ``csvp:ir`` stays open for the sign-off command's own figure,
+7.09% and 6.43% on that top.

@@ -228,6 +228,84 @@ since the repair's legalization locks every old cell of its old size, the
 5 more moved are cells that it resized. Against the base bank the ECO
 draws 0.01 mW more and has 4.1 ps more setup slack at SS.
 
+Top sign-off
+------------
+
+``make signoff-csvp`` (eight threads, 2,416 s), beside the own layout
+checks:
+
+::
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/FF/core_clk: 0.045004 ns (at most 0.04445), u_status_queue.entry[2]$_DFFE_PP_/CLK at 0.3558, mean 0.3108; 1 of 44 port registers over
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 7.0879 % (at most 2), 49.6 mV at u_bank3 (302.211, 25.197) [open: tool: ...]
+         fail drop/VSS: 6.4321 % (at most 2), 45 mV at u_bank3 (302.211, 24.813) [open: tool: ...]
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row csvp:record: remove the row
+   SIGNOFF FAIL csvp-base (not signed off): 26 passed; failed: clocks, record; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+::
+
+   setup   func SS +15.1 ps, TT +140.8 ps, FF +201.4 ps
+   hold    func FF +9.8 ps, SS +10.5 ps, TT +12.5 ps
+   clocks  port skew SS 25.4 ps, TT 36.9 ps, FF 45.0 ps (limit 44.45); clock-pin slew 27.2 ps
+   ir      VDD 7.09%, VSS 6.43% (the 'tool:' row)    power 255.31 mW, 228.98 mW of it in the partitions
+   routing 555,222 um, 0 router violations; drc passed (0 markers); lvs passed
+   size    58,065 cells at synthesis, 53,650 logic cells; 181,483 over all levels
+   utilization 73.06% of the core, partitions included
+   mutants 29 of 30, control 16 of 20; lines and branches 100%
+
+The top misses one limit, by 0.55 ps: at FF the clock reaches
+``u_status_queue.entry[2]`` 45.0 ps after the mean of the top's registers
+(310.8 ps), where the limit is 5% of the period. The same register is
+36.9 ps late at TT, and at SS it is not the worst (the worst, 25.4 ps
+early, is ``u_status_queue.claimed[3]``). So its clock path scales with
+the corner less than the tree's mean does, as a path with more wire and
+fewer buffers would. The port-register aim (``port_registers.tcl``)
+measures every register's offset at the slow corner alone, and so cannot
+see an offset that grows toward the fast corner. The fix is a repair on
+the routed top that measures the port registers' offsets at the slow and
+fast corners and moves a register that is off at either, a scripted stage
+after the top's passes, so that neither level's passes run again. It
+has not been written or run yet.
+
+The record row goes as in the closure run's first part: with
+``--record`` the run writes the top's figures, so nothing fails under the
+pending row ``csvp:record``, which then fails as an emptied row; the top's
+row is not committed while the top fails ``clocks``.
+
+The top's ten worst setup paths at SS (the fifteen that the report
+holds, read with the project's path reader): ``m_axis_status_tready``
+into ``u_status_queue.nearly_full`` (+15.1 ps, 28 cells: the status
+queue's full test behind the ready input, a rebuffer and two wire
+buffers, with the input's minimum delay of 0 holding its register at the
+clock's mean); ``u_bank3``'s outputs into the enable of
+``u_xbar_rank.u_stage_gate``'s clones 7, 8 and 9 (+17.5 to +20.9 ps, 18
+cells with three wire buffers: the crossbar's stall gathered from the
+farthest bank across the spine); ``u_tokenizer`` into
+``u_config_decode.u_active_gate`` (+21.2 ps, 20 cells); then ``in_clk``
+inputs into the tokenizer (+170.1 ps and more). The tokenizer's and the
+bank's are given above and in the closure run's record.
+
+Own checks on the base build (``release-layout-checks``, 651 s, exit 0):
+scan shift 20 of 20 chains (19,561 flops on traced chains), latency at
+most 18 cycles on the workload, four-state reset passing, flat timing
+with no failing endpoint in any mode or corner (flat setup +15.40 ps at
+SS against the top's +17.28 ps in the same script, hold +9.74 ps at FF),
+and the floorplan checks of all three levels passing.
+
+ECO top and checks
+------------------
+
+The ECO top (228 s) copied the base top's final files, merged its GDS with
+the ECO bank's and wrote its views. The own checks on the ECO build
+(``eco-checks``, 743 s, exit 0): scan shift 20 of 20 chains (the ECO adds no
+flop, as the Specification's section on the ECO's size derives, so each
+of the bank's two chains holds 1,995 flops as in the base), latency, four-state reset, the floorplan checks
+(the bank's two keep-outs released to the ECO, 147 and 165 cells inside
+them) and the ECO size check.
+
 What failed or went unchecked
 -----------------------------
 
