@@ -34,8 +34,10 @@ because the engine synchronizes the reset requests into each clock. In scan
 shift both run at 100 MHz.
 
 Port budgets count from the mean arrival of the clock at the block's own
-registers. In the top's sign-off run of the tenth back-end round that mean
-was 511.8 ps for ``core_clk`` at SS, with a port skew of 17.9 ps.
+registers. In the top's sign-off run of the release run that mean was
+519.8 ps for ``core_clk`` at SS, 386.1 ps at TT and 310.8 ps at FF, with a
+port skew of 25.4 ps, 36.9 ps and 45.0 ps (run record "Release run"). The
+FF figure is over the specification's 44.45 ps, an open item.
 
 Resets
 ------
@@ -89,8 +91,8 @@ routes on M1 to M7 and leaves every third M7 track to the chip, whose ring
 between engines crosses every engine on M7. M7 is vertical with a track pitch
 of 0.064 um, and the tracks at x = 0.144 um plus multiples of 0.192 um from
 the block's west edge carry no signal wire of the block. The floorplan check
-verifies that, and the tenth round's routed top passed it (run record
-"Tenth back-end round"). The top's own M7 power straps, 0.544 um wide with a
+verifies that, and the release run's routed top passed it (run record
+"Release run"). The top's own M7 power straps, 0.544 um wide with a
 VDD and VSS pair every 10.8 um (Floorplan, section Power grid), also lie on
 M7 and cover some of those tracks.
 
@@ -106,30 +108,26 @@ the top's grid with the partitions' current spread, section Results).
 Power
 -----
 
-Each figure is the sign-off power check of the run named, on the bench's
-workload at TT and 889 ps, with the parasitics of the final layout. The
-base revision's figures of record will come from the closure run.
+Each figure is the sign-off power check of the release run (run record
+"Release run"), on the bench's workload at TT and 889 ps, with the
+parasitics of the final layout. The bank's figure is that of one bank, and
+the top's holds its five partitions.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - power, base revision
-     - run
+     - base revision
+     - ECO revision
    * - ``csvp_tokenizer``
      - 40.48 mW
-     - eighth back-end round, signed off (the closure run's tokenizer gave
-       the same figures)
-   * - ``csvp_bank``, each of four
-     - 47.10 mW
-     - ninth back-end round, signed off (the closure run's bank, whose
-       sign-off run failed on port skew, read 47.16 mW)
-   * - ``csvp``, with its five partitions
-     - 255.44 mW, of which 228.89 mW in the partitions
-     - tenth back-end round, not yet signed off
-
-No power figure exists yet for the ECO revision at any level. Those figures
-will come from the ECO's sign-off runs in the release run.
+     - 40.48 mW (the base tokenizer)
+   * - ``csvp_bank``
+     - 47.12 mW
+     - 47.14 mW
+   * - ``csvp``
+     - 255.31 mW, of which 228.98 mW in the partitions
+     - 255.37 mW, of which 229.03 mW in the partitions
 
 Crossbar references
 -------------------

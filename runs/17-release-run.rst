@@ -306,16 +306,194 @@ of the bank's two chains holds 1,995 flops as in the base), latency, four-state 
 (the bank's two keep-outs released to the ECO, 147 and 165 cells inside
 them) and the ECO size check.
 
+ECO top sign-off
+----------------
+
+``make signoff-csvp FLOW_VARIANT=eco PARTITION_VARIANT=eco`` (eight
+threads, 2,321 s), after the base top's run:
+
+::
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/FF/core_clk: 0.045004 ns (at most 0.04445), u_status_queue.entry[2]$_DFFE_PP_/CLK at 0.3558, mean 0.3108; 1 of 44 port registers over
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 7.0899 % (at most 2), 49.6 mV at u_bank3 (302.211, 25.197)
+         fail drop/VSS: 6.4339 % (at most 2), 45 mV at u_bank3 (302.211, 24.813)
+   SIGNOFF FAIL csvp-eco (not signed off): 27 passed; failed: ir, clocks; not applicable: lock, antenna, rebuilt, faults, record
+
+Its frozen check passed against the base top (netlist, placement, pins
+and outline), its levels check against the ECO partitions' runs, and its
+bench read ``conflict_rate_pct`` 100. Setup (+15.1 ps at SS), hold
+(+9.8 ps at FF) and port skew equal the base top's, since the ECO bank's
+views differ from the base bank's only inside the bank. Power 255.37 mW,
+229.03 mW of it in the partitions. The drop row fails here rather than
+staying open, because a pending row's name is that of the configuration
+file (``csvp_eco``), and the list had rows for ``csvp`` alone; the rows
+``csvp_eco:ir`` and ``csvp_eco:clocks`` now stand beside them. The ECO
+top's own drop check passed (VDD 1.80%, VSS 1.49%), 289 s.
+
+The run ended at 18:42 UTC, its third start after 16,783 s. Its three
+starts took 15,346 s, 2,498 s and 16,783 s, 34,627 s (9 h 37 min) in all.
+
+Failing cases
+-------------
+
+Run on this build after ``make signoff`` ended, each failed as it should:
+``make scan-shift-bad`` (chains 2 to 6 of the case failed, 0 and 1
+passed), ``make check-floorplan-bad`` (3 of 25 items failed, and the ECO
+check failed on the base bank's two keep-outs), ``make eco-size-bad``
+(196 cells added and moved against a limit of 10), ``make top-ir-bad``
+(the spread run over 2% with every partition's power scaled by 20) and
+``make flat-timing-bad`` (the renamed ``bank_stall`` pin of every bank
+left unconnected).
+
+Router counts
+-------------
+
+Every routed database was read both ways: the last ``Number of
+violations`` of its detailed route in the flow's log, and the markers in
+the router's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - flow's log
+     - router's report
+   * - tokenizer, route
+     - 0
+     - 0
+   * - bank, route
+     - 0
+     - 0
+   * - bank, passes 1 and 2
+     - not kept
+     - pass 2: 0 (pass 1 not kept)
+   * - bank, pass 3
+     - 401
+     - 401
+   * - bank, pass 4 (signed off)
+     - 0
+     - 0
+   * - top, route
+     - 0
+     - 0
+   * - top, pass 1
+     - 543
+     - 543
+   * - top, pass 2 (signed off)
+     - 0
+     - 0
+   * - ECO bank, stage
+     - 0
+     - 0
+   * - ECO bank, repair (signed off)
+     - 0
+     - 0
+
+On every database both were read on, the two counts agree, and sign-off's
+routing check found none on the three signed-off or final databases, so
+no database of this run was taken as clean on sign-off's count alone.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tenth round
+     - closure run
+     - release run
+   * - bank setup at SS
+     - +3.6 ps (ninth)
+     - +10.4 ps
+     - +9.2 ps
+   * - bank hold at FF
+     - +16.0 ps (ninth)
+     - +15.9 ps
+     - +15.9 ps
+   * - bank port skew
+     - 42.6 ps (ninth)
+     - 35.0 ps
+     - 35.2 ps
+   * - bank worst signal slew at FF
+     - under 320 ps
+     - 321.3 ps
+     - under 320 ps
+   * - bank verdict
+     - PASS (ninth)
+     - FAIL (electrical)
+     - PASS
+   * - top setup at SS
+     - +1.5 ps
+     - no top
+     - +15.1 ps
+   * - top hold
+     - +8.4 ps (TT)
+     - no top
+     - +9.8 ps (FF)
+   * - top port skew, worst corner
+     - 29.4 ps (FF; 17.9 ps at SS)
+     - no top
+     - 45.0 ps (FF; 25.4 ps at SS)
+   * - top drop, own check
+     - VDD 1.79%
+     - no top
+     - VDD 1.80%
+   * - top power
+     - 255.44 mW
+     - no top
+     - 255.31 mW
+   * - ECO bank setup at SS
+     - +8.4 ps (trial)
+     - no ECO
+     - +13.3 ps
+   * - ECO cells added and moved
+     - 174 and 13 (trial)
+     - no ECO
+     - 182 and 14
+
+The tenth round's top, repaired a third time by hand, read 17.9 ps at
+SS, 25.1 ps at TT and 29.4 ps at FF. Its skew also grew toward FF, but
+stayed inside the limit.
+
+Findings of the read of the tenth round
+---------------------------------------
+
+- **Thin setup margins.** The top's repair aims 15 ps over setup and the
+  top's setup at SS is now +15.1 ps, the bank's +9.2 ps. What limits
+  each level's worst paths is given above and in the closure run's
+  record: the status queue's full test behind ``m_axis_status_tready``
+  and the crossbar's stall gathered from ``u_bank3`` at the top, the
+  pass-hold decision at the bank, the escape chain at the tokenizer.
+- **``CSVP_MACRO_CLOCK_LEAD``** was taken out (closure run). The Timing
+  constraints document gives the register files' slacks from this run.
+- **Router counts** agree on every routed database of this run that was
+  read (above); the ninth round's question stays open.
+- **The bank's aim converges**: after the first pass it moved no
+  register in any later pass, and port skew passes at 35.2 ps. The top's
+  aim converged at SS (21 registers, then 4, then a clean route), but it
+  does not look at FF, where the top misses (above).
+- **``csvp:ir``**: the drop document reads the command's own voltage and
+  current files on this run's top. The row stays.
+
 What failed or went unchecked
 -----------------------------
 
-- The run has not finished: the bank's sign-off run, the top, the ECO
-  bank and top, every other sign-off run, the own checks and the hand-off
-  are still to come.
+- The top fails port skew at FF by 0.55 ps in both revisions, so neither
+  revision's top is signed off, the top's record row is not written, and
+  release 1.0 is not declared. The fix has not been written or run.
+- The ECO top's drop row failed rather than stayed open, for want of
+  pending rows under the ECO configuration's name (now added).
 - The flow's violation counts of the bank's first two passes were lost
-  with the first start's step log (above).
-- The ECO tokenizer's sign-off run was started by hand, after the
-  release's own step failed.
-- The base tokenizer's run in this start did not write its record row
-  (the run's rules predate ``--record``); its figures matched the row
-  already in ``runs/signoff.csv``.
+  with the first start's step log, and the first pass's router report
+  with the second pass.
+- The bank's third pass held 401 markers from its fourth iteration to its
+  limit, so the release needed a fourth pass; why the router stalled there
+  was not studied.
+- The ECO tokenizer's sign-off run in the first start was started by
+  hand, after the release's own step failed; the second start ran it as a
+  step.
+- The lock check is not applicable in the run's clone (no lock folder
+  beside it); ``signoff lock`` in the project's checkout passes.

@@ -589,3 +589,43 @@ run stopped before global routing.
      - 0 after the second pass
      -
      - 17-release-run.rst
+   * - release run, third start (at ``e2233fb``)
+     - ``csvp_bank``
+     - fourth repair pass, SIGNOFF PASS (27 checks)
+     - +9.2 (sign-off)
+     - 0
+     - 0 (+15.9 ps at FF)
+     - 0
+     - 0
+     - 51.9%
+     - 17-release-run.rst
+   * - release run, third start
+     - ``csvp``
+     - routed, two repair passes, SIGNOFF FAIL on port skew at FF (45.0 ps against 44.45), drop row open
+     - +15.1 (sign-off)
+     - 0
+     - 0 (+9.8 ps at FF)
+     - 0
+     - 0
+     - 73.1% of the core
+     - 17-release-run.rst
+   * - release run, third start
+     - ``csvp_bank`` (ECO)
+     - ECO stage and one repair, SIGNOFF PASS (28 checks); 182 cells added, 14 moved
+     - +13.3 (sign-off)
+     - 0
+     - 0 (+16.0 ps at FF)
+     - 0
+     - 0
+     - 52.0%
+     - 17-release-run.rst
+   * - release run, third start
+     - ``csvp`` (ECO)
+     - the base top's layout with the ECO bank, SIGNOFF FAIL on port skew at FF and the drop row
+     - +15.1 (sign-off)
+     - 0
+     - 0 (+9.8 ps at FF)
+     - 0
+     - 0
+     - 73.1% of the core
+     - 17-release-run.rst
