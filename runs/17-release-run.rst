@@ -335,6 +335,12 @@ top's own drop check passed (VDD 1.80%, VSS 1.49%), 289 s.
 The run ended at 18:42 UTC, its third start after 16,783 s. Its three
 starts took 15,346 s, 2,498 s and 16,783 s, 34,627 s (9 h 37 min) in all.
 
+``make handoff`` (464 s, exit 0) then wrote both revisions of every level
+into ``build/handoff/REVISION/LEVEL/`` (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF at each corner, the SDC of each mode and without one, the
+pin and floorplan files) and copied the run records, 1.8 GB in all. The
+tops among them are not signed off.
+
 Failing cases
 -------------
 

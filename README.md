@@ -27,7 +27,8 @@ command at every level of both, and ran the project's own checks on both
 builds. Its three starts took 4 h 15 min (stopped by hand in the bank's
 third repair pass), 42 min (ended when the bank's views refused a route
 with markers) and 4 h 40 min (from the bank's fourth pass to the ECO top's drop check),
-9 h 37 min of wall time in all (34,627 s). `make handoff` followed it.
+9 h 37 min of wall time in all (34,627 s). `make handoff` followed it
+(464 s) and wrote both revisions of every level.
 
 | level | base revision | ECO revision |
 |---|---|---|
