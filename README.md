@@ -156,8 +156,8 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case.
-From a clean checkout of commit `b7f307b` it took 11 minutes 32 seconds of
-wall time on 15 cores, beside the release run.
+From a clean checkout of commit `2d505f6` it took 9 minutes 41 seconds of
+wall time on 15 cores.
 
 The release:
 
