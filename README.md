@@ -19,7 +19,8 @@ magenta). The routed tokenizer and bank of the same run are
 ## Status
 
 The figures below come from the **release run** (run record "Release
-run"): one `make signoff` from an empty build folder in a clean checkout,
+run"), its sign-off runs and own checks from its third start at commit
+`e2233fb`: one `make signoff` from an empty build folder in a clean checkout,
 started at commit `a858ac4` and taken up at `1cd61ff` and `e2233fb`, with
 nothing under `flow/`, `rtl/`, `constraints/` or `eco/` changed between
 them. It built both revisions of every level to GDS, ran the sign-off
@@ -56,9 +57,10 @@ Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Targets and results
 
-Figures are the release run's sign-off runs and own checks (run record
-"Release run"), except where a row names another source. "Bench" figures
-are those of each level's sign-off run.
+Figures are the release run's sign-off runs and own checks, from its
+third start at commit `e2233fb` (run record "Release run"), except where a
+row names another source. "Bench" figures are those of each level's
+sign-off run in that start.
 
 | target | specification | measured |
 |---|---|---|
@@ -76,7 +78,7 @@ are those of each level's sign-off run.
 | utilization | 52% per partition | tokenizer 51.4%, bank 51.9% (ECO 52.0%); top 73.1% of its core, partitions included |
 | SLVT share | at most 32% | tokenizer 6.3%, bank 19.7%, top 7.8% (`make check-floorplan-LEVEL STAGE=6_final`) |
 | die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0, 11,914.9 and 9,300.3 um2 |
-| channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document) |
+| channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document; the release run's floorplan checks placed the partitions there) |
 | layers | partitions M1-M6, top M1-M7 | partitions M2 to M6; top M2 to M7 with every third M7 track left free |
 | static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.82%; top: sign-off 7.09% VDD and 6.43% VSS ('tool:' row), own check with the current spread VDD 1.80%, VSS 1.49% (PASS) |
 | power | | workload at TT: tokenizer 40.48 mW, bank 47.12 mW (ECO 47.14 mW), top 255.31 mW with its five partitions |
@@ -85,41 +87,50 @@ are those of each level's sign-off run.
 
 ## Open items
 
-- **Port skew of the top at FF**, 45.0 ps against 44.45 ps (above; row
-  `csvp:clocks`), and with it the top's record row (`csvp:record`) and
+- **Port skew of the top at FF**, 45.0 ps against 44.45 ps (release run at `e2233fb`, run record "Release run")
+  (row `csvp:clocks`), and with it the top's record row (`csvp:record`) and
   the closure of both revisions' tops.
-- **The top's drop at sign-off**: the command injects each partition's
-  power along one column at its centre (row `csvp:ir`, 'tool:'); the
-  project's own check stands in and passes.
+- **The top's drop at sign-off**, 7.09% VDD and 6.43% VSS (release run at `e2233fb`, run record "Release run"): the
+  command injects each partition's power along one column at its centre
+  (rows `csvp:ir` and `csvp_eco:ir`, 'tool:'); the project's own check
+  stands in and passes (VDD 1.80%, VSS 1.49%, same run).
 - The ECO top keeps the base top's layout, so it carries the same port
-  skew; the hand-off of both revisions is written from tops that are not
+  skew, 45.0 ps at FF (release run at `e2233fb`, run record "Release run") (row `csvp_eco:clocks`); the hand-off of both revisions is written from tops that are not
   signed off (row `eco-revision`).
-- Router counts: every routed database of the release run was read in
+- Router counts: every routed database of the release run (commits
+  `a858ac4` to `e2233fb`) was read in
   the flow's log and in the router's report, and the two agree on each,
   except for the bank's first two repair passes, whose log the run's
   second start overwrote (the second pass's report was empty; run record
   "Release run"). The ninth round's question, 641 and 249
-  violations in the flow's log where sign-off's routing check found none,
-  was not settled: the router's checker run in boxes does not find even
-  markers that the router reported on the same database (run record
+  violations in the flow's log where sign-off's routing check found none
+  (run record "Ninth back-end round", repair of commit `8560088`), was
+  not settled: the router's checker run in boxes does not find even
+  markers that the router reported on the same database (1,500 markers
+  on the closure run's first-pass bank at commit `4c7f88e`, run record
   "Closure run").
-- The repair's fallback after RSZ-0074 (the bank's last two passes took
-  it) estimates parasitics by placement and then reads the SPEF again,
+- The repair's fallback after RSZ-0074 (the bank's third and fourth
+  passes took it (release run at `e2233fb`, run record "Release run")) estimates parasitics by placement and then reads the SPEF again,
   which replaces every net's parasitics, so old nets that the repair had
   already changed keep their old wires in its view.
-- The pipeline meets the 18-cycle latency with no cycle to spare, so
-  closure cannot add a repeater stage.
-- The spine (125.82 um) is sized from the synthesis estimate, 35.8% of
-  it in top cells against the planned 30%.
-- Surviving mutants that change only timing the interface does not fix,
-  or nothing at the engine's ports (top 90; bank 23, 24, 91, 98, 103,
-  106 and 108), are argued in the Verification document. The bank's own
-  testbench (`tb/csvp_bank_tb.sv`, an extra bench of both revisions) kills
-  bank 23, 91, 98 and 106, but an extra bench does not count at a
-  release, so there they stay argued. The ECO rule's three rarest cases
-  (an urgent buffer whose partial word beats its partner's full word, an
-  urgent buffer blocked by a full column buffer, and a file end waiting on
-  a full file-end queue) are reached by that bench alone.
+- The pipeline meets the 18-cycle latency with no cycle to spare (18 at
+  most on the workload, `make latency` (release run at `e2233fb`, run record "Release run")), so closure cannot add a
+  repeater stage.
+- The spine (125.82 um, the Floorplan document) is sized from the
+  synthesis estimate, and top cells fill 35.8% of it against the planned 30%
+  (`make check-floorplan-csvp STAGE=6_final` (release run at `e2233fb`, run record "Release run")).
+- Surviving mutants of the release run's sign-off at `e2233fb`, each of
+  which changes only timing that the interface does not fix, or nothing at
+  the engine's ports, are argued in the Verification document: top 25, 90,
+  96, 98 and 103; bank 24, 103 and 108; ECO bank 24, 102 and 106 (the
+  ECO's numbering of the base's 103 and 108); tokenizer 96. The bank's
+  own testbench (`tb/csvp_bank_tb.sv`, an extra bench of both revisions,
+  since commit `a4a313f`; the Verification document) kills bank 23, 91, 98
+  and 106 of other draws, but an extra bench does not count at a release,
+  so there they stay argued. The ECO rule's three rarest cases (an urgent
+  buffer whose partial word beats its partner's full word, an urgent
+  buffer blocked by a full column buffer, and a file end waiting on a full
+  file-end queue) are reached by that bench alone.
 
 ## Closed
 
