@@ -484,6 +484,18 @@ Findings of the read of the tenth round
 - **``csvp:ir``**: the drop document reads the command's own voltage and
   current files on this run's top. The row stays.
 
+Pending rows
+------------
+
+After the run, the run's checkout was moved to commit ``17da15e`` (the
+pending rows above, ``runs/signoff.csv`` as committed) and the failing
+checks were run again on the release build, each with its own output
+folder: ``signoff run signoff/csvp.toml -D variant=base --only
+clocks,record`` read OPEN on both (417 s), and ``signoff run
+signoff/csvp_eco.toml -D variant=eco --only clocks,ir,record`` read OPEN
+on all three, with the same figures. No row stands under which nothing
+fails.
+
 What failed or went unchecked
 -----------------------------
 
