@@ -353,13 +353,22 @@ where a buffer would otherwise overflow.
 The two buffers of a group never send blocks at the same time, because the
 drain reads one memory for one block at a time. All four beats of one block
 leave before the first beat of the other, though beats of a column in another
-memory may come between them. When a drain lane is free it takes the first
-ready buffer after the buffer taken last, in cyclic order of buffer number,
-and skips the memory that the other lane is reading. When both buffers of a
-group write the last word of a block at one meeting, the word written first
-makes its block ready one cycle before the other. With the drain idle that
-block leaves first. With the drain busy both are ready when a lane is next
-free, and the cyclic order decides, in the same way in both revisions.
+memory may come between them. When a drain lane is free it chooses among the
+ready buffers outside the memory that the other lane is reading. A buffer that
+holds two or more whole blocks goes first. The lane takes the first such
+buffer after the buffer taken last, in cyclic order of buffer number, and
+where no ready buffer holds a second whole block it takes the first ready
+buffer after the buffer taken last in the same order. A lane reads one memory
+at 8 bytes a cycle, so a group that gains 8 bytes a chunk needs its memory
+read in every cycle, and its blocks pile up until the first rule keeps a lane
+on it.
+
+When both buffers of a group write the last word of a block at one meeting,
+the word written first makes its block ready one cycle before the other. With
+the drain idle that block leaves first. With the drain busy both are ready
+when a lane is next free. A buffer that then also holds a second whole block
+goes first, and otherwise the cyclic order decides, in the same way in both
+revisions.
 
 The revisions can therefore send such blocks in different orders, for two
 reasons:

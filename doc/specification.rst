@@ -333,6 +333,17 @@ drain reads two memories side by side and interleaves the beats of two
 columns' blocks, each beat with its own tdest. The stream then carries one beat
 a cycle. An output skid takes the stream's tready.
 
+One lane reads one memory at 8 bytes a cycle, and a write group may gain 8
+bytes a chunk, so such a group needs a lane on its memory in every cycle. A
+free lane therefore takes first a ready column that holds two or more whole
+blocks, and takes the next ready column after the one taken last, in cyclic
+order, only where none holds a second block. A column whose memory is read
+less often than it fills piles up a second block within 8 cycles, and from
+then on a lane stays on it. With a plain round robin the lanes took the light
+columns of a bank in turn beside one column at 8 bytes a chunk, that
+column's memory went unread for 8 cycles at a time, and its buffer filled and
+held the pass.
+
 Memories
 --------
 
@@ -740,9 +751,10 @@ meets the first member's partial word and is written. No pass is held, four
 chunks take four cycles, and ``conflict_rate_pct`` is 100%, to be held to the
 chunk rate's band (99.9% to 100%) in place of the base revision's 79.5% to
 80.5%. Bank 0's stream then needs a beat every cycle, which is the drain's
-full rate. Its round robin takes the columns in turn, and neighbouring columns
-lie in different memories, so neither lane waits for the other's memory and
-no buffer fills.
+full rate. All eight buffers complete a block within a few cycles of one
+another and none holds a second before the lanes reach it, so the cyclic
+order takes the columns in turn. Neighbouring columns lie in different
+memories, so neither lane waits for the other's memory and no buffer fills.
 
 The same rule gives the run's exact-cycle windows, which count one extra cycle
 for every chunk with a conflict in the base revision and none in the ECO

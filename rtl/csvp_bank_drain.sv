@@ -2,8 +2,11 @@
 // different memories, lane 0 starting its beats on even cycles and lane 1 on
 // odd ones, so their beats interleave at one a cycle. A column is ready with
 // a block once 64 bytes of its current file are written, or with its tail once
-// its file end heads the queue. A lane takes the next ready column round robin
-// in the cycle of its last read, which keeps back-to-back jobs free of gaps.
+// its file end heads the queue. A lane chooses in the cycle of its last read,
+// which keeps back-to-back jobs free of gaps: a ready column that holds two or
+// more whole blocks goes first, and among the columns so chosen the lane takes
+// the next one after the column taken last, in cyclic order. A column that
+// gains 8 bytes a chunk thus keeps its memory read in every cycle.
 module csvp_bank_drain
   import csvp_pkg::*;
 #(
@@ -53,6 +56,7 @@ module csvp_bank_drain
   logic [COLS_PER_BANK-1:0] done;
   logic [COLS_PER_BANK-1:0] ready;
   logic [COLS_PER_BANK-1:0] ready_tail;
+  logic [COLS_PER_BANK-1:0] ready_more;
   logic [5:0]               remainder [COLS_PER_BANK];
   logic [2:0]               job_beats [COLS_PER_BANK];
   logic [POINTER_BITS-1:0]  block_next [COLS_PER_BANK];
@@ -63,7 +67,9 @@ module csvp_bank_drain
   logic [INDEX_BITS:0]      remaining [COLS_PER_BANK];
   logic [COLS_PER_BANK-1:0] padded;
   logic [COLS_PER_BANK-1:0] whole_block;
+  logic [COLS_PER_BANK-1:0] whole_second;
   logic [COLS_PER_BANK-1:0] block_now;
+  logic [COLS_PER_BANK-1:0] more_now;
   logic [COLS_PER_BANK-1:0] tail_now;
   logic [5:0]               remainder_now [COLS_PER_BANK];
   logic [POINTER_BITS-1:0]  block_end [COLS_PER_BANK];
@@ -96,6 +102,8 @@ module csvp_bank_drain
   // Choice
   logic [COLS_PER_BANK-1:0]      eligible [DRAIN_LANES];
   logic [COLS_PER_BANK-1:0] candidates;
+  logic [COLS_PER_BANK-1:0] first_choice;
+  logic [COLS_PER_BANK-1:0] choice;
   logic [COLS_PER_BANK-1:0] after_last;
   logic [COLS_PER_BANK-1:0] upper;
   logic [COLS_PER_BANK-1:0] pick_mask;
@@ -144,15 +152,19 @@ module csvp_bank_drain
       remaining[c] = distance(end_pointer[POINTER_BITS*c +: POINTER_BITS], read_pointer[c]);
       padded[c] = end_bytes[3*c +: 3] != 3'd0;
       whole_block[c] = remaining[c] > (INDEX_BITS+1)'(8) || (remaining[c] == (INDEX_BITS+1)'(8) && !padded[c]);
+      whole_second[c] = remaining[c] > (INDEX_BITS+1)'(16) || (remaining[c] == (INDEX_BITS+1)'(16) && !padded[c]);
       remainder_now[c] = {3'(remaining[c] - (INDEX_BITS+1)'(padded[c])), padded[c] ? end_bytes[3*c +: 3] : 3'd0};
       if (!end_valid) begin
         block_now[c] = stored[c] >= (INDEX_BITS+1)'(8);
+        more_now[c] = stored[c] >= (INDEX_BITS+1)'(16);
         tail_now[c] = 1'b0;
       end else if (!done[c]) begin
         block_now[c] = whole_block[c] && stored[c] >= (INDEX_BITS+1)'(8);
+        more_now[c] = whole_second[c] && stored[c] >= (INDEX_BITS+1)'(16);
         tail_now[c] = !whole_block[c] && stored[c] >= remaining[c];
       end else begin
         block_now[c] = 1'b0;
+        more_now[c] = 1'b0;
         tail_now[c] = 1'b0;
       end
       block_end[c] = advance(read_pointer[c], 4'd8);
@@ -202,7 +214,8 @@ module csvp_bank_drain
     end
   end
 
-  // Round robin over ready columns outside the other lane's memory
+  // Choice among ready columns outside the other lane's memory: those with a
+  // second whole block first, then the next after the column taken last
   always_comb begin
     for (int lane = 0; lane < DRAIN_LANES; lane++) begin
       for (int c = 0; c < COLS_PER_BANK; c++) begin
@@ -212,8 +225,10 @@ module csvp_bank_drain
     end
     chooser = !phase;
     candidates = phase ? eligible[0] : eligible[1];
-    upper = candidates & after_last;
-    pick_mask = (upper != '0) ? upper : candidates;
+    first_choice = candidates & ready_more;
+    choice = (first_choice != '0) ? first_choice : candidates;
+    upper = choice & after_last;
+    pick_mask = (upper != '0) ? upper : choice;
     for (int c = 0; c < COLS_PER_BANK; c++) begin
       pick[c] = pick_mask[c] && (pick_mask & COLS_PER_BANK'((1 << c) - 1)) == '0;
     end
@@ -250,12 +265,14 @@ module csvp_bank_drain
       done <= '0;
       ready <= '0;
       ready_tail <= '0;
+      ready_more <= '0;
       after_last <= '0;
     end else begin
       for (int c = 0; c < COLS_PER_BANK; c++) begin
         committed[c] <= write_pointer[POINTER_BITS*c +: POINTER_BITS];
         ready[c] <= block_now[c] || tail_now[c];
         ready_tail[c] <= tail_now[c];
+        ready_more[c] <= more_now[c];
         if (!busy[c] || (assign_job && pick[c])) free[c] <= read_pointer[c];
         if (assign_job && pick[c]) begin
           read_pointer[c] <= ready_tail[c] ? end_pointer[POINTER_BITS*c +: POINTER_BITS] : block_next[c];
