@@ -43,9 +43,10 @@ First review
        packer fills a word in the same cycle every fourth chunk and the rate
        falls to 80% or less, against a flat claim of one chunk a cycle.
      - medium
-     - The specification states the loss at write conflicts and that the
-       reset map with records of 64 bytes or more has none. Throughput is
-       measured on such records and a conflict run reports its own rate.
+     - The specification states the loss at write conflicts, and that under
+       the reset map records of at most 16 fields meet none. Throughput is
+       measured on records of 64 to 160 bytes whose chunks keep within the
+       limits, and a conflict run reports its own rate.
      - ``throughput`` and ``conflict`` (``conflict_rate_pct``), both
        revisions
    * - R4

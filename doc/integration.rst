@@ -29,8 +29,12 @@ Clocks
 ``in_clk`` comes from the decompressor and ``core_clk`` from the engine
 controller. They are asynchronous to each other, and the engine makes no
 assumption about their phase or ratio beyond the periods of the
-specification (1,000 ps and 889 ps). Both must run while either reset is low,
-because the engine synchronizes the reset requests into each clock. In scan
+specification (1,000 ps and 889 ps). The periods are minimums, and either
+clock may run slower. Both must run while either reset is low, because the
+engine synchronizes the reset requests into each clock. Outside reset either
+clock may stop and start again, but ``in_clk`` must give one more rising edge
+after the edge at which a beat moves, because the input register writes the
+beat into the queue at that next edge. In scan
 shift both run at 100 MHz.
 
 Port budgets count from the mean arrival of the clock at the block's own
@@ -42,9 +46,11 @@ FF figure is over the specification's 44.45 ps, an open item.
 Resets
 ------
 
-Either reset clears the whole engine, and each must be held low for at least
-4 cycles of the slower clock (Interface, section Reset). Integration may
-drive each from its own domain's reset. A reset of ``in_rst_n`` alone
+``in_rst_n`` must be asserted at power-up and after scan shift, alone or with
+``core_rst_n``. With that rule either reset clears the whole engine, and each
+must be held low for at least 4 cycles of the slower clock (Interface,
+section Reset). Otherwise integration may drive each from its own domain's
+reset. A reset of ``in_rst_n`` alone
 restarts the input stream, and the decompressor must start a new file after
 it. A reset of ``core_rst_n`` alone may come in the middle of a file, and the
 engine then drops the rest of that file at its input. In both cases the

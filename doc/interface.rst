@@ -280,7 +280,7 @@ A beat never holds bytes of two files. Within one column, beats leave in byte
 order, and the final beat of a file comes before any beat of the next file.
 
 Order is free across columns. A stream may interleave the beats of blocks of
-two columns beat by beat, each beat with its own ``tdest``, and the
+two columns (a tail counts as a block here) beat by beat, each beat with its own ``tdest``, and the
 blocks of different columns, and the tails of one file and the blocks of the
 next file in another column, may leave in any order. The receiver keeps one
 block per column being assembled and must accept interleaved beats.
@@ -350,7 +350,8 @@ the input stalls once the bank's two-entry skid is full, so a stream of passes
 loses one cycle for each cycle held. In the ECO revision a pass is held only
 where a buffer would otherwise overflow.
 
-The two buffers of a group never send blocks at the same time, because the
+The two buffers of a group never send blocks at the same time (a tail counts
+as a block here), because the
 drain reads one memory for one block at a time. All four beats of one block
 leave before the first beat of the other, though beats of a column in another
 memory may come between them. When a drain lane is free it chooses among the
@@ -408,7 +409,7 @@ Status stream
    * - 19
      - the record had more fields than the column limit (32)
    * - 20
-     - a configuration was rejected since the last status word
+     - a configuration beat between the previous word's record or file end and this one's, in stream order, was rejected
    * - 31:21
      - 0
 
@@ -440,17 +441,19 @@ most 16 bytes and each write group at most 8. A chunk beyond that is carried
 in more passes: in one pass when within the limits, else as its two 16-byte
 halves where each half fits, else as 8-byte quarters, so a chunk takes 1 to 4
 cycles. The ``in_clk`` side accepts a beat every ``in_clk`` cycle into a
-64-beat queue.
+64-beat queue. A chunk that needs extra passes and has more than two record
+ends takes the larger of the two counts of cycles.
 
 The engine also loses cycles where the configuration changes (the pipeline
-drains), where a status word or a column buffer cannot leave, where more than
-two records end in a chunk, and where the buffers of a write group meet (see
+drains), where a status word or a column buffer cannot leave because its
+stream's ``tready`` is low, where more than two records end in a chunk, and where the buffers of a write group meet (see
 Write groups). A write conflict occurs when both buffers of a write group
 complete a word in the same cycle. The base revision then stalls the input for
 one cycle. The ECO revision writes one of the words in that cycle and the
 other in the next, and stalls the input only where a buffer would otherwise
-overflow. Under the reset map, the columns of a write group are 16 fields
-apart, so records of 64 bytes or more never meet one. A file also costs each
+overflow. Under the reset map the two columns of a write group are 16 fields
+apart, so records of at most 16 fields, which use only columns 0 to 15, never
+meet one: each of their write groups has one busy buffer. A file also costs each
 bank at least 8 cycles on its column stream for the final beats, so a stream
 of very short files runs slower than one chunk a cycle. Each bank keeps up to
 4 file ends waiting for their tails.
@@ -474,10 +477,11 @@ Reset
 -----
 
 ``core_rst_n`` and ``in_rst_n`` are asynchronous, active low, and each must be
-held low for at least 4 cycles of the slower clock. Either one resets the
-whole engine: both clock domains enter reset within 3 cycles of their own clock
-after the falling edge, and stay in reset until both ports are high and then
-for at least 8 more cycles of each clock.
+held low for at least 4 cycles of the slower clock. ``in_rst_n`` must be
+asserted at power-up and after scan shift, alone or with ``core_rst_n``. With
+that rule either one resets the whole engine: both clock domains enter reset
+within 3 cycles of their own clock after the falling edge, and stay in reset
+until both ports are high and then for at least 8 more cycles of each clock.
 
 The ports change only on their own clock's rising edge, also while a reset
 begins. ``s_axis_tready`` falls on the ``in_clk`` edge at which the ``in_clk``
@@ -487,7 +491,7 @@ reset. A beat that moved before that edge was taken, so no transfer is split,
 and no port accepts or offers a transfer while the logic behind it is in reset.
 
 Everything in flight is dropped: the file being parsed, its unsent blocks and
-status words, and any pending configuration. The active configuration returns
+status words, any pending configuration, and a rejection not yet reported. The active configuration returns
 to its reset values. After the reset the engine is idle, and the first beat
 that it takes may come in the first cycle in which ``s_axis_tready`` is high.
 
