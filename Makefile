@@ -43,6 +43,7 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL   LEVEL in $(LEVELS)"
 	@echo "make check-floorplan-LEVEL [STAGE=3_place]         floorplan and scan targets"
 	@echo "make check-floorplan-bad                            the check on a broken bank"
+	@echo "make check-floorplan-bad-csvp [STAGE=3_place]      the top's check on a strap over a chip track"
 	@echo "make image-LEVEL [STAGE=3_place]                   placement picture in reports/"
 	@echo "make timing-modes-LEVEL [STAGE=3_place]            setup in each mode at the slow corner"
 	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | gds-LEVEL | views-LEVEL"
@@ -246,6 +247,21 @@ check-floorplan-bad: floorplan-files
 	  --synchronizers $(call run_dir,csvp_bank)/results/synchronizers.txt \
 	  --floorplan $(FLOORPLAN_DIR) --json $(BAD_DIR)/check_eco.json
 	$(PYTHON) tests/cases/floorplan_bad/expect_eco.py $(BAD_DIR)/check_eco.json
+
+# The top's check must fail on a VDD strap drawn on one of the chip's M7
+# tracks, and on nothing else, on the same database that passes it
+TOP_BAD_DIR = $(BUILD_DIR)/csvp/bad
+.PHONY: check-floorplan-bad-csvp
+check-floorplan-bad-csvp: floorplan-files
+	mkdir -p $(TOP_BAD_DIR)
+	rm -f $(TOP_BAD_DIR)/broken.odb $(TOP_BAD_DIR)/check.json
+	$(OPENROAD) -exit -no_init -python tests/cases/floorplan_bad/break_top.py \
+	  $(call check_odb,csvp) $(TOP_BAD_DIR)/broken.odb
+	$(call orfs,csvp) $(foreach name,$(SETTINGS),print-$(name)) > $(TOP_BAD_DIR)/settings.txt
+	! $(OPENROAD) -exit -python scripts/check_floorplan.py --level csvp \
+	  --odb $(TOP_BAD_DIR)/broken.odb --settings $(TOP_BAD_DIR)/settings.txt \
+	  --floorplan $(FLOORPLAN_DIR) --revision $(if $(revision_suffix),eco,base) --json $(TOP_BAD_DIR)/check.json
+	$(PYTHON) tests/cases/floorplan_bad/expect_top.py $(TOP_BAD_DIR)/check.json
 
 # Continuous integration: the bank through global placement, then its check
 ci-flow:

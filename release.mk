@@ -276,7 +276,7 @@ release-checks: release-layout-checks
 .PHONY: release-layout-checks release-floorplan-checks
 release-layout-checks: scan-shift flat-timing latency reset-x release-floorplan-checks
 release-floorplan-checks:
-	$(MAKE) -k $(foreach level,$(LEVELS),check-floorplan-$(level)) STAGE=6_final
+	$(MAKE) -k $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-bad-csvp STAGE=6_final
 
 # Hand-off: a folder for each revision and level (HANDOFF_DIR/REVISION/LEVEL)
 # and a copy of the run records (HANDOFF_DIR/runs). make handoff-LEVEL

@@ -449,8 +449,44 @@ def check_routing(report, level, block, targets, settings):
             on_free = sorted({name for x, name in m7_x if x % (3 * pitch) == free})
             if on_free:
                 report.failed("routing", "M7 free tracks", f"{len(on_free)} nets on the chip's tracks")
+            covered = special_on_tracks(block, m7, free, 3 * pitch)
+            dbu = block.getDbUnitsPerMicron()
+            if covered:
+                count = sum(len(shapes) for shapes in covered.values())
+                net, (box, *_) = next(iter(sorted(covered.items())))
+                report.failed("routing", "M7 free tracks, special nets",
+                              f"{count} shapes of {', '.join(sorted(covered))} on or beside the chip's tracks, "
+                              f"e.g. {net} x = {box[0] / dbu:.3f} to {box[1] / dbu:.3f} um")
+            else:
+                report.passed("routing", "M7 free tracks, special nets",
+                              "no power or ground shape on or beside the chip's tracks")
         else:
             report.failed("routing", "M7 tracks", f"patterns {patterns} leave no third track free")
+
+
+def special_on_tracks(block, layer, free, step):
+    """M7 shapes of special nets, vias included, that a wire on a chip's track would touch"""
+    # A chip wire of minimum width on the track keeps minimum spacing from ours
+    reach = layer.getWidth() // 2 + layer.getSpacing()
+    covered = {}
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    shapes = [shape for shape in sbox.getViaBoxes([]) if shape.getTechLayer() == layer]
+                    boxes = [(shape.xMin(), shape.xMax()) for shape in shapes]
+                elif sbox.getTechLayer() == layer:
+                    boxes = [(sbox.xMin(), sbox.xMax())]
+                else:
+                    continue
+                for low, high in boxes:
+                    # first chip track past low - reach
+                    track = low - reach + 1 + (free - (low - reach + 1)) % step
+                    if track < high + reach:
+                        covered.setdefault(net.getName(), []).append((low, high))
+    return covered
 
 
 def check_vt(report, block, settings):

@@ -100,7 +100,21 @@ PARTITION_GRID = {
     "M6": (0.288, 0.096, 5.4, 0.513),
 }
 TOP_GRID = dict(PARTITION_GRID)
-TOP_GRID["M7"] = (0.544, 0.512, 10.8, 2.0)
+
+# The chip's ring takes every third M7 track, at x = 0.144 um plus multiples
+# of 0.192 um, and the top's M7 straps stay off them. M7 allows only the
+# widths of its width table, and the narrowest above 0.032 um, 0.16 um, would
+# cover a chip track, so each strap is one minimum-width wire on one of the
+# top's tracks: VDD 0.064 um and VSS 0.128 um past a chip track, a pair every
+# TOP_M7_STEPS chip tracks. pdngen centres the first strap on the core's
+# origin plus its offset.
+CHIP_TRACK = 0.144
+CHIP_TRACK_STEP = 0.192
+TOP_M7_STEPS = 6
+TOP_M7_START = 2.0
+first_chip_track = CHIP_TRACK + math.ceil((TOP_M7_START - CHIP_TRACK) / CHIP_TRACK_STEP) * CHIP_TRACK_STEP
+TOP_GRID["M7"] = (0.032, 0.032, round(TOP_M7_STEPS * CHIP_TRACK_STEP, 4),
+                  round(first_chip_track + 0.064 - CORE_MARGIN, 4))
 # M8 and M9 carry TOP_STRAPS straps of each rail per bump pitch, VDD and VSS
 # taking turns every 5 um, TOP_STRAP wide, so that every bump row (M8) and
 # column (M9) keeps a strap of its own rail; an odd count does that. With

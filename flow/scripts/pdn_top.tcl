@@ -10,11 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-foreach layer {M5 M6 M7} {
+foreach layer {M5 M6} {
   lassign [dict get $csvp_grid $layer] width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset $offset
 }
+
+# M7 straps on the top's own tracks, VDD first, off the chip's tracks
+lassign [dict get $csvp_grid M7] width spacing pitch offset
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch \
+  -offset $offset -nets {VDD VSS}
 
 # pdngen centres the first strap on its offset and starts with VSS, while the
 # floorplan gives the VDD strap's lower edge. The bumps sit where a rail's M8
