@@ -79,8 +79,8 @@
       "+test=reset_core",
       "+test=reset_in",
       "+test=backpressure +seed=2",
-      "+test=eof",
-      "+test=fields",
+      "+test=drain_rate,eof",
+      "+test=drain_ready,fields",
       "+test=reset_core +in_period_ns=0.4"
     ]
   },

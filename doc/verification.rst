@@ -338,6 +338,105 @@ Limits of the ECO runs:
   testbench reaches that meeting in every write group.
 - Only the two-member groups of ``COLS_PER_BANK`` = 8 are run.
 
+Drain rate
+----------
+
+The drain scheduler must keep one chunk a cycle where a write group gains 8
+bytes a chunk, because its memory then needs a drain lane in every cycle
+(Interface, section Write groups). Two cases give the drain that load. Each
+is one file of 4,000 records of 32 bytes, one record a beat with ``tkeep``
+all ones, whose 16 fields take 8, 1, 1, 1, 3, 1, 1, 1, 3, 2, 2, 2, 2, 2, 1
+and 1 bytes with their delimiter or terminator. Under the reset map bank 0
+then takes 16 bytes a chunk, 8 of them in column 0 and 3, 3 and 2 in columns
+4, 8 and 12, and banks 1 to 3 take 6, 5 and 5. Every write group has one busy
+buffer, so no chunk meets a write conflict. The configuration is the reset
+one and every output stream is ready in every cycle.
+
+Sign-off allows no more runs, so each case goes first in an existing run,
+ahead of that run's case, and starts from the power-up reset. A case can
+carry its own clocks, which then replace the run's for that case
+(``+period_ns`` included). Between cases the bench changes the clocks while
+the engine is idle and places the next reset once both run at their new
+periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - ``core_clk``, ``in_clk``
+     - passes when
+   * - ``drain_ready``
+     - ``+test=drain_ready,fields``
+     - 0.889 ns, 1.0 ns
+     - From the first beat taken to the last, ``s_axis_tready`` is never low
+       at an ``in_clk`` edge where ``s_axis_tvalid`` is high. The engine is
+       faster than the input there, so any wait is lost rate.
+   * - ``drain_rate``
+     - ``+test=drain_rate,eof``
+     - 2.0 ns, 1.0 ns
+     - Each of its five windows gives ``chunk_rate_pct`` in the throughput
+       run's band (99.9% to 100%). The input is twice as fast as the engine,
+       so the input queue never empties.
+
+Both cases check every beat and status word against the model as usual. The
+first window of ``drain_rate`` times the 4,000 records from chunk 256 on.
+Four files of 1,024 records follow, each timed in the same way (768 chunks),
+with loads that also lost rate under the old rule:
+
+- Columns 0 and 16 at 4 and 4, 5 and 3, and 7 and 1 bytes, with columns 4, 8
+  and 12 at 2 bytes each (bank 0 at 14). A record of its own goes first and
+  gives columns 0 and 16 seven bytes between them, so that they never
+  complete a word in the same chunk and the base revision holds no pass.
+- Columns 0, 4 and 8 at 5, 4 and 4 bytes, in records of 12 fields (bank 0
+  at 13).
+
+The generator checks with ``BankWrites`` that no bank of either revision
+holds a pass in any of these files, so every lost cycle comes from the
+drain. The model's drain follows the new rule, and the block orders that it
+gives the ECO cases came out unchanged.
+
+We ran both cases on the drain of commit ``341c5d4``, where a free lane took
+the next ready buffer in cyclic order alone, and on the drain of commit
+``0ad6551``, which gives a buffer with a second whole block the first turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, window
+     - cyclic order alone
+     - new rule
+   * - ``drain_ready``
+     - ``s_axis_tready`` low with a beat waiting in 351 ``in_clk`` cycles,
+       first at 864 ns (beat 843)
+     - 0 cycles
+   * - ``drain_rate``, drain load
+     - 79.90%
+     - 100.00%
+   * - ``drain_rate``, columns 0 and 16 at 4 and 4
+     - 80.00%
+     - 100.00%
+   * - ``drain_rate``, 5 and 3
+     - 79.01%
+     - 100.00%
+   * - ``drain_rate``, 7 and 1
+     - 80.00%
+     - 100.00%
+   * - ``drain_rate``, columns 0, 4 and 8 at 5, 4 and 4
+     - 96.85%
+     - 100.00%
+
+The base and ECO revisions give the same figures.
+
+Limits of the drain runs:
+
+- Only the rate and the input are judged. The drain's choice itself shows
+  only through them, so a drain that keeps the rate by another order passes.
+- Only bank 0 is loaded, under the reset map.
+- The partitions' sign-off runs read the same two runs (their design files
+  list the engine's bench runs), so mutants of the drain drawn in the bank's
+  run meet them.
+
 Bank testbench
 --------------
 

@@ -471,11 +471,15 @@ def drain_jobs(bank):
 
 def drain_order(bank, delay=2, phase=0):
     """Order in which the drain sends the jobs of a finished run. Two lanes take turns
-    to choose, each busy two cycles a beat. A free lane takes the first ready buffer
-    after the one taken last, in cyclic order, outside the memory of the other lane's
-    job. A job is ready `delay` cycles after its last word is written, and a tail also
-    once its file end heads the queue, which it leaves when every tail is taken. A
-    buffer's blocks of the next file wait for that too."""
+    to choose, each busy two cycles a beat. A free lane chooses among the ready buffers
+    outside the memory of the other lane's job. Buffers that hold two or more whole
+    blocks go first, and among those it takes the first after the buffer taken last, in
+    cyclic order. Where none holds a second block it takes the first ready buffer in the
+    same order. A job is ready `delay` cycles after its last word is written, and a tail
+    also once its file end heads the queue, which it leaves when every tail is taken. A
+    buffer's blocks of the next file wait for that too. A buffer holds a second whole
+    block when its first job is a ready block and its second job is a block whose last
+    word was written at least `delay` cycles ago."""
     queues = [[job for job in drain_jobs(bank) if job.buffer == buffer] for buffer in range(bank.buffers)]
     busy = [(0, None), (0, None)]
     last = bank.buffers - 1
@@ -487,7 +491,7 @@ def drain_order(bank, delay=2, phase=0):
         lane = (cycle + phase) % 2
         other_until, other_buffer = busy[1 - lane]
         if busy[lane][0] <= cycle:
-            ready = []
+            ready, piled = [], []
             for buffer, queue in enumerate(queues):
                 if not queue:
                     continue
@@ -499,8 +503,11 @@ def drain_order(bank, delay=2, phase=0):
                 if other_until > cycle and other_buffer % GROUPS == buffer % GROUPS:
                     continue
                 ready.append(buffer)
+                if not job.tail and len(queue) > 1 and not queue[1].tail \
+                        and queue[1].written + delay <= cycle:
+                    piled.append(buffer)
             if ready:
-                buffer = min(ready, key=lambda number: (number - last - 1) % bank.buffers)
+                buffer = min(piled or ready, key=lambda number: (number - last - 1) % bank.buffers)
                 job = queues[buffer].pop(0)
                 busy[lane] = (cycle + 2 * job.beats, buffer)
                 last = buffer

@@ -15,7 +15,8 @@ WORD_BITS = 296
 CASE_WORDS = 8192
 MAGIC = 0x43535650
 
-OP_END, OP_SEND, OP_PAUSE, OP_HOLD, OP_RANDOM, OP_RESET, OP_SEGMENT, OP_MEASURE, OP_ORDER = range(9)
+(OP_END, OP_SEND, OP_PAUSE, OP_HOLD, OP_RANDOM, OP_RESET, OP_SEGMENT, OP_MEASURE, OP_ORDER,
+ OP_CLOCKS, OP_WATCH) = range(11)
 RESET_CORE, RESET_IN = 1, 2
 STATUS_STREAM, INPUT_STREAM = 1 << 4, 1 << 5
 ALL_STREAMS = 0x1F
@@ -97,6 +98,15 @@ class Case:
         """after = 0 resets with the input idle, else once that many more beats are taken
         and then `delay` in_clk cycles more, while the input goes on."""
         self.program.append((OP_RESET, kind, after, delay))
+
+    def clocks(self, core_ps, in_ps):
+        """Clock periods of this case in place of the run's. Must come first."""
+        assert not self.program
+        self.program.append((OP_CLOCKS, core_ps, in_ps))
+
+    def watch_input(self, on):
+        """From the next beat taken until it is turned off, the input must never wait."""
+        self.program.append((OP_WATCH, int(on)))
 
     def segment(self, carried=()):
         """Starts the outputs expected after the next reset, parsing `carried` first."""
@@ -1119,6 +1129,100 @@ def case_eco_order():
     return case
 
 
+# Drain rate
+
+# Bank 0 takes columns 0, 4, 8 and 12 at 8, 3, 3 and 2 bytes a chunk under the reset map,
+# banks 1 to 3 take 6, 5 and 5.
+DRAIN_FIELDS = (8, 1, 1, 1, 3, 1, 1, 1, 3, 2, 2, 2, 2, 2, 1, 1)
+DRAIN_PATTERN = 32
+
+
+def field_sizes(count, sizes):
+    """Bytes of each of `count` fields with its delimiter or terminator, `sizes` giving some
+    and the others sharing the rest of the chunk evenly."""
+    rest = [field for field in range(count) if field not in sizes]
+    share = CHUNK_BYTES - sum(sizes.values())
+    lengths = dict(sizes)
+    for index, field in enumerate(rest):
+        lengths[field] = share // len(rest) + (index < share % len(rest))
+    assert min(lengths.values()) >= 1 and sum(lengths.values()) == CHUNK_BYTES
+    return [lengths[field] for field in range(count)]
+
+
+def sized_record(rng, lengths, before=None):
+    """A one-chunk record with fields of these sizes. Where a field is no longer than the
+    same field of `before`, it repeats that field's last bytes."""
+    parts = before[:-1].split(b",") if before else []
+    ends = [part + b"," for part in parts[:-1]] + [part + b"\n" for part in parts[-1:]]
+    fields = []
+    for field, size in enumerate(lengths):
+        if field < len(ends) and size <= len(ends[field]):
+            fields.append(ends[field][-size:])
+        else:
+            fields.append(word(rng, size - 1, LETTERS[:62]) + (b"," if field < len(lengths) - 1 else b"\n"))
+    return b"".join(fields)
+
+
+def steady_prefix(rng, count, sizes, pattern):
+    """A record that leaves columns 0 and 16 seven bytes between them, so that the pattern
+    after it never completes a word in both at once, which the base revision would stall
+    on. Its fields repeat the ends of the pattern's last record, so that most columns stay
+    periodic in the case image."""
+    last = pattern[-1].payload()
+    for first in range(min(sizes[0], 6), 0, -1):
+        lengths = field_sizes(count, sizes | {0: first, 16: 7 - first})
+        record = Beat.data(sized_record(rng, lengths, last))
+        if model_stalls([record] + pattern * 4, Config(), 0) == (0, 0):
+            return record
+    raise RuntimeError("no prefix keeps columns 0 and 16 apart")
+
+
+def drain_file(case, count, sizes, records, measure=False, split=False):
+    """One file of one-chunk records, a pattern of 32 repeated, tlast on the last record.
+    With `measure`, the chunk rate is timed from chunk 256 of the pattern's records on."""
+    rng = case.random
+    lengths = field_sizes(count, sizes)
+    pattern = [Beat.data(sized_record(rng, lengths)) for _ in range(DRAIN_PATTERN)]
+    prefix = [steady_prefix(rng, count, sizes, pattern)] if split else []
+    repeat = records // DRAIN_PATTERN
+    last = pattern[-1]
+    beats = prefix + pattern * repeat
+    beats[-1] = Beat(last.tdata, last.tkeep, False, True)
+    assert model_stalls(beats, Config(), 0) == (0, 0)
+
+    case.send(prefix)
+    if measure:
+        case.measure(FIGURE_CHUNK_RATE, b"".join(beat.payload() for beat in pattern), DRAIN_PATTERN, repeat)
+    case.send(pattern, repeat=repeat - 1)
+    case.send(pattern[:-1] + beats[-1:])
+
+
+# Group 0 split between columns 0 and 16, and bank 0 at 13 bytes with no column 12
+LIGHT = {field: 2 for field in (4, 8, 12)}
+RELATED_LOADS = [(17, LIGHT | {0: 4, 16: 4}, True), (17, LIGHT | {0: 5, 16: 3}, True),
+                 (17, LIGHT | {0: 7, 16: 1}, True), (12, {0: 5, 4: 4, 8: 4}, False)]
+
+
+def case_drain_ready():
+    """The drain load at the specified clocks, where the engine is faster than the input."""
+    case = Case(1606)
+    case.clocks(889, 1000)
+    case.watch_input(True)
+    drain_file(case, 16, dict(enumerate(DRAIN_FIELDS)), 4000)
+    case.watch_input(False)
+    return case
+
+
+def case_drain_rate():
+    """The drain load and its relatives with the input twice as fast as the engine."""
+    case = Case(1707)
+    case.clocks(2000, 1000)
+    drain_file(case, 16, dict(enumerate(DRAIN_FIELDS)), 4000, measure=True)
+    for count, sizes, split in RELATED_LOADS:
+        drain_file(case, count, sizes, 1024, measure=True, split=split)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "throughput": case_throughput,
@@ -1135,6 +1239,8 @@ CASES = {
     "eco_both": case_eco_both,
     "eco_file_end": case_eco_file_end,
     "eco_order": case_eco_order,
+    "drain_ready": case_drain_ready,
+    "drain_rate": case_drain_rate,
 }
 
 

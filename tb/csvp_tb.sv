@@ -24,6 +24,8 @@ module csvp_tb;
   localparam int OP_SEGMENT = 6;
   localparam int OP_MEASURE = 7;
   localparam int OP_ORDER = 8;
+  localparam int OP_CLOCKS = 9;
+  localparam int OP_WATCH = 10;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_IN = 2;
@@ -42,6 +44,7 @@ module csvp_tb;
 `endif
   real core_period = 0.889;
   real in_period = 1.000;
+  real run_core_period, run_in_period;
   int seed = 1;
   bit trace = 1'b0;
 
@@ -149,6 +152,14 @@ module csvp_tb;
     columns_base = field(0, 6);
     bytes_base = field(0, 7);
     status_base = field(0, 8);
+
+    // A case that names its clocks has them in place of the run's.
+    core_period = run_core_period;
+    in_period = run_in_period;
+    if (field(program_base, 0) == OP_CLOCKS) begin
+      core_period = field(program_base, 1) / 1000.0;
+      in_period = field(program_base, 2) / 1000.0;
+    end
     return 1'b1;
   endfunction
 
@@ -164,6 +175,13 @@ module csvp_tb;
   int delayed_cycles = 0;
   bit driver_done = 1'b0;
   int valid_percent = 100;
+
+  // Input watch (0 off, 1 armed until a beat is taken, 2 on)
+  int watch_state = 0;
+  bit watch_used = 1'b0;
+  int input_waits = 0;
+  int first_wait_beat = 0;
+  realtime first_wait = 0.0;
 
   // Reporting
 
@@ -196,9 +214,9 @@ module csvp_tb;
   initial begin
     int high, low;
     wait (clocks_on);
-    high = $rtoi(core_period * 500.0);
-    low = $rtoi(core_period * 1000.0 + 0.5) - high;
     forever begin
+      high = $rtoi(core_period * 500.0);
+      low = $rtoi(core_period * 1000.0 + 0.5) - high;
       core_clk = 1'b1;
       #(high / 1000.0);
       core_clk = 1'b0;
@@ -210,10 +228,10 @@ module csvp_tb;
   initial begin
     int high, low;
     wait (clocks_on);
-    high = $rtoi(in_period * 500.0);
-    low = $rtoi(in_period * 1000.0 + 0.5) - high;
     #(0.3 * core_period + 0.137);
     forever begin
+      high = $rtoi(in_period * 500.0);
+      low = $rtoi(in_period * 1000.0 + 0.5) - high;
       in_clk = 1'b1;
       #(high / 1000.0);
       in_clk = 1'b0;
@@ -349,6 +367,25 @@ module csvp_tb;
   always @(status_tdata, status_tvalid)
     if (judge_edges && $realtime - core_edge > 0.010)
       fail($sformatf("m_axis_status changed %0.3f ns after the core_clk edge", $realtime - core_edge));
+
+  // A beat offered while the watch is on must be taken at once.
+  always @(posedge in_clk)
+    if (watch_state == 2 && core_rst_n && in_rst_n && !in_window && s_axis_tvalid === 1'b1 &&
+        s_axis_tready !== 1'b1) begin
+      if (input_waits == 0) begin
+        first_wait = $realtime;
+        first_wait_beat = accepted;
+      end
+      input_waits++;
+    end
+
+  task automatic report_watch();
+    if (!watch_used) return;
+    $display("input watch: %0d in_clk cycles with s_axis_tvalid high and s_axis_tready low", input_waits);
+    if (input_waits != 0)
+      fail($sformatf("input: s_axis_tready low with a beat waiting in %0d in_clk cycles, first at %0.3f ns (input beat %0d)",
+                     input_waits, first_wait, first_wait_beat));
+  endtask
 
   // Output readiness
 
@@ -689,6 +726,7 @@ module csvp_tb;
                beat[294], beat[287:256], beat[255:0]);
     accepted++;
     beat_moved = 1'b1;
+    if (watch_state == 1) watch_state = 2;
     if (armed_kind != 0) begin
       armed_left--;
       if (armed_left == 0) begin
@@ -792,6 +830,11 @@ module csvp_tb;
           window_periods[windows] = 0;
           windows++;
         end
+        OP_CLOCKS: ;  // applied at load
+        OP_WATCH: begin
+          watch_state = a != 0 ? 1 : 0;
+          if (a != 0) watch_used = 1'b1;
+        end
         OP_ORDER: if (field(pc, 7) & (revision == "eco" ? 2 : 1)) begin
           if (orders == ORDERS) fail("case: too many block orders");
           else begin
@@ -830,6 +873,7 @@ module csvp_tb;
 
   task automatic close_case();
     for (int w = 0; w < windows; w++) report_rate(w);
+    report_watch();
     for (int o = 0; o < orders; o++)
       if (!order_seen[o])
         fail($sformatf("block %0d of column %0d in file %0d never left, so its order was not checked",
@@ -839,6 +883,8 @@ module csvp_tb;
   // The next case of the run starts from a reset of both ports, with every option back
   // at its default.
   task automatic next_case();
+    real last_core = core_period;
+    real last_in = in_period;
     close_case();
     $display("%0.3f ns  case %s done, %0d mismatches so far", $realtime, cases[case_number], errors);
     case_number++;
@@ -846,7 +892,19 @@ module csvp_tb;
       finish(1'b0);
       return;
     end
+
+    // New clocks take effect at their next rising edge, and the reset edges are placed
+    // clear of the edges only once both run at their new periods.
+    if (core_period != last_core || in_period != last_in) begin
+      $display("%0.3f ns  case %s: core_clk %0.3f ns, in_clk %0.3f ns", $realtime, cases[case_number],
+               core_period, in_period);
+      repeat (2) @(posedge core_clk);
+      repeat (2) @(posedge in_clk);
+    end
     windows = 0;
+    watch_state = 0;
+    watch_used = 1'b0;
+    input_waits = 0;
     program_segment = 0;
     orders = 0;
     order_reported = -1;
@@ -870,7 +928,10 @@ module csvp_tb;
 
   task automatic finish(bit complete);
     if (complete) close_case();
-    else for (int w = 0; w < windows; w++) report_rate(w);
+    else begin
+      for (int w = 0; w < windows; w++) report_rate(w);
+      report_watch();
+    end
     $display("FIGURE cycles %0d", core_cycles);
     $display("run %s: %0d resets, %0d taken in the first ready cycle, %0d input beats",
              test, epoch - 1, first_cycle_transfers, accepted);
@@ -915,6 +976,8 @@ module csvp_tb;
     void'($value$plusargs("in_period_ns=%f", in_period));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
+    run_core_period = core_period;
+    run_in_period = in_period;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
 

@@ -211,3 +211,17 @@ def test_passes_of_a_bank():
     assert bank_passes(beats, config, 0) == [((3, 2, 0, 0, 0, 0, 0, 0), False),
                                              ((2, 2, 1, 2, 0, 0, 0, 0), True)]
     assert bank_passes(beats, config, 1) == [None, ((0,) * 8, True)]
+
+
+def test_second_whole_block_goes_first():
+    # Buffer 0 holds blocks 2 and 3 when a lane comes free after the tail of buffer 5.
+    # Cyclic order alone would send the tails of buffers 6 and 7 before block 2.
+    bank = BankWrites("base")
+    counts = (8, 3, 3, 2, 0, 0, 0, 0)
+    bank.run([(counts, False)] * 31 + [(counts, True)])
+    for delay in (1, 2, 3):
+        for phase in (0, 1):
+            jobs = [(job.buffer, job.block) for job in drain_order(bank, delay, phase)]
+            assert jobs == [(0, 0), (0, 1), (1, 0), (2, 0), (4, None), (5, None), (0, 2),
+                            (1, None), (2, None), (3, 0), (6, None), (0, 3), (3, None),
+                            (7, None), (0, None)]
