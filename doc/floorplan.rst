@@ -353,10 +353,10 @@ inside the deck's spacing.
      - 0.513
      - all
    * - M7
-     - 0.544
-     - 0.512
-     - 10.8
-     - 2.0
+     - 0.032
+     - 0.032
+     - 0.768
+     - 1.588
      - top
    * - M8
      - 2.0
@@ -371,7 +371,22 @@ inside the deck's spacing.
      - 4.0
      - top
 
-The pitch is that of a VDD and VSS pair. On M8 and M9 the VDD straps are
+The pitch is that of a VDD and VSS pair, and the offset is from the core's
+lower left corner to the centre of the first strap. On M7 every strap is a
+single wire of minimum width on one of the top's own tracks, because the
+chip's ring takes every third M7 track (section Routing layers) and the
+layer allows only the widths of its width table, whose next width, 0.16 um,
+would cover a chip track. A VDD strap lies 0.064 um and a VSS strap
+0.128 um past a chip track, at x = 2.128 + 0.768i um and 2.192 + 0.768i um,
+so a chip wire of minimum width on every such track keeps minimum spacing
+from both. A pair every four chip tracks takes a quarter of the top's own M7
+tracks, which its signals hardly use (0.17% of M7 in a global route of the
+placed top). On that top the top's drop check read VDD 1.62% and VSS 1.53%
+with a pair every 0.768 um, 1.67% and 1.79% every 1.152 um, and 1.76% and
+2.02% every 1.536 um, against 1.75% and 1.49% with the earlier 0.544 um
+straps. VSS is worst along the south edge, 7 um from its first M8 strap,
+where the current runs along M7 (run record "Drain and M7 grid round"). On
+M8 and M9 the VDD straps are
 centred at 5 um plus multiples of 10 um and the VSS straps 5 um beyond them,
 five straps a rail per bump pitch. The straps are 2.0 um wide, the widest that
 the technology allows on M8. The bumps stand in rows 50 um apart, centred on
@@ -399,7 +414,8 @@ The partitions route on M1 to M6. The top routes on M1 to M7 and keeps every
 third M7 track for the chip's ring, which crosses every engine on M7. We do
 that in the top's track grid, which has two M7 patterns with a step of
 0.192 um at x offsets of 0.016 and 0.080 um, so the router never sees the
-tracks at 0.144 um plus multiples of 0.192 um.
+tracks at 0.144 um plus multiples of 0.192 um. The top's M7 power straps lie
+on its own tracks too (section Power grid).
 
 Scan
 ----
@@ -457,6 +473,11 @@ position and orientation and that its pins are on M4 tracks, the keep-outs
 and halos (hard keep-outs must be empty once legalized, soft ones only
 exist), each pin's edge, layer and track, the chain count and clocks by
 tracing every chain from ``scan_in`` to ``scan_out``, the routing layers with
-the free M7 tracks, and the share of SLVT cells (at most 32%). ``make
+the free M7 tracks, and the share of SLVT cells (at most 32%). On the free
+M7 tracks it counts signal wires by their centre lines, and every M7 shape of
+a power or ground net, vias included, that a minimum-width wire on a chip
+track would touch or come closer to than the minimum spacing. ``make
 check-floorplan-bad`` breaks a placed bank on purpose and passes only if the
-check fails on each break.
+check fails on each break, and ``make check-floorplan-bad-csvp`` draws a VDD
+strap on a chip track of the top and passes only if the check fails on that
+strap and on nothing else.

@@ -97,10 +97,10 @@ routes on M1 to M7 and leaves every third M7 track to the chip, whose ring
 between engines crosses every engine on M7. M7 is vertical with a track pitch
 of 0.064 um, and the tracks at x = 0.144 um plus multiples of 0.192 um from
 the block's west edge carry no signal wire of the block. The floorplan check
-verifies that, and the release run's routed top passed it (run record
-"Release run"). The top's own M7 power straps, 0.544 um wide with a
-VDD and VSS pair every 10.8 um (Floorplan, section Power grid), also lie on
-M7 and cover some of those tracks.
+verifies that for signal wires and for the power grid. The top's M7 power
+straps are single 0.032 um wires on the block's own tracks, a VDD and VSS
+pair every 0.768 um (Floorplan, section Power grid), so no metal of the block
+lies on those tracks or closer to them than M7's minimum spacing.
 
 Power comes in on M9 through 16 um bumps. The bump sites stand in four rows
 50 um apart, centred on the block's height at y = 32.055 + 50j um, and
