@@ -260,6 +260,7 @@ check-floorplan-bad-csvp: floorplan-files
 	$(call orfs,csvp) $(foreach name,$(SETTINGS),print-$(name)) > $(TOP_BAD_DIR)/settings.txt
 	! $(OPENROAD) -exit -python scripts/check_floorplan.py --level csvp \
 	  --odb $(TOP_BAD_DIR)/broken.odb --settings $(TOP_BAD_DIR)/settings.txt \
+	  --synchronizers $(call run_dir,csvp)/results/synchronizers.txt \
 	  --floorplan $(FLOORPLAN_DIR) --revision $(if $(revision_suffix),eco,base) --json $(TOP_BAD_DIR)/check.json
 	$(PYTHON) tests/cases/floorplan_bad/expect_top.py $(TOP_BAD_DIR)/check.json
 

@@ -356,7 +356,7 @@ inside the deck's spacing.
      - 0.032
      - 0.032
      - 0.768
-     - 1.588
+     - 2.128
      - top
    * - M8
      - 2.0

@@ -107,14 +107,14 @@ TOP_GRID = dict(PARTITION_GRID)
 # cover a chip track, so each strap is one minimum-width wire on one of the
 # top's tracks: VDD 0.064 um and VSS 0.128 um past a chip track, a pair every
 # TOP_M7_STEPS chip tracks. pdngen centres the first strap on the core's
-# origin plus its offset.
+# origin plus its offset, and the top's core starts at the die's west edge.
 CHIP_TRACK = 0.144
 CHIP_TRACK_STEP = 0.192
 TOP_M7_STEPS = 4
 TOP_M7_START = 2.0
 first_chip_track = CHIP_TRACK + math.ceil((TOP_M7_START - CHIP_TRACK) / CHIP_TRACK_STEP) * CHIP_TRACK_STEP
 TOP_GRID["M7"] = (0.032, 0.032, round(TOP_M7_STEPS * CHIP_TRACK_STEP, 4),
-                  round(first_chip_track + 0.064 - CORE_MARGIN, 4))
+                  round(first_chip_track + 0.064, 4))
 # M8 and M9 carry TOP_STRAPS straps of each rail per bump pitch, VDD and VSS
 # taking turns every 5 um, TOP_STRAP wide, so that every bump row (M8) and
 # column (M9) keeps a strap of its own rail; an odd count does that. With
