@@ -381,12 +381,12 @@ would cover a chip track. A VDD strap lies 0.064 um and a VSS strap
 so a chip wire of minimum width on every such track keeps minimum spacing
 from both. A pair every four chip tracks takes a quarter of the top's own M7
 tracks, which its signals hardly use (0.17% of M7 in a global route of the
-placed top). On that top the top's drop check read VDD 1.62% and VSS 1.53%
-with a pair every 0.768 um, 1.67% and 1.79% every 1.152 um, and 1.76% and
-2.02% every 1.536 um, against 1.75% and 1.49% with the earlier 0.544 um
-straps. VSS is worst along the south edge, 7 um from its first M8 strap,
-where the current runs along M7 (run record "Drain and M7 grid round"). On
-M8 and M9 the VDD straps are
+placed top). On that top, with the last release run's powers, the top's
+drop check read VDD 1.56% and VSS 1.51% on this grid, against 1.75% and
+1.49% with the earlier 0.544 um straps, and sparser pairs read worse (VSS
+2.02% every 1.536 um). VSS is worst along the south edge, 7 um from its first
+M8 strap, where the current runs along M7 (run record "Drain and M7 grid
+round"). On M8 and M9 the VDD straps are
 centred at 5 um plus multiples of 10 um and the VSS straps 5 um beyond them,
 five straps a rail per bump pitch. The straps are 2.0 um wide, the widest that
 the technology allows on M8. The bumps stand in rows 50 um apart, centred on
