@@ -1,0 +1,181 @@
+Drain and M7 grid round
+=======================
+
+This round mends the bank's drain scheduler, which lost rate where one write
+group takes 8 bytes a chunk, and moves the top's M7 power straps off the
+tracks that the chip keeps. Both change what is laid out, so every level of
+both revisions is built again from a clean checkout (``make signoff``).
+
+Drain rate
+----------
+
+A load of 4,000 one-record beats, each record of 16 fields of 8, 1, 1, 1, 3,
+1, 1, 1, 3, 2, 2, 2, 2, 2, 1 and 1 bytes, gives bank 0 16 bytes a chunk, 8 of
+them in column 0, with no write conflict. At the specified clocks
+``s_axis_tready`` fell with a beat waiting in 351 ``in_clk`` cycles, and with
+``core_clk`` at 2.0 ns the engine took 79.90% of a chunk a cycle. One lane
+reads one memory at 8 bytes a cycle, so column 0's memory must be read in
+every cycle, but both lanes took the light columns 4, 8 and 12 in turn, as
+the plain cyclic order asks, memory 0 went unread for 8 cycles at a time, and
+column 0's buffer filled and held the pass.
+
+Commit ``0ad6551`` gives a ready buffer that holds two or more whole blocks
+the first turn, in cyclic order among such buffers, and the cyclic order
+alone only where no buffer holds a second block (Interface, section Write
+groups). The bench's cases ``drain_ready`` and ``drain_rate`` (commit
+``705d000``, Verification document, section Drain rate) fail on the drain
+of ``341c5d4`` and pass on ``0ad6551`` in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, window
+     - ``341c5d4``
+     - ``0ad6551``
+   * - ``drain_ready``, waits with a beat offered
+     - 351 ``in_clk`` cycles
+     - 0
+   * - ``drain_rate``, the load above
+     - 79.90%
+     - 100.00%
+   * - columns 0 and 16 at 4 and 4, 5 and 3, 7 and 1 bytes
+     - 80.00%, 79.01%, 80.00%
+     - 100.00% each
+   * - columns 0, 4 and 8 at 5, 4 and 4 bytes
+     - 96.85%
+     - 100.00%
+
+The conflict run keeps ``conflict_rate_pct`` 80 in the base revision and 100
+in the ECO revision, and the ECO order cases keep their block orders.
+
+M7 grid
+-------
+
+The top's M7 straps were 0.544 um wide, a VDD and VSS pair every 10.8 um,
+each over 2 or 3 of the chip's tracks (x = 0.144 um plus multiples of
+0.192 um). M7 allows only the widths of its width table, and the next width
+above the minimum, 0.16 um, would cover a chip track, so each strap is now
+one minimum-width wire on one of the top's own tracks, VDD 0.064 um and VSS
+0.128 um past a chip track (commit ``a2115dc``). The floorplan check now
+counts every M7 shape of a power or ground net that a wire on a chip track
+would touch or come closer to than the minimum spacing.
+
+The pitch was chosen on a trial top in the project's own build folder: the
+partitions' placed abstracts of the release build's first start, the top
+synthesized and placed on them at commit ``a2115dc``, its grid taken up and
+built again for each pitch (a scratch script outside the repository), and
+``scripts/top_ir/top_ir.py`` run with the last release run's powers (tokenizer
+40.48 mW, bank 47.12 mW, the top's own 26.35 mW shared equally over its
+cells). These trials had the straps 0.54 um west of their tracks, the error
+that the next paragraph describes, except the last row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 grid
+     - VDD drop
+     - VSS drop
+   * - 0.544 um straps every 10.8 um (before)
+     - 1.75%
+     - 1.49%
+   * - single wires, a pair every 1.536 um
+     - 1.76%
+     - 2.02% (fails)
+   * - every 1.152 um
+     - 1.67%
+     - 1.79%
+   * - every 0.768 um
+     - 1.62%
+     - 1.53%
+   * - every 0.768 um, on the top's tracks (as built)
+     - 1.56%
+     - 1.51%
+
+The old grid's figures are within 0.05 points of the release run's own
+(1.80% and 1.49%), so the trial stands in for a routed top. VSS is worst
+along the south edge, 7 um from its first M8 strap, where its current runs
+along M7. The top's signals used 0.17% of M7 in a global route of the same
+top (665 of 381,542 units), so a quarter of its M7 tracks costs no routing,
+and the grid takes a pair every 0.768 um (commit ``06fd757``).
+
+The floorplan check caught an error on that top: the offset subtracted the
+partitions' core margin, but the top's core starts at the die's west edge,
+and the check read ``FAIL routing: M7 free tracks, special nets: 33632
+shapes of VSS on or beside the chip's tracks, e.g. VSS x = 50.788 to 50.820
+um``. With the offset mended (commit ``1362681``) the same top passes it,
+and ``make check-floorplan-bad-csvp`` fails the check on its drawn strap
+alone (``1 shapes of VDD on or beside the chip's tracks, e.g. VDD x =
+216.704 to 216.736 um``).
+
+Register files' clock
+---------------------
+
+The release build's first start, at commit ``0ad6551``, stopped in the
+bank's clock tree:
+
+::
+
+   [INFO RSZ-0046] Found 3583 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6564 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+All eight register-file clock pins had taken one tap at 272.6 ps, the
+registers' mean (413.5 ps) less the fixed 140 ps estimate of trunk and
+buffer, but from that tap's driver the trunk reached the macros in 145 to
+175 ps, so they were clocked at 418.0 to 448.0 ps. Stopped before repair,
+the same tree showed where the hold misses were, against the 16 ps margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - total (ns)
+     - worst (ps)
+   * - register-file inputs
+     - 507
+     - -22.4
+     - -97.8
+   * - scan inputs
+     - 654
+     - -10.3
+     - -76.3
+   * - data inputs
+     - 263
+     - -5.6
+     - -62.5
+
+The register files' 50 ps hold and their late clock made most of it. The
+same check on the bank of ``341c5d4``, placed in a scratch clone, clocked the
+register files 35 ps early and repaired hold with 3,162 buffers. Commit
+``ef1d085`` times each set of trunk and buffers once placed, fits the delay as
+a constant plus a term per um from the tap's driver, and picks the taps again
+while a pin is more than 10 ps off the mean, for three sets at most, keeping
+the best. On the same placement:
+
+::
+
+   Clock tree: register files aimed in round 1, at most 34.8 ps off the mean
+   Clock tree: trunk and buffer fitted at 124.6 ps and 0.375 ps a um
+   Clock tree: register files aimed in round 2, at most 58.4 ps off the mean
+   Clock tree: trunk and buffer fitted at 67.5 ps and 0.774 ps a um
+   Clock tree: register files aimed in round 3, at most 28.5 ps off the mean
+   [INFO RSZ-0032] Inserted 1692 hold buffers.
+   Timing after 4_1_cts: slow  setup wns      0.1 ps  tns        0.0 ps  failing endpoints 0
+   Timing after 4_1_cts: slow  hold  wns     18.5 ps  tns        0.0 ps  failing endpoints 0
+   Timing after 4_1_cts: fast  hold  wns     14.5 ps  tns        0.0 ps  failing endpoints 0
+
+The aim does not converge in three sets, because a new tap moves the trunk
+and with it the wire to every macro, but the best set halves the hold
+repair. The tokenizer's sets read 61.9, 55.2 and 35.0 ps off, and its repair
+took 164 hold buffers.
+
+Release build
+-------------
+
+``make signoff`` in a clean clone, started at commit ``0ad6551`` at 04:24
+UTC on 26 December; the bank's build step failed after 1,030 s on the clock
+tree above, and the run was stopped by hand at 05:39 with the tokenizer in
+detailed routing. Taken up at commit ``06fd757`` at 05:40 UTC, where both
+partitions restarted from their clock trees, and moved to ``1362681`` before
+the top began.
