@@ -339,10 +339,7 @@ free lane therefore takes first a ready column that holds two or more whole
 blocks, and takes the next ready column after the one taken last, in cyclic
 order, only where none holds a second block. A column whose memory is read
 less often than it fills piles up a second block within 8 cycles, and from
-then on a lane stays on it. With a plain round robin the lanes took the light
-columns of a bank in turn beside one column at 8 bytes a chunk, that
-column's memory went unread for 8 cycles at a time, and its buffer filled and
-held the pass.
+then on a lane stays on it.
 
 Memories
 --------

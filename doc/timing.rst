@@ -88,10 +88,8 @@ built on an estimate of 140 ps (``CSVP_MACRO_CLOCK_PATH``). Each set is then
 timed, the delay is fitted as a constant plus a term per um over every pin
 timed so far, and the taps are picked again while a pin is more than 10 ps off
 the mean (``CSVP_MACRO_CLOCK_TOLERANCE``), for three sets at most. The best
-set is kept. On the bank of commit ``0ad6551`` the fixed estimate left the
-register files 5 to 35 ps late and the hold repair after the tree stopped at
-its buffer limit with 6,564 buffers. Three fitted sets brought them to 28.5 ps
-at most off the mean, and the repair met hold with 1,692 buffers. An earlier macro
+set is kept. A late register file costs hold buffers at its inputs, whose hold
+is 50 ps (run record "Drain and M7 grid round"). An earlier macro
 clock was planned once, to save hold buffers at the write pins, but the tree
 has no tap early enough for it, because the trunk and buffer alone take 119
 to 145 ps. The hold repair covers the write pins instead.

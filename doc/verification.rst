@@ -396,37 +396,8 @@ holds a pass in any of these files, so every lost cycle comes from the
 drain. The model's drain follows the new rule, and the block orders that it
 gives the ECO cases came out unchanged.
 
-We ran both cases on the drain of commit ``341c5d4``, where a free lane took
-the next ready buffer in cyclic order alone, and on the drain of commit
-``0ad6551``, which gives a buffer with a second whole block the first turn:
-
-.. list-table::
-   :header-rows: 1
-
-   * - case, window
-     - cyclic order alone
-     - new rule
-   * - ``drain_ready``
-     - ``s_axis_tready`` low with a beat waiting in 351 ``in_clk`` cycles,
-       first at 864 ns (beat 843)
-     - 0 cycles
-   * - ``drain_rate``, drain load
-     - 79.90%
-     - 100.00%
-   * - ``drain_rate``, columns 0 and 16 at 4 and 4
-     - 80.00%
-     - 100.00%
-   * - ``drain_rate``, 5 and 3
-     - 79.01%
-     - 100.00%
-   * - ``drain_rate``, 7 and 1
-     - 80.00%
-     - 100.00%
-   * - ``drain_rate``, columns 0, 4 and 8 at 5, 4 and 4
-     - 96.85%
-     - 100.00%
-
-The base and ECO revisions give the same figures.
+Both cases fail on a drain that takes the next ready buffer in cyclic order
+alone (run record "Drain and M7 grid round").
 
 Limits of the drain runs:
 
