@@ -32,32 +32,32 @@ csvp_bank-eco,wire_length_um,304481
 csvp_tokenizer-base,bench_chunk_rate_pct,100
 csvp_tokenizer-base,bench_conflict_rate_pct,80
 csvp_tokenizer-base,bench_cycles,6094
-csvp_tokenizer-base,cell_area_um2,3624.37
+csvp_tokenizer-base,cell_area_um2,3611.41
 csvp_tokenizer-base,core_area_um2,9032.31
 csvp_tokenizer-base,die_area_um2,9300.35
 csvp_tokenizer-base,excepted_endpoints,192
 csvp_tokenizer-base,exceptions,8
-csvp_tokenizer-base,hold_slack_ns,0.007986
+csvp_tokenizer-base,hold_slack_ns,0.005656
 csvp_tokenizer-base,max_delays_ns,0.889
 csvp_tokenizer-base,period_ns,0.889
-csvp_tokenizer-base,power_mw,40.4785
-csvp_tokenizer-base,setup_slack_ns,0.016309
+csvp_tokenizer-base,power_mw,40.5288
+csvp_tokenizer-base,setup_slack_ns,0.015499
 csvp_tokenizer-base,synth_cells,16813
 csvp_tokenizer-base,timed_endpoints,22076
-csvp_tokenizer-base,wire_length_um,120076
+csvp_tokenizer-base,wire_length_um,119681
 csvp_tokenizer-eco,bench_chunk_rate_pct,100
 csvp_tokenizer-eco,bench_conflict_rate_pct,80
 csvp_tokenizer-eco,bench_cycles,6094
-csvp_tokenizer-eco,cell_area_um2,3624.37
+csvp_tokenizer-eco,cell_area_um2,3611.41
 csvp_tokenizer-eco,core_area_um2,9032.31
 csvp_tokenizer-eco,die_area_um2,9300.35
 csvp_tokenizer-eco,excepted_endpoints,192
 csvp_tokenizer-eco,exceptions,8
-csvp_tokenizer-eco,hold_slack_ns,0.007986
+csvp_tokenizer-eco,hold_slack_ns,0.005656
 csvp_tokenizer-eco,max_delays_ns,0.889
 csvp_tokenizer-eco,period_ns,0.889
-csvp_tokenizer-eco,power_mw,40.4785
-csvp_tokenizer-eco,setup_slack_ns,0.016309
+csvp_tokenizer-eco,power_mw,40.5288
+csvp_tokenizer-eco,setup_slack_ns,0.015499
 csvp_tokenizer-eco,synth_cells,16813
 csvp_tokenizer-eco,timed_endpoints,22076
-csvp_tokenizer-eco,wire_length_um,120076
+csvp_tokenizer-eco,wire_length_um,119681
