@@ -629,3 +629,33 @@ run stopped before global routing.
      - 0
      - 73.1% of the core
      - 17-release-run.rst
+   * - drain and grid round, release build's first start (at ``0ad6551``)
+     - ``csvp_bank``
+     - clock tree, stopped at the hold repair's buffer limit (RSZ-0060, 6,564 buffers)
+     -
+     -
+     - 3,583 before repair (-97.8 ps)
+     -
+     -
+     -
+     - 18-drain-and-grid.rst
+   * - drain and grid round, trial top (at ``a2115dc``, placed abstracts)
+     - ``csvp``
+     - global route with the single-wire M7 grid; drop check per M7 pitch
+     -
+     -
+     -
+     - 0 (M7 0.17% used)
+     -
+     -
+     - 18-drain-and-grid.rst
+   * - drain and grid round, release build (at ``1362681``)
+     - ``csvp_tokenizer``, base and ECO
+     - routed, SIGNOFF PASS (27 checks each)
+     - +15.5 (sign-off)
+     - 0
+     - 0 (+5.7 ps at SS, +8.6 ps at FF)
+     - 0
+     - 0
+     - 51.3%
+     - 18-drain-and-grid.rst
