@@ -205,3 +205,78 @@ route:
    mutants 30 of 30, control 19 of 20
 
 (1,105 s and 1,156 s). The runs' rows of ``runs/signoff.csv`` are committed.
+
+Bank
+~~~~
+
+The clock tree as in section "Register files' clock" (1,692 hold buffers),
+global routing with no overflow (34.3% of the resources, setup +0.1 ps at
+SS, hold -0.1 ps at FF on one endpoint), and detailed routing from 20,767
+markers to 0 in 12 iterations, in the log and in the router's report. The
+final report before repair: setup -46.6 ps at SS on 226 endpoints, hold
+-5.1 ps at FF on one. The repair passes on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - changed cells, nets routed again
+     - markers, first iteration to last
+     - setup at SS after the pass
+     - hold
+   * - 1
+     - 372 (one slow net split, 20 of 40 loads), 812
+     - 7,069 to 0
+     - -24.2 ps, 9 endpoints
+     - +27.6 ps SS, +12.6 ps FF
+   * - 2
+     - 34, 73
+     - 828 to 0
+     - -20.4 ps, 3 endpoints
+     - +27.5 ps SS, +15.7 ps FF
+   * - 3
+     - 3 (3 resized, 1 pin swap), 6
+     - 389 to 0
+     - -14.8 ps, 1 endpoint
+     - +27.6 ps SS, +16.0 ps FF
+
+Each pass met setup in its own view with its 15 ps margin (the third read
++15.2 ps) and lost it again once routed. The last path is the one of the
+release run: ``g_packer[0].u_packer.first_count[3]`` to the enable of
+``u_pass_gate.u_icg_clone_5`` through 24 cells, 6 of them wire buffers
+and one a hold buffer from the tree's repair (32.2 ps). Its launch clock
+arrives at 485.7 ps, 72 ps after the registers' mean, behind the packer's
+clock gate and three levels of its gated tree, while the pass gate's clone
+is clocked at 339.3 ps, so the path loses 146 ps to the tree. After the
+third pass: utilization 52.2%, SLVT 14.5%, no slew or capacitance
+violation. No pass marker held a violation, so no extra pass ran, and the
+views were written at 09:15 UTC. The bank's sign-off run and the top began
+then.
+
+Top
+~~~
+
+Began at 09:14 UTC on the bank's views of its third pass, at ten threads,
+beside the bank's sign-off run, and was stopped with the session.
+
+What failed or went unchecked
+-----------------------------
+
+- The bank misses setup by 14.8 ps at SS after its three repair passes, on
+  the pass gate's enable, whose launching registers sit 72 ps late behind
+  the packer's gated tree. Each pass met it in its own view and lost it
+  once routed. No fix was written in this round.
+- The bank's sign-off run, the top, the ECO bank, both tops' sign-off runs,
+  the own checks on the routed design and the hand-off did not finish in
+  this round, so the drop check and the floorplan check with the new grid
+  have run on a trial top only (placed, with the last release run's
+  powers), not on a routed one.
+- The register files' aim does not converge in its three sets (best 28.5 ps
+  off in the bank, 35.0 ps in the tokenizer).
+- The scratch script that rebuilt the trial top's grid for each pitch is
+  outside the repository, as are the abstracts and the trial top, which
+  were made by hand in the project's build folder from the release build's
+  placed partitions.
+- CI of commit ``c68939b`` passed in 818 s beside the release build; the
+  first CI of the round, at ``5111a5d``, passed in 1,180 s beside both
+  partitions' detailed routes.

@@ -659,3 +659,13 @@ run stopped before global routing.
      - 0
      - 51.3%
      - 18-drain-and-grid.rst
+   * - drain and grid round, release build (at ``1362681``)
+     - ``csvp_bank``
+     - routed, three repair passes (-46.6, -24.2, -20.4, -14.8 ps)
+     - -14.8 (flow, after the third pass)
+     - -14.8
+     - 0 (+16.0 ps at FF)
+     - 0
+     - 0
+     - 52.2%
+     - 18-drain-and-grid.rst

@@ -11,144 +11,154 @@ column bank, placed four times. Together they hold 20 register-file macros.
 
 <img src="doc/images/csvp_route.png" width="560" alt="The routed top of the release run: tokenizer on the west, the spine, four banks on the east">
 
-The routed top of the release run, drawn by `make image-csvp STAGE=6_final`
-(partitions as blue blocks, the plain channels' placement blockages in
-magenta). The routed tokenizer and bank of the same run are
-`doc/images/csvp_tokenizer_route.png` and `doc/images/csvp_bank_route.png`.
+The routed top of the release run at `e2233fb`, with the M7 grid of before
+this round, drawn by `make image-csvp STAGE=6_final` (partitions as blue
+blocks, the plain channels' placement blockages in magenta). The routed bank
+of that run is `doc/images/csvp_bank_route.png`, and the routed tokenizer of
+this round's build (`1362681`) is `doc/images/csvp_tokenizer_route.png`.
 
 ## Status
 
-The figures below come from the **release run** (run record "Release
-run"), its sign-off runs and own checks from its third start at commit
-`e2233fb`: one `make signoff` from an empty build folder in a clean checkout,
-started at commit `a858ac4` and taken up at `1cd61ff` and `e2233fb`, with
-nothing under `flow/`, `rtl/`, `constraints/` or `eco/` changed between
-them. It built both revisions of every level to GDS, ran the sign-off
-command at every level of both, and ran the project's own checks on both
-builds. Its three starts took 4 h 15 min (stopped by hand in the bank's
-third repair pass), 42 min (ended when the bank's views refused a route
-with markers) and 4 h 40 min (from the bank's fourth pass to the ECO top's drop check),
-9 h 37 min of wall time in all (34,627 s). `make handoff` followed it
-(464 s) and wrote both revisions of every level.
+Three changes since the last complete release run (commit `e2233fb`,
+run record "Release run") alter what is laid out:
+
+- **Drain rule** (commit `0ad6551`). A free drain lane now takes a ready
+  buffer that holds two or more whole blocks before the cyclic order
+  (Interface, section Write groups). Under the plain cyclic order, a write
+  group at 8 bytes a chunk stalled the input: `s_axis_tready` fell with a
+  beat waiting in 351 `in_clk` cycles over 4,000 one-record beats, and the
+  engine took 79.90% of a chunk a cycle with a slow `core_clk`. The bench's
+  cases `drain_ready` and `drain_rate` (commit `705d000`) fail on the old
+  drain and pass in both revisions at 100.00%.
+- **M7 grid of the top** (commits `a2115dc`, `06fd757`, `1362681`). Each
+  M7 strap is one 0.032 um wire on the top's own tracks, a VDD and VSS
+  pair every 0.768 um, so no metal of the top lies on the chip's tracks.
+  The floorplan check now counts power and ground shapes there, and
+  `make check-floorplan-bad-csvp` shows it failing on a strap drawn on a
+  chip track.
+- **Register files' clock** (commit `ef1d085`). The tap of each
+  register-file clock pin is picked by a fitted trunk delay and timed
+  again, since with one fixed estimate the bank's hold repair after the
+  tree ran out of buffers (RSZ-0060).
+
+Every level of both revisions is therefore being built again from a clean
+checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
+moved to `1362681` before the top began (run record "Drain and M7 grid
+round"). The session that ran it stopped before the build ended, where it
+stood as follows:
 
 | level | base revision | ECO revision |
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
-| `csvp_bank` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks, frozen against the base bank |
-| `csvp` | SIGNOFF FAIL on port skew at FF (45.0 ps against 44.45), open on the drop row `csvp:ir` ('tool:') | SIGNOFF FAIL on the same two items, the base top's layout timed with the ECO bank's views (27 checks passed, frozen among them) |
+| `csvp_bank` | routed with 0 markers, three repair passes on the routed database, setup **-14.8 ps** at SS on one endpoint after the last (run record "Drain and M7 grid round"); its sign-off run began at 09:14 UTC | not built (the ECO waits for the base bank's sign-off run) |
+| `csvp` | started at 09:14 UTC on the bank's views and stopped with the session, before routing | not built |
 
-Release 1.0 is **not declared**: the top misses one limit, port skew at
-FF, by 0.55 ps. The register `u_status_queue.entry[2]` is clocked 45.0 ps
-after the mean at FF and 36.9 ps at TT, while the worst port register at
-SS is 25.4 ps off. The port-register aim that the top's repair passes run
-measures each register's offset at the slow corner alone, and this
-register's clock path scales with the corner less than the tree's mean
-does. The fix, a repair stage on the routed top that measures both
-corners, is the next work. Everything else that the top's sign-off run
-checks passes: setup +15.1 ps at SS, hold +9.8 ps at FF, routing with no
-router or DRC marker, LVS, equivalence, the bench, coverage and mutants.
-The project's own drop check passes on that top (VDD 1.80%, VSS 1.49%
-against 2%), where the sign-off command's drop check reads 7.09% because
-it feeds each partition's current into one column at the partition's
-centre (row `csvp:ir`, document "Static drop of the top's grid with the
-partitions' current spread").
+Release 1.0 is **not declared**. The bank and the top of this tree are not
+signed off, and the figures of those two levels in the tables below are
+still the release run's at `e2233fb`, whose bank had the old drain rule
+and whose top had the old M7 grid. They are marked so.
 
 Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Targets and results
 
-Figures are the release run's sign-off runs and own checks, from its
-third start at commit `e2233fb` (run record "Release run"), except where a
-row names another source. "Bench" figures are those of each level's
-sign-off run in that start.
+Each figure names its source. "This build" is the release build of this
+round at `1362681` (run record "Drain and M7 grid round"); "`e2233fb`" is
+the last complete release run (run record "Release run"), from before this
+round's changes, whose bank and top are not those of this tree.
 
 | target | specification | measured |
 |---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS at SS: tokenizer +16.3 ps, bank +9.2 ps (ECO +13.3 ps), top +15.1 ps; flat top +15.40 ps, no failing endpoint |
-| in_clk | 1,000 ps, uncertainty 30 ps | met at every level; worst in_clk path +36.4 ps (tokenizer), +170.1 ps at the top |
-| hold | met | at FF: tokenizer +9.4 ps (+8.0 ps at SS), bank +15.9 ps (ECO +16.0 ps), top +9.8 ps; flat +9.74 ps |
-| port skew | 5% of the period (44.45 ps) | tokenizer 36.0 ps, bank 35.2 ps (ECO 35.0 ps), top 45.0 ps at FF (**missed**; 25.4 ps at SS, 36.9 ps at TT) |
-| clock-pin slew | 60 ps | tokenizer 31.1 ps, bank 55.6 ps, top 27.2 ps |
-| throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100 |
-| write conflicts, base | one stall a conflict | `conflict_rate_pct` 80, as predicted |
-| write conflicts, ECO | a stall only where a buffer would overflow | `conflict_rate_pct` 100, as derived in the Specification (section ECO revision) |
-| ECO size | at most 400 cells added or moved in the bank | 182 added and 14 moved (196); 60 resized, 91 removed, 700 nets rerouted |
-| latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency`) |
-| cells | about 107,000 | 181,483 over all levels at the top's sign-off; top 58,065 at synthesis, 53,650 logic cells routed |
-| utilization | 52% per partition | tokenizer 51.4%, bank 51.9% (ECO 52.0%); top 73.1% of its core, partitions included |
-| SLVT share | at most 32% | tokenizer 6.3%, bank 19.7%, top 7.8% (`make check-floorplan-LEVEL STAGE=6_final`) |
-| die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0, 11,914.9 and 9,300.3 um2 |
-| channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document; the release run's floorplan checks placed the partitions there) |
-| layers | partitions M1-M6, top M1-M7 | partitions M2 to M6; top M2 to M7 with every third M7 track left free |
-| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.82%; top: sign-off 7.09% VDD and 6.43% VSS ('tool:' row), own check with the current spread VDD 1.80%, VSS 1.49% (PASS) |
-| power | | workload at TT: tokenizer 40.48 mW, bank 47.12 mW (ECO 47.14 mW), top 255.31 mW with its five partitions |
-| coverage | 90% of lines and branches | 100% and 100% at every level |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 16 of 20, tokenizer 30 and 19, bank 29 and 18 (ECO 29 and 18) |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS at SS: tokenizer +15.5 ps (this build); bank +9.2 ps (ECO +13.3 ps), top +15.1 ps, flat top +15.40 ps (`e2233fb`) |
+| in_clk | 1,000 ps, uncertainty 30 ps | met at every level (`e2233fb`; the tokenizer again in this build) |
+| hold | met | tokenizer +5.7 ps at SS, +8.6 ps at FF (this build); bank +15.9 ps at FF (ECO +16.0 ps), top +9.8 ps, flat +9.74 ps (`e2233fb`) |
+| port skew | 5% of the period (44.45 ps) | tokenizer 36.5 ps (this build); bank 35.2 ps (ECO 35.0 ps), top 45.0 ps at FF (**missed**; `e2233fb`) |
+| clock-pin slew | 60 ps | tokenizer 33.9 ps (this build); bank 55.6 ps, top 27.2 ps (`e2233fb`) |
+| throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100, and 100.00% in every `drain_rate` window (bench of this tree, both revisions; tokenizer sign-off of this build) |
+| write conflicts, base | one stall a conflict | `conflict_rate_pct` 80, as predicted (same) |
+| write conflicts, ECO | a stall only where a buffer would overflow | `conflict_rate_pct` 100, as derived in the Specification (section ECO revision; bench of this tree) |
+| ECO size | at most 400 cells added or moved in the bank | 182 added and 14 moved (196; `e2233fb`) |
+| latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency`, CI of this tree) |
+| cells | about 107,000 | 181,483 over all levels at the top's sign-off (`e2233fb`) |
+| utilization | 52% per partition | tokenizer 51.3% (this build); bank 51.9% (ECO 52.0%), top 73.1% of its core (`e2233fb`) |
+| SLVT share | at most 32% | tokenizer 6.3%, bank 19.7%, top 7.8% (`e2233fb`) |
+| die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0, 11,914.9 and 9,300.3 um2 (floorplan, unchanged) |
+| channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document) |
+| layers | partitions M1-M6, top M1-M7, every third M7 track to the chip | partitions M2 to M6; top M2 to M7, and since `1362681` no signal wire or power shape on the chip's M7 tracks (floorplan check on a trial top of this round; not yet on a routed top) |
+| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75% (this build); bank 0.82% (`e2233fb`); top: own check on a trial top placed with this round's grid and the `e2233fb` powers, VDD 1.56%, VSS 1.51% (run record "Drain and M7 grid round"); sign-off 7.09% VDD and 6.43% VSS on the `e2233fb` top ('tool:' row) |
+| power | | workload at TT: tokenizer 40.53 mW (this build); bank 47.12 mW (ECO 47.14 mW), top 255.31 mW with its five partitions (`e2233fb`) |
+| coverage | 90% of lines and branches | 100% and 100% at every level (CI of this tree; tokenizer sign-off of this build) |
+| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19 (this build); top 29 and 16, bank 29 and 18 (`e2233fb`) |
 
 ## Open items
 
-- **Port skew of the top at FF**, 45.0 ps against 44.45 ps (release run at `e2233fb`, run record "Release run")
-  (row `csvp:clocks`), and with it the top's record row (`csvp:record`) and
-  the closure of both revisions' tops.
-- **The top's drop at sign-off**, 7.09% VDD and 6.43% VSS (release run at `e2233fb`, run record "Release run"): the
-  command injects each partition's power along one column at its centre
-  (rows `csvp:ir` and `csvp_eco:ir`, 'tool:'); the project's own check
-  stands in and passes (VDD 1.80%, VSS 1.49%, same run).
-- The ECO top keeps the base top's layout, so it carries the same port
-  skew, 45.0 ps at FF (release run at `e2233fb`, run record "Release run") (row `csvp_eco:clocks`); the hand-off of both revisions is written from tops that are not
-  signed off (row `eco-revision`).
-- Router counts: every routed database of the release run (commits
-  `a858ac4` to `e2233fb`) was read in
-  the flow's log and in the router's report, and the two agree on each,
-  except for the bank's first two repair passes, whose log the run's
-  second start overwrote (the second pass's report was empty; run record
-  "Release run"). The ninth round's question, 641 and 249
-  violations in the flow's log where sign-off's routing check found none
-  (run record "Ninth back-end round", repair of commit `8560088`), was
-  not settled: the router's checker run in boxes does not find even
-  markers that the router reported on the same database (1,500 markers
-  on the closure run's first-pass bank at commit `4c7f88e`, run record
-  "Closure run").
-- The repair's fallback after RSZ-0074 (the bank's third and fourth
-  passes took it (release run at `e2233fb`, run record "Release run")) estimates parasitics by placement and then reads the SPEF again,
-  which replaces every net's parasitics, so old nets that the repair had
-  already changed keep their old wires in its view.
-- The pipeline meets the 18-cycle latency with no cycle to spare (18 at
-  most on the workload, `make latency` (release run at `e2233fb`, run record "Release run")), so closure cannot add a
-  repeater stage.
+- **This round's build is not finished** (row `drain-grid-build`). When
+  its session stopped, the tokenizer of both revisions was signed off. The
+  base bank was routed with 0 markers and repaired in three passes on its
+  routed database, but missed setup by 14.8 ps at SS on one endpoint, the
+  pass gate's enable from `g_packer[0].first_count`, whose registers are
+  clocked 72 ps after the mean (run record "Drain and M7 grid round"). The
+  top with the new M7 grid, the ECO bank made again on the new base bank,
+  the sign-off runs of the bank and both tops, the own checks and the
+  hand-off of this tree did not finish. `make signoff` takes the build up
+  from the stages that stand in its build folder, or builds every level in
+  an empty one.
+- **Port skew of the top at FF**, 45.0 ps against 44.45 ps on the
+  `e2233fb` top (row `csvp:clocks`, with the record rows `csvp:record` and
+  `csvp_eco:record`). The port-register aim measures at the slow corner
+  alone. Whether this round's top meets it is not known yet.
+- **The top's drop at sign-off**, 7.09% VDD and 6.43% VSS on the `e2233fb`
+  top: the command injects each partition's power along one column at its
+  centre (rows `csvp:ir` and `csvp_eco:ir`, 'tool:'). The project's own
+  check stands in. On a trial top placed with this round's grid it reads
+  VDD 1.56% and VSS 1.51%, but it has not run on a routed top of this grid.
+- The register files' clock aim (commit `ef1d085`) does not converge in its
+  three sets, because a new tap moves the trunk's wire to every macro. It
+  keeps the best set: 28.5 ps off the mean in the bank and 35.0 ps in the
+  tokenizer of this build.
+- The drain cases judge the rate and the input only, on bank 0 under the
+  reset map. A drain that keeps the rate by another order passes them
+  (Verification document, section Drain rate).
+- Router counts: on every routed database of the `e2233fb` run the flow's
+  log and the router's report agree, except for the bank's first two
+  repair passes, whose log was lost. The ninth round's question, 641 and
+  249 violations in the flow's log where sign-off's routing check found
+  none (run record "Ninth back-end round"), was not settled.
+- The repair's fallback after RSZ-0074 estimates parasitics by placement
+  and then reads the SPEF again, so old nets that the repair had already
+  changed keep their old wires in its view.
+- The pipeline meets the 18-cycle latency with no cycle to spare (`make
+  latency`), so closure cannot add a repeater stage.
 - The spine (125.82 um, the Floorplan document) is sized from the
-  synthesis estimate, and top cells fill 35.8% of it against the planned 30%
-  (`make check-floorplan-csvp STAGE=6_final` (release run at `e2233fb`, run record "Release run")).
-- Surviving mutants of the release run's sign-off at `e2233fb`, each of
-  which changes only timing that the interface does not fix, or nothing at
-  the engine's ports, are argued in the Verification document: top 25, 90,
-  96, 98 and 103; bank 24, 103 and 108; ECO bank 24, 102 and 106 (the
-  ECO's numbering of the base's 103 and 108); tokenizer 96. The bank's
-  own testbench (`tb/csvp_bank_tb.sv`, an extra bench of both revisions,
-  since commit `a4a313f`; the Verification document) kills bank 23, 91, 98
-  and 106 of other draws, but an extra bench does not count at a release,
-  so there they stay argued. The ECO rule's three rarest cases (an urgent
-  buffer whose partial word beats its partner's full word, an urgent
-  buffer blocked by a full column buffer, and a file end waiting on a full
-  file-end queue) are reached by that bench alone.
+  synthesis estimate, and top cells filled 35.8% of it against the planned
+  30% on the `e2233fb` top.
+- Surviving mutants of the `e2233fb` sign-off runs, each of which changes
+  only timing that the interface does not fix, or nothing at the engine's
+  ports, are argued in the Verification document: top 25, 90, 96, 98 and
+  103; bank 24, 103 and 108; ECO bank 24, 102 and 106; tokenizer 96 (this
+  build's tokenizer run caught 30 of 30 and 19 of 20). The bank's own
+  testbench (`tb/csvp_bank_tb.sv`, an extra bench of both revisions) kills
+  bank 23, 91, 98 and 106 of other draws, but an extra bench does not count
+  at a release.
 
 ## Closed
 
 - Specification, interface, floorplan, timing, scan, verification and
-  integration documents (`doc/`); reference model with the ECO rule
-  behind one switch, and generated cases (`model/`, `tests/cases/`).
-- RTL of all three levels, frozen at `80d2901`; the ECO as a patch in
-  `eco/` that make applies to a copy of `rtl/`.
-- The tokenizer and the bank, base and ECO, built from a clean checkout
-  and signed off; the ECO made on the signed-off base bank's routed
-  database in a scripted stage and repaired there, with its sign-off's
-  frozen check against the base bank.
-- The top routed with no violation and repaired in two passes on its
-  routed database, passing every sign-off check but port skew at FF and
-  the drop row.
-- The project's own checks on both builds: scan shift through all 20
-  chains, four-state reset, flat timing, latency, the floorplan checks of
-  the three levels, the ECO size check and the top's drop check.
+  integration documents (`doc/`), with the drain rule, the power-up reset
+  rule and the interface rules of this round; reference model with the ECO
+  rule behind one switch, and generated cases (`model/`, `tests/cases/`).
+- RTL of all three levels, with the drain rule of `0ad6551`; the ECO as a
+  patch in `eco/` that make applies to a copy of `rtl/`.
+- The bench's drain cases, failing on the old drain and passing in both
+  revisions, with the whole bench, coverage and mutants in CI.
+- The top's M7 grid off the chip's tracks, with the floorplan check that
+  counts power shapes there and its failing case.
+- The tokenizer of both revisions built from a clean checkout of this tree
+  and signed off.
+- From the `e2233fb` run, for the design before this round: the bank of
+  both revisions signed off, the ECO made in a scripted stage on the routed
+  base bank, the top routed clean with every sign-off check passing but
+  port skew at FF and the drop row, and the own checks on both builds.
 
 ## Building and testing
 
@@ -167,8 +177,8 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case.
-From a clean checkout of commit `2d505f6` it took 9 minutes 41 seconds of
-wall time on 15 cores.
+From a clean checkout of commit `c68939b` it took 13 minutes 38 seconds of
+wall time on 15 cores, beside a release build's repair pass at six threads.
 
 The release:
 
@@ -207,6 +217,8 @@ check and its failing case, the document "Static drop of the top's grid
 with the partitions' current spread"); `make synth-LEVEL`,
 `make place-LEVEL` and `make check-floorplan-LEVEL` for LEVEL in
 `csvp_bank`, `csvp_tokenizer` and `csvp`; `make check-floorplan-bad`;
+`make check-floorplan-bad-csvp` (the top's check on a strap drawn over a
+chip track, run by `make signoff` on the routed top);
 `make latency`; `make reset-x`; `make scan-shift` and
 `make scan-shift-bad`; `make flat-timing` and `make flat-timing-bad`;
 `make eco-size-csvp_bank FLOW_VARIANT=eco` and `make eco-size-bad`; `make timing-modes-LEVEL`;
