@@ -257,7 +257,7 @@ Top
 ~~~
 
 Began at 09:14 UTC on the bank's views of its third pass, at ten threads,
-beside the bank's sign-off run, and was stopped with the session.
+beside the bank's sign-off run, and was stopped with the build before routing.
 
 What failed or went unchecked
 -----------------------------

@@ -44,14 +44,14 @@ run record "Release run") alter what is laid out:
 Every level of both revisions is therefore being built again from a clean
 checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
 moved to `1362681` before the top began (run record "Drain and M7 grid
-round"). The session that ran it stopped before the build ended, where it
-stood as follows:
+round"). The build was stopped before it ended, at about 09:50 UTC, where
+it stood as follows:
 
 | level | base revision | ECO revision |
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
 | `csvp_bank` | routed with 0 markers, three repair passes on the routed database, setup **-14.8 ps** at SS on one endpoint after the last (run record "Drain and M7 grid round"); its sign-off run began at 09:14 UTC | not built (the ECO waits for the base bank's sign-off run) |
-| `csvp` | started at 09:14 UTC on the bank's views and stopped with the session, before routing | not built |
+| `csvp` | started at 09:14 UTC on the bank's views and stopped before routing | not built |
 
 Release 1.0 is **not declared**. The bank and the top of this tree are not
 signed off, and the figures of those two levels in the tables below are
@@ -93,7 +93,7 @@ round's changes, whose bank and top are not those of this tree.
 ## Open items
 
 - **This round's build is not finished** (row `drain-grid-build`). When
-  its session stopped, the tokenizer of both revisions was signed off. The
+  it was stopped, the tokenizer of both revisions was signed off. The
   base bank was routed with 0 markers and repaired in three passes on its
   routed database, but missed setup by 14.8 ps at SS on one endpoint, the
   pass gate's enable from `g_packer[0].first_count`, whose registers are
