@@ -262,13 +262,13 @@ beside the bank's sign-off run, and was stopped with the build before routing.
 What failed or went unchecked
 -----------------------------
 
-- The bank misses setup by 14.8 ps at SS after its three repair passes, on
+- The bank misses setup by 14.8 ps at SS after its three repair passes (sign-off FAIL on slack alone), on
   the pass gate's enable, whose launching registers sit 72 ps late behind
   the packer's gated tree. Each pass met it in its own view and lost it
   once routed. No fix was written in this round.
-- The bank's sign-off run, the top, the ECO bank, both tops' sign-off runs,
-  the own checks on the routed design and the hand-off did not finish in
-  this round, so the drop check and the floorplan check with the new grid
+- The ECO stage stopped at its start on the new base bank (above). The
+  top, both tops' sign-off runs, the own checks on the routed design and
+  the hand-off did not finish in this round, so the drop check and the floorplan check with the new grid
   have run on a trial top only (placed, with the last release run's
   powers), not on a routed one.
 - The register files' aim does not converge in its three sets (best 28.5 ps
@@ -280,3 +280,33 @@ What failed or went unchecked
 - CI of commit ``c68939b`` passed in 818 s beside the release build; the
   first CI of the round, at ``5111a5d``, passed in 1,180 s beside both
   partitions' detailed routes.
+
+Bank sign-off and ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-csvp_bank`` on the bank of the third pass (three threads,
+1,428 s):
+
+::
+
+   FAIL  slack        35 of 36 items passed, 836 s
+           fail setup/func/SS: -0.014772 ns (at least 0), g_packer[0].u_packer.first_count[3]$_SDFFE_PP0P_/QN to u_pass_gate.u_icg_clone_5/ENA; 1 of 8628 endpoints miss, by 0.01477 ns in all
+   SIGNOFF FAIL csvp_bank-base (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: hold +16.0 ps at FF and +27.6 ps at SS, port skew
+21.0 ps, clock-pin slew 47.4 ps, drop 0.80%, 47.12 mW, utilization 52.20%,
+0 router violations, DRC and LVS clean, bench, gate simulation, coverage
+100% and mutants 29 of 30 and 18 of 20. Its rows of ``runs/signoff.csv``
+are not committed.
+
+The ECO bank's step then stopped after 100 s, at the start of the ECO stage:
+
+::
+
+   RuntimeError: ECO logic: no net for !file_end in the base netlist
+
+``flow/scripts/eco_logic.py`` builds the patch from nets of the base netlist
+that compute each of its terms, found by simulation, and makes only their
+complements itself. The new synthesis of the bank has no net that computes
+the term ``file_end`` or its complement, so the stage must build that term
+from its registers. This was not written in this round.

@@ -50,7 +50,7 @@ it stood as follows:
 | level | base revision | ECO revision |
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
-| `csvp_bank` | routed with 0 markers, three repair passes on the routed database, setup **-14.8 ps** at SS on one endpoint after the last (run record "Drain and M7 grid round"); its sign-off run began at 09:14 UTC | not built (the ECO waits for the base bank's sign-off run) |
+| `csvp_bank` | SIGNOFF FAIL on slack alone: setup **-14.8 ps** at SS on one endpoint after three repair passes (26 checks passed, hold +16.0 ps at FF, port skew 21.0 ps, 47.12 mW; run record "Drain and M7 grid round") | ECO stage failed at its start: no net of the new base netlist computes the term `file_end` or its complement |
 | `csvp` | started at 09:14 UTC on the bank's views and stopped before routing | not built |
 
 Release 1.0 is **not declared**. The bank and the top of this tree are not
@@ -69,10 +69,10 @@ round's changes, whose bank and top are not those of this tree.
 
 | target | specification | measured |
 |---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS at SS: tokenizer +15.5 ps (this build); bank +9.2 ps (ECO +13.3 ps), top +15.1 ps, flat top +15.40 ps (`e2233fb`) |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS at SS: tokenizer +15.5 ps, bank **-14.8 ps** (this build); bank +9.2 ps (ECO +13.3 ps), top +15.1 ps, flat top +15.40 ps (`e2233fb`) |
 | in_clk | 1,000 ps, uncertainty 30 ps | met at every level (`e2233fb`; the tokenizer again in this build) |
-| hold | met | tokenizer +5.7 ps at SS, +8.6 ps at FF (this build); bank +15.9 ps at FF (ECO +16.0 ps), top +9.8 ps, flat +9.74 ps (`e2233fb`) |
-| port skew | 5% of the period (44.45 ps) | tokenizer 36.5 ps (this build); bank 35.2 ps (ECO 35.0 ps), top 45.0 ps at FF (**missed**; `e2233fb`) |
+| hold | met | tokenizer +5.7 ps at SS, +8.6 ps at FF, bank +16.0 ps at FF (this build); bank +15.9 ps at FF (ECO +16.0 ps), top +9.8 ps, flat +9.74 ps (`e2233fb`) |
+| port skew | 5% of the period (44.45 ps) | tokenizer 36.5 ps, bank 21.0 ps (this build); bank 35.2 ps (ECO 35.0 ps), top 45.0 ps at FF (**missed**; `e2233fb`) |
 | clock-pin slew | 60 ps | tokenizer 33.9 ps (this build); bank 55.6 ps, top 27.2 ps (`e2233fb`) |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100, and 100.00% in every `drain_rate` window (bench of this tree, both revisions; tokenizer sign-off of this build) |
 | write conflicts, base | one stall a conflict | `conflict_rate_pct` 80, as predicted (same) |
@@ -80,13 +80,13 @@ round's changes, whose bank and top are not those of this tree.
 | ECO size | at most 400 cells added or moved in the bank | 182 added and 14 moved (196; `e2233fb`) |
 | latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency`, CI of this tree) |
 | cells | about 107,000 | 181,483 over all levels at the top's sign-off (`e2233fb`) |
-| utilization | 52% per partition | tokenizer 51.3% (this build); bank 51.9% (ECO 52.0%), top 73.1% of its core (`e2233fb`) |
+| utilization | 52% per partition | tokenizer 51.3%, bank 52.2% (this build); bank 51.9% (ECO 52.0%), top 73.1% of its core (`e2233fb`) |
 | SLVT share | at most 32% | tokenizer 6.3%, bank 19.7%, top 7.8% (`e2233fb`) |
 | die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0, 11,914.9 and 9,300.3 um2 (floorplan, unchanged) |
 | channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document) |
 | layers | partitions M1-M6, top M1-M7, every third M7 track to the chip | partitions M2 to M6; top M2 to M7, and since `1362681` no signal wire or power shape on the chip's M7 tracks (floorplan check on a trial top of this round; not yet on a routed top) |
-| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75% (this build); bank 0.82% (`e2233fb`); top: own check on a trial top placed with this round's grid and the `e2233fb` powers, VDD 1.56%, VSS 1.51% (run record "Drain and M7 grid round"); sign-off 7.09% VDD and 6.43% VSS on the `e2233fb` top ('tool:' row) |
-| power | | workload at TT: tokenizer 40.53 mW (this build); bank 47.12 mW (ECO 47.14 mW), top 255.31 mW with its five partitions (`e2233fb`) |
+| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.80% (this build); top: own check on a trial top placed with this round's grid and the `e2233fb` powers, VDD 1.56%, VSS 1.51% (run record "Drain and M7 grid round"); sign-off 7.09% VDD and 6.43% VSS on the `e2233fb` top ('tool:' row) |
+| power | | workload at TT: tokenizer 40.53 mW, bank 47.12 mW (this build); bank 47.12 mW (ECO 47.14 mW), top 255.31 mW with its five partitions (`e2233fb`) |
 | coverage | 90% of lines and branches | 100% and 100% at every level (CI of this tree; tokenizer sign-off of this build) |
 | mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19 (this build); top 29 and 16, bank 29 and 18 (`e2233fb`) |
 
@@ -97,10 +97,14 @@ round's changes, whose bank and top are not those of this tree.
   base bank was routed with 0 markers and repaired in three passes on its
   routed database, but missed setup by 14.8 ps at SS on one endpoint, the
   pass gate's enable from `g_packer[0].first_count`, whose registers are
-  clocked 72 ps after the mean (run record "Drain and M7 grid round"). The
-  top with the new M7 grid, the ECO bank made again on the new base bank,
-  the sign-off runs of the bank and both tops, the own checks and the
-  hand-off of this tree did not finish. `make signoff` takes the build up
+  clocked 72 ps after the mean, and its sign-off run failed on that alone
+  (row `csvp_bank:slack`; run record "Drain and M7 grid round"). The ECO
+  stage stopped at its start on the new base bank: `flow/scripts/eco_logic.py`
+  reuses base nets that compute the patch's terms and builds only their
+  complements, and no net of the new netlist computes `file_end` or its
+  complement (row `eco-revision`). The top with the new M7 grid, both tops'
+  sign-off runs, the own checks and the hand-off of this tree did not
+  finish. `make signoff` takes the build up
   from the stages that stand in its build folder, or builds every level in
   an empty one.
 - **Port skew of the top at FF**, 45.0 ps against 44.45 ps on the
