@@ -257,7 +257,21 @@ Top
 ~~~
 
 Began at 09:14 UTC on the bank's views of its third pass, at ten threads,
-beside the bank's sign-off run, and was stopped with the build before routing.
+beside the bank's sign-off run. With the new M7 grid it reached global
+routing in 30 minutes:
+
+::
+
+   Timing after 4_1_cts: slow  setup wns      0.9 ps  tns        0.0 ps  failing endpoints 0
+   Timing after 4_1_cts: fast  hold  wns      9.8 ps  tns        0.0 ps  failing endpoints 0
+   Size after 4_1_cts: cells 71410 (taps included)  cell area 9283.8 um2  macros 56960.0 um2  utilization 72.9%
+   Timing after 5_1_grt: slow  setup wns      0.4 ps  tns        0.0 ps  failing endpoints 0
+   Timing after 5_1_grt: slow  hold  wns     12.9 ps  tns        0.0 ps  failing endpoints 0
+   Timing after 5_1_grt: fast  hold  wns      9.3 ps  tns        0.0 ps  failing endpoints 0
+
+Global routing ended with no overflow on any layer, with M7 at 0.12% of
+its resources (399 of 344,572) beside the grid. The build was stopped at
+09:45 UTC in the top's detailed routing.
 
 What failed or went unchecked
 -----------------------------

@@ -51,7 +51,7 @@ it stood as follows:
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
 | `csvp_bank` | SIGNOFF FAIL on slack alone: setup **-14.8 ps** at SS on one endpoint after three repair passes (26 checks passed, hold +16.0 ps at FF, port skew 21.0 ps, 47.12 mW; run record "Drain and M7 grid round") | ECO stage failed at its start: no net of the new base netlist computes the term `file_end` or its complement |
-| `csvp` | started at 09:14 UTC on the bank's views and stopped before routing | not built |
+| `csvp` | built on the bank's views to global routing with the new M7 grid (no overflow, M7 0.12% used, setup +0.4 ps at SS, hold +9.3 ps at FF) and stopped in detailed routing | not built |
 
 Release 1.0 is **not declared**. The bank and the top of this tree are not
 signed off, and the figures of those two levels in the tables below are
