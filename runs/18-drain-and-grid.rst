@@ -271,7 +271,7 @@ routing in 30 minutes:
 
 Global routing ended with no overflow on any layer, with M7 at 0.12% of
 its resources (399 of 344,572) beside the grid. The build was stopped at
-09:45 UTC in the top's detailed routing.
+09:44 UTC in the top's detailed routing.
 
 What failed or went unchecked
 -----------------------------

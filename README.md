@@ -44,7 +44,7 @@ run record "Release run") alter what is laid out:
 Every level of both revisions is therefore being built again from a clean
 checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
 moved to `1362681` before the top began (run record "Drain and M7 grid
-round"). The build was stopped before it ended, at 09:45 UTC, where
+round"). The build was stopped before it ended, at 09:44 UTC, where
 it stood as follows:
 
 | level | base revision | ECO revision |
