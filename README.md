@@ -29,17 +29,18 @@ run record "Release run") alter what is laid out:
   beat waiting in 351 `in_clk` cycles over 4,000 one-record beats, and the
   engine took 79.90% of a chunk a cycle with a slow `core_clk`. The bench's
   cases `drain_ready` and `drain_rate` (commit `705d000`) fail on the old
-  drain and pass in both revisions at 100.00%.
+  drain and pass in both revisions at 100.00% (run record "Drain and M7
+  grid round").
 - **M7 grid of the top** (commits `a2115dc`, `06fd757`, `1362681`). Each
   M7 strap is one 0.032 um wire on the top's own tracks, a VDD and VSS
   pair every 0.768 um, so no metal of the top lies on the chip's tracks.
   The floorplan check now counts power and ground shapes there, and
   `make check-floorplan-bad-csvp` shows it failing on a strap drawn on a
-  chip track.
+  chip track (same run record).
 - **Register files' clock** (commit `ef1d085`). The tap of each
   register-file clock pin is picked by a fitted trunk delay and timed
   again, since with one fixed estimate the bank's hold repair after the
-  tree ran out of buffers (RSZ-0060).
+  tree ran out of buffers (RSZ-0060; same run record).
 
 Every level of both revisions is therefore being built again from a clean
 checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
@@ -74,20 +75,20 @@ round's changes, whose bank and top are not those of this tree.
 | hold | met | tokenizer +5.7 ps at SS, +8.6 ps at FF, bank +16.0 ps at FF (this build); bank +15.9 ps at FF (ECO +16.0 ps), top +9.8 ps, flat +9.74 ps (`e2233fb`) |
 | port skew | 5% of the period (44.45 ps) | tokenizer 36.5 ps, bank 21.0 ps (this build); bank 35.2 ps (ECO 35.0 ps), top 45.0 ps at FF (**missed**; `e2233fb`) |
 | clock-pin slew | 60 ps | tokenizer 33.9 ps (this build); bank 55.6 ps, top 27.2 ps (`e2233fb`) |
-| throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100, and 100.00% in every `drain_rate` window (bench of this tree, both revisions; tokenizer sign-off of this build) |
-| write conflicts, base | one stall a conflict | `conflict_rate_pct` 80, as predicted (same) |
-| write conflicts, ECO | a stall only where a buffer would overflow | `conflict_rate_pct` 100, as derived in the Specification (section ECO revision; bench of this tree) |
+| throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100, and 100.00% in every `drain_rate` window (bench at `705d000`, both revisions, run record "Drain and M7 grid round"; tokenizer and bank sign-off of this build) |
+| write conflicts, base | one stall a conflict | `conflict_rate_pct` 80, as predicted (same sources) |
+| write conflicts, ECO | a stall only where a buffer would overflow | `conflict_rate_pct` 100, as derived in the Specification (section ECO revision; bench at `705d000`, run record "Drain and M7 grid round") |
 | ECO size | at most 400 cells added or moved in the bank | 182 added and 14 moved (196; `e2233fb`) |
-| latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency`, CI of this tree) |
+| latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency` in the CI of `f64e1b0`) |
 | cells | about 107,000 | 181,483 over all levels at the top's sign-off (`e2233fb`) |
 | utilization | 52% per partition | tokenizer 51.3%, bank 52.2% (this build); bank 51.9% (ECO 52.0%), top 73.1% of its core (`e2233fb`) |
-| SLVT share | at most 32% | tokenizer 6.3%, bank 19.7%, top 7.8% (`e2233fb`) |
-| die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0, 11,914.9 and 9,300.3 um2 (floorplan, unchanged) |
-| channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document) |
+| SLVT share | at most 32% | tokenizer 6.3%, bank 14.5% (this build's final reports); top 7.8% (`e2233fb`) |
+| die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0 um2 (`e2233fb`), 11,914.9 and 9,300.3 um2 (this build's sign-off runs) |
+| channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document; placed so on the `e2233fb` top and on this build's trial top) |
 | layers | partitions M1-M6, top M1-M7, every third M7 track to the chip | partitions M2 to M6; top M2 to M7, and since `1362681` no signal wire or power shape on the chip's M7 tracks (floorplan check on a trial top of this round; not yet on a routed top) |
 | static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.80% (this build); top: own check on a trial top placed with this round's grid and the `e2233fb` powers, VDD 1.56%, VSS 1.51% (run record "Drain and M7 grid round"); sign-off 7.09% VDD and 6.43% VSS on the `e2233fb` top ('tool:' row) |
 | power | | workload at TT: tokenizer 40.53 mW, bank 47.12 mW (this build); bank 47.12 mW (ECO 47.14 mW), top 255.31 mW with its five partitions (`e2233fb`) |
-| coverage | 90% of lines and branches | 100% and 100% at every level (CI of this tree; tokenizer sign-off of this build) |
+| coverage | 90% of lines and branches | 100% and 100% at every level (CI of `f64e1b0`; tokenizer and bank sign-off of this build) |
 | mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19 (this build); top 29 and 16, bank 29 and 18 (`e2233fb`) |
 
 ## Open items
@@ -108,23 +109,25 @@ round's changes, whose bank and top are not those of this tree.
   from the stages that stand in its build folder, or builds every level in
   an empty one.
 - **Port skew of the top at FF**, 45.0 ps against 44.45 ps on the
-  `e2233fb` top (row `csvp:clocks`, with the record rows `csvp:record` and
-  `csvp_eco:record`). The port-register aim measures at the slow corner
+  `e2233fb` top (run record "Release run"; row `csvp:clocks`, with the
+  record rows `csvp:record` and `csvp_eco:record`). The port-register aim measures at the slow corner
   alone. Whether this round's top meets it is not known yet.
 - **The top's drop at sign-off**, 7.09% VDD and 6.43% VSS on the `e2233fb`
-  top: the command injects each partition's power along one column at its
+  top (run record "Release run"): the command injects each partition's power along one column at its
   centre (rows `csvp:ir` and `csvp_eco:ir`, 'tool:'). The project's own
-  check stands in. On a trial top placed with this round's grid it reads
-  VDD 1.56% and VSS 1.51%, but it has not run on a routed top of this grid.
+  check stands in. On a trial top placed with this round's grid at
+  `1362681` it reads VDD 1.56% and VSS 1.51% (run record "Drain and M7
+  grid round"), but it has not run on a routed top of this grid.
 - The register files' clock aim (commit `ef1d085`) does not converge in its
   three sets, because a new tap moves the trunk's wire to every macro. It
   keeps the best set: 28.5 ps off the mean in the bank and 35.0 ps in the
-  tokenizer of this build.
+  tokenizer of the release build at `1362681` (run record "Drain and M7
+  grid round").
 - The drain cases judge the rate and the input only, on bank 0 under the
   reset map. A drain that keeps the rate by another order passes them
-  (Verification document, section Drain rate).
-- Router counts: on every routed database of the `e2233fb` run the flow's
-  log and the router's report agree, except for the bank's first two
+  (Verification document, section Drain rate; cases of `705d000`).
+- Router counts: on every routed database of the `e2233fb` run (run record
+  "Release run") the flow's log and the router's report agree, except for the bank's first two
   repair passes, whose log was lost. The ninth round's question, 641 and
   249 violations in the flow's log where sign-off's routing check found
   none (run record "Ninth back-end round"), was not settled.
@@ -132,15 +135,17 @@ round's changes, whose bank and top are not those of this tree.
   and then reads the SPEF again, so old nets that the repair had already
   changed keep their old wires in its view.
 - The pipeline meets the 18-cycle latency with no cycle to spare (`make
-  latency`), so closure cannot add a repeater stage.
+  latency` in the CI of `f64e1b0`), so closure cannot add a repeater stage.
 - The spine (125.82 um, the Floorplan document) is sized from the
   synthesis estimate, and top cells filled 35.8% of it against the planned
-  30% on the `e2233fb` top.
-- Surviving mutants of the `e2233fb` sign-off runs, each of which changes
+  30% on the `e2233fb` top (run record "Release run").
+- Surviving mutants of the `e2233fb` sign-off runs (run record "Release run"), each of which changes
   only timing that the interface does not fix, or nothing at the engine's
   ports, are argued in the Verification document: top 25, 90, 96, 98 and
-  103; bank 24, 103 and 108; ECO bank 24, 102 and 106; tokenizer 96 (this
-  build's tokenizer run caught 30 of 30 and 19 of 20). The bank's own
+  103; bank 24, 103 and 108; ECO bank 24, 102 and 106; tokenizer 96. The
+  sign-off runs of the release build at `1362681` caught 30 of 30 and 19
+  of 20 in the tokenizer and 29 of 30 and 18 of 20 in the bank (run record
+  "Drain and M7 grid round"). The bank's own
   testbench (`tb/csvp_bank_tb.sv`, an extra bench of both revisions) kills
   bank 23, 91, 98 and 106 of other draws, but an extra bench does not count
   at a release.
