@@ -30,6 +30,9 @@ CELLS = {
     "OA22": ("OA22x2", ["A1", "A2", "B1", "B2"], "Y"),
     "OR3": ("OR3x1", ["A", "B", "C"], "Y"),
     "AOI21": ("AOI21x1", ["A1", "A2", "B"], "Y"),
+    "AND3": ("AND3x1", ["A", "B", "C"], "Y"),
+    "XOR2": ("XOR2x1", ["A", "B"], "Y"),
+    "XNOR2": ("XNOR2x1", ["A", "B"], "Y"),
 }
 PREFIX = "eco_arbiter"
 
@@ -188,16 +191,19 @@ class Builder:
             raise RuntimeError("ECO logic: no register %s" % register)
         return self.patch.flops[register]
 
-    def term(self, key, positive=True):
-        """A net with the base term key (or its complement), reused or inverted"""
+    def term(self, key, positive=True, build=None):
+        """A net with the base term key: reused, the inverse of its
+        complement, or else new gates from build"""
         value = self.t[key] if positive else self.ones ^ self.t[key]
         label = ("%s" if positive else "!%s") % (key,)
 
         def invert():
             other = self.find(self.ones ^ value, "!" + label if positive else label[1:])
-            if other is None:
+            if other is not None:
+                return self.patch.gate("INV", other)
+            if build is None:
                 raise RuntimeError("ECO logic: no net for %s in the base netlist" % label)
-            return self.patch.gate("INV", other)
+            return build()
         return self.get(value, label, invert)
 
     # pass_count > room, over the low four bits, as a chain of majority gates
@@ -408,7 +414,19 @@ def main():
                                builder.literal("g_packer[%d].u_packer.room[4]" % o, False))
         quiet_groups.append(patch.gate("OA22", urgent[m][2], lone[m], urgent[o][2], lone[o]))
         quiet_pairs.append(patch.gate("OR3", urgent[m][2], urgent[o][2], room_high))
-    no_file_end = builder.term("file_end", False)
+    # Synthesis may merge the file end into the hold and leave no net for
+    # it or its complement: it is then built from pass_valid, pass_last and
+    # the file-end queue's full flag
+    def build_queue_full():
+        def index(side, bit):
+            return builder.literal("u_file_end_queue.%s_index[%d]" % (side, bit))
+        return patch.gate("AND3", patch.gate("XNOR2", index("write", 0), index("read", 0)),
+                          patch.gate("XNOR2", index("write", 1), index("read", 1)),
+                          patch.gate("XOR2", index("write", 2), index("read", 2)))
+    no_file_end = builder.term(
+        "file_end", False,
+        lambda: patch.gate("NAND3", builder.literal("pass_valid"), builder.literal("pass_last"),
+                           builder.get(t["queue_full"], "queue_full", build_queue_full)))
     idle = patch.gate("AND2", no_file_end, builder.literal("pass_valid", False))
     groups_quiet = patch.gate("AND4", *quiet_groups)
     pairs_quiet = patch.gate("AND5", *quiet_pairs, no_file_end)
@@ -456,7 +474,30 @@ def main():
             report["cuts"]["toggle_d[%d]" % g] = {"follows": "grant"}
             continue
         m, o = g, g + GROUPS
-        request_m, request_o = builder.term(("request", m)), builder.term(("request", o))
+
+        # A request that synthesis left in no net, either way up, is built
+        # from its packer's registers: a full word wins in its group
+        def full_want(i):
+            packer = "g_packer[%d].u_packer." % i
+            return builder.get(t["full_want", i], "full_want[%d]" % i,
+                               lambda: patch.gate("NOR2", builder.literal(packer + "first_count[3]", False),
+                                                  builder.literal(packer + "blocked")))
+
+        def partial_want(i):
+            packer = "g_packer[%d].u_packer." % i
+            return builder.get(
+                t["partial_want", i], "partial_want[%d]" % i,
+                lambda: patch.gate("AND3", builder.literal(packer + "first_count[3]", False),
+                                   builder.literal(packer + "blocked", False),
+                                   patch.gate("OR3", builder.literal(packer + "first_dirty"),
+                                              builder.literal(packer + "fill[3]"), builder.literal(packer + "fill[4]"))))
+
+        def build_request(i):
+            no_full = builder.get(ones ^ (t["full_want", m] | t["full_want", o]), "!any_full[%d]" % g,
+                                  lambda: patch.gate("NOR2", full_want(m), full_want(o)))
+            return patch.gate("AO21", no_full, partial_want(i), full_want(i))
+        request_m = builder.term(("request", m), True, lambda: build_request(m))
+        request_o = builder.term(("request", o), True, lambda: build_request(o))
         both = builder.get(t["both", g], "both[%d]" % g, lambda: patch.gate("AND2", request_m, request_o))
         not_both = builder.get(ones ^ t["both", g], "!both[%d]" % g,
                                lambda: patch.gate("NAND2", request_m, request_o))
@@ -486,6 +527,71 @@ def main():
                                             "eco": eco, "eco_negative": eco_negative}
         for net, up in cut:
             patch.move_loads(net, eco if up else eco_negative)
+
+    # The other mask bits and the address of each write register. Where
+    # synthesis folded the base rule's exclusive grants into their logic, as
+    # a select built from a member's asks and the round robin, a register's
+    # D no longer follows the new grants; it then reads them directly: mask bit b of a member is set when its word
+    # is full or longer than b bytes, and the second member's address is 64
+    # plus its write pointer.
+    patch.resimulate()
+
+    def count_over(i, b):
+        """first_count of packer i > b, as a value and a net"""
+        bits = ["g_packer[%d].u_packer.first_count[%d]" % (i, bit) for bit in range(4)]
+        value, net = 0, None
+        for bit in range(4):
+            literal_value = patch.register_value(bits[bit])
+            if (b >> bit) & 1:
+                value, net = literal_value & value, (None if net is None else ("AND2", bits[bit], net))
+            else:
+                value, net = literal_value | value, (bits[bit] if net is None else ("OR2", bits[bit], net))
+        return value, net
+
+    def build_tree(tree):
+        if isinstance(tree, str):
+            return builder.literal(tree)
+        kind, register, rest = tree
+        return patch.gate(kind, builder.literal(register), build_tree(rest))
+
+    def word_mask(i, b):
+        value, tree = count_over(i, b)
+        return builder.get(value, "word_mask[%d][%d]" % (i, b), lambda: build_tree(tree))
+
+    eco_grants = {i: patch.values[grant[i][0]] for i in range(BUFFERS)}
+    for g in range(GROUPS):
+        m, o = g, g + GROUPS
+        for b in range(7):
+            register = "g_memory[%d].mask[%d]" % (g, b)
+            name = mask_flops.get(register)
+            if name is None:
+                raise RuntimeError("ECO logic: no register %s" % register)
+            wanted = (eco_grants[m] & count_over(m, b)[0]) | (eco_grants[o] & count_over(o, b)[0])
+            before = netlist.instances[name][1]["D"]
+            if patch.values[before] != wanted:
+                mask = patch.gate("AO22", grant[m][0], word_mask(m, b), grant[o][0], word_mask(o, b))
+                report["cuts"]["mask[%d][%d]" % (g, b)] = {"register": name, "before": before, "eco": mask}
+                netlist.instances[name][1]["D"] = mask
+        for a in range(7):
+            register = "g_memory[%d].address[%d]" % (g, a)
+            name = mask_flops.get(register)
+            if name is None:
+                raise RuntimeError("ECO logic: no register %s" % register)
+            pointer = "g_packer[%d].u_packer.write_pointer[%d]"
+            if a < 6:
+                wanted = (eco_grants[m] & patch.register_value(pointer % (m, a))) | \
+                    (eco_grants[o] & patch.register_value(pointer % (o, a)))
+            else:
+                wanted = eco_grants[o]
+            before = netlist.instances[name][1]["D"]
+            if patch.values[before] != wanted:
+                if a < 6:
+                    address = patch.gate("AO22", grant[m][0], builder.literal(pointer % (m, a)),
+                                         grant[o][0], builder.literal(pointer % (o, a)))
+                else:
+                    address = grant[o][0]
+                report["cuts"]["address[%d][%d]" % (g, a)] = {"register": name, "before": before, "eco": address}
+                netlist.instances[name][1]["D"] = address
 
     removed = patch.remove_dead()
     patch.resimulate()

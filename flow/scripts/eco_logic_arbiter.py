@@ -74,6 +74,7 @@ def terms(value, ones):
     read_index = [value("u_file_end_queue.read_index[%d]" % bit) for bit in range(3)]
     queue_full = (ones ^ (write_index[0] ^ read_index[0])) & (ones ^ (write_index[1] ^ read_index[1])) & \
         (write_index[2] ^ read_index[2])
+    t["queue_full"] = queue_full
     t["file_end"] = pass_valid & value("pass_last") & queue_full
     overflow = 0
     eco_overflow = 0
