@@ -164,6 +164,15 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(HOLD_SLACK_MARGIN) $::env(CSVP_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(CSVP_ECO_SETUP_MARGIN)
+# No pin swaps: a swapped input pin has no node in the net's SPEF, so the
+# repair times it as if no wire reached it. On the drain round's bank one
+# swap on the pass gate's enable path read as 18 ps gained in the second
+# pass and 25 ps in the third, and each pass's route gave back 4 to 6 ps
+# (-24.2, -20.4, then -14.8 ps at sign-off); six swaps on that bank's
+# final database read -14.8 ps as +15.0 ps and left 14 drivers partly
+# unannotated, where sizing alone read +15.0 ps with every driver
+# annotated (probe on the routed database).
+set ::env(SKIP_PIN_SWAP) 1
 repair_design_helper
 
 # Slow nets that repair_design leaves as they are. In the closure run's
