@@ -248,22 +248,24 @@ csvp_split_slow_nets $block
 # In the closure run's third pass on the bank the repair stopped at once on
 # u_pass_gate.enable (RSZ-0074: the incremental global router's route of
 # the net reached one of its four loads), and again after every net had
-# been routed globally afresh. Where that happens, the repair times the
-# nets it changes by their placement from there on, as it does the new
-# nets, and the routed nets keep their SPEF.
-proc csvp_repair_timing {} {
-  if {![catch {repair_timing_helper} message]} {
+# been routed globally afresh; in the drain round's third pass the design
+# repair after the new nets' loads stopped the same way on a 63-pin net.
+# Where a repair stops so, the nets it changes are timed by their placement
+# from there on, as the new nets are, the routed nets keep their SPEF, and
+# the repair runs again.
+proc csvp_repair {helper} {
+  if {![catch {$helper} message]} {
     return
   }
   if {![string match "*RSZ-0074*" $message]} {
     error $message
   }
-  puts "ECO: repair stopped on a net's global route, timing changed nets by placement: $message"
+  puts "ECO: $helper stopped on a net's global route, timing changed nets by placement: $message"
   estimate_parasitics -placement
   csvp_read_final_spef
-  repair_timing_helper
+  $helper
 }
-csvp_repair_timing
+csvp_repair repair_timing_helper
 # The nets that the repair adds are in no SPEF either, and were timed with
 # no wire: in the seventh round's bank it split a 47-load net with a buffer
 # whose 44 loads it saw as pins alone, timed the path through it at
@@ -275,8 +277,8 @@ foreach round {1 2} {
   if {![csvp_load_new_nets $block $names_before [csvp_signal_capacitance]]} {
     break
   }
-  repair_design_helper
-  csvp_repair_timing
+  csvp_repair repair_design_helper
+  csvp_repair repair_timing_helper
 }
 # The loads stand in for wires only until the route is extracted: the SDC
 # that this stage writes, which the final report reads with the SPEF, must
