@@ -2,18 +2,18 @@ name,figure,value
 csvp_bank-base,bench_chunk_rate_pct,100
 csvp_bank-base,bench_conflict_rate_pct,80
 csvp_bank-base,bench_cycles,6094
-csvp_bank-base,cell_area_um2,4838.66
+csvp_bank-base,cell_area_um2,4871.41
 csvp_bank-base,core_area_um2,11595.2
 csvp_bank-base,die_area_um2,11914.9
 csvp_bank-base,excepted_endpoints,0
 csvp_bank-base,exceptions,2
-csvp_bank-base,hold_slack_ns,0.01585
+csvp_bank-base,hold_slack_ns,0.012895
 csvp_bank-base,period_ns,0.889
-csvp_bank-base,power_mw,47.1247
-csvp_bank-base,setup_slack_ns,0.009225
-csvp_bank-base,synth_cells,31574
-csvp_bank-base,timed_endpoints,17544
-csvp_bank-base,wire_length_um,302538
+csvp_bank-base,power_mw,47.1167
+csvp_bank-base,setup_slack_ns,0.012332
+csvp_bank-base,synth_cells,31682
+csvp_bank-base,timed_endpoints,17568
+csvp_bank-base,wire_length_um,294837
 csvp_bank-eco,bench_chunk_rate_pct,100
 csvp_bank-eco,bench_conflict_rate_pct,100
 csvp_bank-eco,bench_cycles,6091
