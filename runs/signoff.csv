@@ -17,18 +17,18 @@ csvp_bank-base,wire_length_um,294837
 csvp_bank-eco,bench_chunk_rate_pct,100
 csvp_bank-eco,bench_conflict_rate_pct,100
 csvp_bank-eco,bench_cycles,6091
-csvp_bank-eco,cell_area_um2,4846.71
+csvp_bank-eco,cell_area_um2,4881
 csvp_bank-eco,core_area_um2,11595.2
 csvp_bank-eco,die_area_um2,11914.9
 csvp_bank-eco,excepted_endpoints,0
 csvp_bank-eco,exceptions,2
-csvp_bank-eco,hold_slack_ns,0.016007
+csvp_bank-eco,hold_slack_ns,0.015979
 csvp_bank-eco,period_ns,0.889
-csvp_bank-eco,power_mw,47.1382
-csvp_bank-eco,setup_slack_ns,0.013336
-csvp_bank-eco,synth_cells,31852
-csvp_bank-eco,timed_endpoints,17544
-csvp_bank-eco,wire_length_um,304481
+csvp_bank-eco,power_mw,47.1385
+csvp_bank-eco,setup_slack_ns,0.014242
+csvp_bank-eco,synth_cells,31851
+csvp_bank-eco,timed_endpoints,17568
+csvp_bank-eco,wire_length_um,297293
 csvp_tokenizer-base,bench_chunk_rate_pct,100
 csvp_tokenizer-base,bench_conflict_rate_pct,80
 csvp_tokenizer-base,bench_cycles,6094
