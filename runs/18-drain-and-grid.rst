@@ -435,7 +435,27 @@ the base bank's final database found no compare failure against it:
 Routed, its final report read setup -29.7 ps at SS on 102 endpoints, hold
 +15.2 ps at FF and 3 slew violations, close to the ninth round's -35.8 ps
 on 110 endpoints at the same point. Its one repair pass with the tree
-frozen (29 changed cells, 71 nets) was routing at 15:10 UTC.
+frozen (29 changed cells, 71 nets, markers to 0) left setup +14.2 ps at
+SS, hold +23.1 ps at SS and +16.0 ps at FF, no slew violation, utilization
+52.3%. The sign-off run of ``make signoff`` (1,646 s, at ``2b3b762``):
+
+::
+
+   SIGNOFF PASS csvp_bank-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+::
+
+   setup   +14.2 ps at SS       hold   +16.0 ps at FF, +23.1 ps at SS
+   clocks  port skew 20.7 ps, clock-pin slew 47.3 ps
+   ir      0.80%                power  47.14 mW     utilization 52.29%
+   routing 0 router violations; drc passed
+   bench   chunk_rate_pct 100, conflict_rate_pct 100; lines and branches 100%
+   mutants 29 of 30, control 18 of 20
+
+``make eco-size-csvp_bank FLOW_VARIANT=eco``, run on the same build outside
+``make signoff`` (whose ECO checks wait for the ECO top): 208 cells added,
+16 moved, 224 against the limit of 400, PASS. The run's rows of
+``runs/signoff.csv`` are committed (commit ``3ea834b``).
 
 Top
 ~~~
@@ -457,15 +477,18 @@ of 344,572). Detailed routing went from 18,142 markers to 0 in 13
 iterations, in the log and in the router's report. The final report before
 repair: setup -1.2 ps at SS on 2 endpoints, hold -5.0 ps at SS on 8 and
 -3.6 ps at FF on 3, 6 slew violations, utilization 72.9%, SLVT 7.8%. The
-first of its two repair passes (334 changed cells, 657 nets) was routing
-at 15:10 UTC.
+first of its two repair passes (334 changed cells, 657 nets) stopped three
+times in detailed routing on pins without access (DRT-1231, scan and data
+pins of registers in ``u_xbar_compact``, ``u_xbar_lookup`` and
+``u_xbar_rank``), took up those pins' nets twice and then
+the 16,607 nets within 2 um of a changed cell, and was routing them at
+16:10 UTC.
 
 What failed or went unchecked
 -----------------------------
 
-- At 15:10 UTC the ECO bank's repair pass, its size check and its sign-off
-  run, the top's two repair passes, both tops' sign-off runs, the own
-  checks on the routed design and the hand-off had not finished, so the
+- At 16:10 UTC the top's two repair passes, both tops' sign-off runs, the
+  own checks on the routed design and the hand-off had not finished, so the
   drop check and the floorplan check with the new grid have run on a trial
   top only (placed, with the last release run's powers), not on a routed
   one.
@@ -473,7 +496,8 @@ What failed or went unchecked
   (section "Restarts" and "Bank" above): the markers of its first two
   passes were rewritten with the digest of ``941bb73`` rather than made
   again, and its sign-off run was repeated with ``make signoff-csvp_bank``
-  after the pending row was removed. The restarts before 10:31 put files'
+  after the pending row was removed. The ECO bank's size check was run
+  with its own target, outside ``make signoff``. The restarts before 10:31 put files'
   dates back after checking their content.
 - The register files' aim does not converge in its three sets (best 28.5 ps
   off in the bank, 35.0 ps in the tokenizer).
@@ -483,7 +507,8 @@ What failed or went unchecked
   the release build's placed partitions; so are the probes on the bank's
   final database (pin swaps) and the ECO stage's run on that bank with the
   compare.
-- CI of commit ``941bb73`` passed in 949 s beside the bank's third pass
+- CI of commit ``75552da`` passed in 916 s beside the top's first repair
+  pass and the ECO bank's; CI of commit ``941bb73`` passed in 949 s beside the bank's third pass
   and both tokenizer sign-off runs; CI of ``c68939b`` passed in 818 s
   beside the release build, and the first CI of the round, at
   ``5111a5d``, in 1,180 s beside both partitions' detailed routes.

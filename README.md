@@ -59,19 +59,20 @@ checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
 moved to `1362681` before the top began, then taken up at `99f884b` and
 `941bb73` from the bank's repair passes (run record "Drain and M7 grid
 round", section "Taken up again at 99f884b"). With the build still
-running at 15:10 UTC, it stood as follows (layout at `941bb73`, the bank's
-sign-off at `dc17f8c`, its rows committed at `2b3b762`):
+running at 16:10 UTC, it stood as follows (layout at `941bb73`, the bank's
+sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; rows committed at
+`2b3b762` and `3ea834b`):
 
 | level | base revision | ECO revision |
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
-| `csvp_bank` | **SIGNOFF PASS**, 27 checks: setup +12.3 ps at SS, hold +12.9 ps at FF, port skew 21.0 ps, 47.12 mW (three repair passes without pin swaps; `make signoff-csvp_bank` run again at `dc17f8c` after the first run failed only on the pending row of the old miss) | ECO stage made on the new base bank (191 cells added, 11 moved; no compare failure against the synthesized ECO netlist), routed at -29.7 ps at SS on 102 endpoints before its repair pass; repair pass and sign-off not finished |
-| `csvp` | routed with the new M7 grid and the new bank's views, 0 router markers; before repair setup -1.2 ps at SS on 2 endpoints, hold -5.0 ps at SS and -3.6 ps at FF; first of two repair passes not finished | not built (the base top's layout with the ECO bank) |
+| `csvp_bank` | **SIGNOFF PASS**, 27 checks: setup +12.3 ps at SS, hold +12.9 ps at FF, port skew 21.0 ps, 47.12 mW (three repair passes without pin swaps; `make signoff-csvp_bank` run again at `dc17f8c` after the first run failed only on the pending row of the old miss) | **SIGNOFF PASS**, 28 checks: setup +14.2 ps at SS, hold +16.0 ps at FF, port skew 20.7 ps, 47.14 mW; the ECO made on the new base bank's routed database, 208 cells added and 16 moved (224 of 400, `make eco-size-csvp_bank`) |
+| `csvp` | routed with the new M7 grid and the new bank's views, 0 router markers; before repair setup -1.2 ps at SS on 2 endpoints, hold -5.0 ps at SS and -3.6 ps at FF; the first of two repair passes was routing again at 16:10 UTC after three stops on pins without access (DRT-1231) | not built (the base top's layout with the ECO bank) |
 
-Release 1.0 is **not declared**. The top of this tree and the ECO bank are
-not signed off, and their figures in the tables below are still the
-release run's at `e2233fb`, whose bank had the old drain rule and whose top
-had the old M7 grid. They are marked so.
+Release 1.0 is **not declared**. The top of this tree is not signed off,
+and its figures in the tables below are still the release run's at
+`e2233fb`, whose top had the old M7 grid and the old bank. They are marked
+so.
 
 Open items stand in `signoff/pending`, each with its figure and cause.
 
@@ -79,45 +80,45 @@ Open items stand in `signoff/pending`, each with its figure and cause.
 
 Each figure names its source. "This build" is the release build of this
 round (run record "Drain and M7 grid round"): the tokenizer laid out at
-`1362681`, the bank repaired at `941bb73` and signed off at `dc17f8c`.
+`1362681`, the bank repaired at `941bb73` and signed off at `dc17f8c`, the
+ECO bank made at `dc17f8c` and signed off at `2b3b762`.
 "`e2233fb`" is the last complete release run (run record "Release run"),
 from before this round's changes, whose bank and top are not those of this
 tree.
 
 | target | specification | measured |
 |---|---|---|
-| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS at SS: tokenizer +15.5 ps, bank +12.3 ps (this build); ECO bank +13.3 ps, top +15.1 ps, flat top +15.40 ps (`e2233fb`) |
+| core_clk | 889 ps at SS, setup uncertainty 27 ps | sign-off WNS at SS: tokenizer +15.5 ps, bank +12.3 ps, ECO bank +14.2 ps (this build); top +15.1 ps, flat top +15.40 ps (`e2233fb`) |
 | in_clk | 1,000 ps, uncertainty 30 ps | met at every level (`e2233fb`; the tokenizer and the bank again in this build) |
-| hold | met | tokenizer +5.7 ps at SS, +8.6 ps at FF, bank +12.9 ps at FF (this build); ECO bank +16.0 ps, top +9.8 ps, flat +9.74 ps (`e2233fb`) |
-| port skew | 5% of the period (44.45 ps) | tokenizer 36.5 ps, bank 21.0 ps (this build); ECO bank 35.0 ps, top 45.0 ps at FF (**missed**; `e2233fb`) |
-| clock-pin slew | 60 ps | tokenizer 33.9 ps, bank 47.2 ps (this build); top 27.2 ps (`e2233fb`) |
+| hold | met | tokenizer +5.7 ps at SS, +8.6 ps at FF, bank +12.9 ps at FF, ECO bank +16.0 ps (this build); top +9.8 ps, flat +9.74 ps (`e2233fb`) |
+| port skew | 5% of the period (44.45 ps) | tokenizer 36.5 ps, bank 21.0 ps, ECO bank 20.7 ps (this build); top 45.0 ps at FF (**missed**; `e2233fb`) |
+| clock-pin slew | 60 ps | tokenizer 33.9 ps, bank 47.2 ps, ECO bank 47.3 ps (this build); top 27.2 ps (`e2233fb`) |
 | throughput | one chunk a cycle within the bank and group limits (goal 99.9%) | `chunk_rate_pct` 100, and 100.00% in every `drain_rate` window (bench at `705d000`, both revisions, run record "Drain and M7 grid round"; tokenizer and bank sign-off of this build) |
 | write conflicts, base | one stall a conflict | `conflict_rate_pct` 80, as predicted (same sources) |
 | write conflicts, ECO | a stall only where a buffer would overflow | `conflict_rate_pct` 100, as derived in the Specification (section ECO revision; bench at `705d000`, run record "Drain and M7 grid round") |
-| ECO size | at most 400 cells added or moved in the bank | 191 added and 11 moved by the ECO stage of this build before its repair pass (its `eco-size` check not yet run); 182 added and 14 moved (196; `e2233fb`) |
+| ECO size | at most 400 cells added or moved in the bank | 208 added and 16 moved (224; `make eco-size-csvp_bank` on this build) |
 | latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency` in the CI of `f64e1b0`) |
 | cells | about 107,000 | 181,483 over all levels at the top's sign-off (`e2233fb`) |
-| utilization | 52% per partition | tokenizer 51.3%, bank 52.2% (this build); ECO bank 52.0%, top 73.1% of its core (`e2233fb`) |
+| utilization | 52% per partition | tokenizer 51.3%, bank 52.2%, ECO bank 52.3% (this build); top 73.1% of its core (`e2233fb`) |
 | SLVT share | at most 32% | tokenizer 6.3%, bank 14.5% (this build's final reports); top 7.8% (`e2233fb`) |
 | die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0 um2 (`e2233fb`), 11,914.9 and 9,300.3 um2 (this build's sign-off runs) |
 | channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document; placed so on the `e2233fb` top and on this build's trial top) |
 | layers | partitions M1-M6, top M1-M7, every third M7 track to the chip | partitions M2 to M6; top M2 to M7, and since `1362681` no signal wire or power shape on the chip's M7 tracks (floorplan check on a trial top of this round; not yet on a routed top) |
-| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.80% (this build); top: own check on a trial top placed with this round's grid and the `e2233fb` powers, VDD 1.56%, VSS 1.51% (run record "Drain and M7 grid round"); sign-off 7.09% VDD and 6.43% VSS on the `e2233fb` top ('tool:' row) |
-| power | | workload at TT: tokenizer 40.53 mW, bank 47.12 mW (this build); ECO bank 47.14 mW, top 255.31 mW with its five partitions (`e2233fb`) |
+| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.80%, ECO bank 0.80% (this build); top: own check on a trial top placed with this round's grid and the `e2233fb` powers, VDD 1.56%, VSS 1.51% (run record "Drain and M7 grid round"); sign-off 7.09% VDD and 6.43% VSS on the `e2233fb` top ('tool:' row) |
+| power | | workload at TT: tokenizer 40.53 mW, bank 47.12 mW, ECO bank 47.14 mW (this build); top 255.31 mW with its five partitions (`e2233fb`) |
 | coverage | 90% of lines and branches | 100% and 100% at every level (CI of `f64e1b0`; tokenizer and bank sign-off of this build) |
-| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 29 and 18 (this build); top 29 and 16 (`e2233fb`) |
+| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 29 and 18, ECO bank 29 and 18 (this build); top 29 and 16 (`e2233fb`) |
 
 ## Open items
 
 - **This round's build is not finished** (row `drain-grid-build`). The
-  tokenizer of both revisions and the base bank are signed off. The ECO
-  bank's repair pass and sign-off, the top's two repair passes and both
-  tops' sign-off runs, the own checks on the routed design (among them the
-  top's drop check and the M7 check on the routed top) and the hand-off of
-  this tree had not finished at 15:10 UTC (row `eco-revision` for the ECO
-  revision; run record "Drain and M7 grid round"). `make signoff` takes
-  the build up from the stages that stand in its build folder, or builds
-  every level in an empty one.
+  tokenizer of both revisions and the bank of both revisions are signed
+  off. The top's two repair passes and both tops' sign-off runs, the own
+  checks on the routed design (among them the top's drop check and the M7
+  check on the routed top) and the hand-off of this tree had not finished
+  at 16:10 UTC (run record "Drain and M7 grid round"). `make signoff`
+  takes the build up from the stages that stand in its build folder, or
+  builds every level in an empty one.
 - The bank's release needed two interventions outside the flow's targets
   (run record "Drain and M7 grid round", section "Taken up again at
   99f884b"): after the design repair's fallback (commit `941bb73`) changed
@@ -181,14 +182,14 @@ tree.
   revisions, with the whole bench, coverage and mutants in CI.
 - The top's M7 grid off the chip's tracks, with the floorplan check that
   counts power shapes there and its failing case.
-- The tokenizer of both revisions and the base bank built from a clean
-  checkout of this tree and signed off; the bank's setup miss of the first
+- The tokenizer and the bank of both revisions built from a clean checkout
+  of this tree and signed off, the ECO made again on the new base bank's
+  routed database within its 400 cells; the bank's setup miss of the first
   passes (-14.8 ps) mended in the repair on the routed database (no pin
   swaps), and the ECO stage able to build the terms that the new netlist
   lacks.
-- From the `e2233fb` run, for the design before this round: the bank of
-  both revisions signed off, the ECO made in a scripted stage on the routed
-  base bank, the top routed clean with every sign-off check passing but
+- From the `e2233fb` run, for the design before this round: the top routed
+  clean with every sign-off check passing but
   port skew at FF and the drop row, and the own checks on both builds.
 
 ## Building and testing
