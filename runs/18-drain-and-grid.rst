@@ -477,17 +477,23 @@ of 344,572). Detailed routing went from 18,142 markers to 0 in 13
 iterations, in the log and in the router's report. The final report before
 repair: setup -1.2 ps at SS on 2 endpoints, hold -5.0 ps at SS on 8 and
 -3.6 ps at FF on 3, 6 slew violations, utilization 72.9%, SLVT 7.8%. The
-first of its two repair passes (334 changed cells, 657 nets) stopped three
-times in detailed routing on pins without access (DRT-1231, scan and data
-pins of registers in ``u_xbar_compact``, ``u_xbar_lookup`` and
-``u_xbar_rank``), took up those pins' nets twice and then
-the 16,607 nets within 2 um of a changed cell, and was routing them at
-16:10 UTC.
+first of its two repair passes (334 changed cells, 657 nets; four port
+registers 30 ps or more off the mean moved to a chain of tree buffers)
+stopped three times in detailed routing on pins without access (DRT-1231,
+scan and data pins of registers in ``u_xbar_compact``, ``u_xbar_lookup``
+and ``u_xbar_rank``), took up those pins' nets twice and then the 16,607
+nets within 2 um of a changed cell, and ended at 16:41 UTC with 1,720
+markers in the log and in the router's report. Its final report: setup
++18.1 ps at SS, hold +12.6 ps at SS and +8.6 ps at FF, no slew or
+capacitance violation, utilization 72.9%, SLVT 7.8%. The second pass (56
+changed cells, 107 nets, four port registers moved again) was routing at
+17:10 UTC; with markers left, up to two more passes follow
+(``RELEASE_ECO_EXTRA_PASSES``).
 
 What failed or went unchecked
 -----------------------------
 
-- At 16:10 UTC the top's two repair passes, both tops' sign-off runs, the
+- At 17:10 UTC the top's second repair pass, both tops' sign-off runs, the
   own checks on the routed design and the hand-off had not finished, so the
   drop check and the floorplan check with the new grid have run on a trial
   top only (placed, with the last release run's powers), not on a routed
@@ -507,8 +513,8 @@ What failed or went unchecked
   the release build's placed partitions; so are the probes on the bank's
   final database (pin swaps) and the ECO stage's run on that bank with the
   compare.
-- CI of commit ``75552da`` passed in 916 s beside the top's first repair
-  pass and the ECO bank's; CI of commit ``941bb73`` passed in 949 s beside the bank's third pass
+- CI of commit ``3bc3d62`` passed in 968 s and CI of ``75552da`` in 916 s,
+  both beside the top's first repair pass; CI of commit ``941bb73`` passed in 949 s beside the bank's third pass
   and both tokenizer sign-off runs; CI of ``c68939b`` passed in 818 s
   beside the release build, and the first CI of the round, at
   ``5111a5d``, in 1,180 s beside both partitions' detailed routes.

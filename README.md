@@ -59,7 +59,7 @@ checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
 moved to `1362681` before the top began, then taken up at `99f884b` and
 `941bb73` from the bank's repair passes (run record "Drain and M7 grid
 round", section "Taken up again at 99f884b"). With the build still
-running at 16:10 UTC, it stood as follows (layout at `941bb73`, the bank's
+running at 17:10 UTC, it stood as follows (layout at `941bb73`, the bank's
 sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; rows committed at
 `2b3b762` and `3ea834b`):
 
@@ -67,7 +67,7 @@ sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; rows committed at
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
 | `csvp_bank` | **SIGNOFF PASS**, 27 checks: setup +12.3 ps at SS, hold +12.9 ps at FF, port skew 21.0 ps, 47.12 mW (three repair passes without pin swaps; `make signoff-csvp_bank` run again at `dc17f8c` after the first run failed only on the pending row of the old miss) | **SIGNOFF PASS**, 28 checks: setup +14.2 ps at SS, hold +16.0 ps at FF, port skew 20.7 ps, 47.14 mW; the ECO made on the new base bank's routed database, 208 cells added and 16 moved (224 of 400, `make eco-size-csvp_bank`) |
-| `csvp` | routed with the new M7 grid and the new bank's views, 0 router markers; before repair setup -1.2 ps at SS on 2 endpoints, hold -5.0 ps at SS and -3.6 ps at FF; the first of two repair passes was routing again at 16:10 UTC after three stops on pins without access (DRT-1231) | not built (the base top's layout with the ECO bank) |
+| `csvp` | routed with the new M7 grid and the new bank's views, 0 router markers; after its first repair pass setup +18.1 ps at SS, hold +12.6 ps at SS and +8.6 ps at FF, but 1,720 router markers left (three stops on pins without access, DRT-1231); the second pass was routing at 17:10 UTC | not built (the base top's layout with the ECO bank) |
 
 Release 1.0 is **not declared**. The top of this tree is not signed off,
 and its figures in the tables below are still the release run's at
@@ -116,7 +116,7 @@ tree.
   off. The top's two repair passes and both tops' sign-off runs, the own
   checks on the routed design (among them the top's drop check and the M7
   check on the routed top) and the hand-off of this tree had not finished
-  at 16:10 UTC (run record "Drain and M7 grid round"). `make signoff`
+  at 17:10 UTC (run record "Drain and M7 grid round"). `make signoff`
   takes the build up from the stages that stand in its build folder, or
   builds every level in an empty one.
 - The bank's release needed two interventions outside the flow's targets
@@ -209,9 +209,9 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case.
-From a clean checkout of commit `941bb73` it took 15 minutes 49 seconds of
-wall time on 15 cores, beside a release build's repair pass at six threads
-and two sign-off runs at three.
+From a clean checkout of commit `3bc3d62` it took 16 minutes 8 seconds of
+wall time on 15 cores, beside a release build's repair pass of the top at
+ten threads.
 
 The release:
 
