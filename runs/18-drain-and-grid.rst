@@ -486,14 +486,16 @@ nets within 2 um of a changed cell, and ended at 16:41 UTC with 1,720
 markers in the log and in the router's report. Its final report: setup
 +18.1 ps at SS, hold +12.6 ps at SS and +8.6 ps at FF, no slew or
 capacitance violation, utilization 72.9%, SLVT 7.8%. The second pass (56
-changed cells, 107 nets, four port registers moved again) was routing at
-17:10 UTC; with markers left, up to two more passes follow
-(``RELEASE_ECO_EXTRA_PASSES``).
+changed cells, 107 nets, four port registers moved again) was stopped in
+its detailed routing at 17:32 UTC (876 markers at its last iteration), and
+the build with it; the pass leaves no marker, so a take-up makes it again
+from the first pass's database, and with markers left up to two more
+passes follow (``RELEASE_ECO_EXTRA_PASSES``).
 
 What failed or went unchecked
 -----------------------------
 
-- At 17:10 UTC the top's second repair pass, both tops' sign-off runs, the
+- When the build was stopped at 17:32 UTC, the top's second repair pass, both tops' sign-off runs, the
   own checks on the routed design and the hand-off had not finished, so the
   drop check and the floorplan check with the new grid have run on a trial
   top only (placed, with the last release run's powers), not on a routed

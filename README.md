@@ -58,8 +58,8 @@ Every level of both revisions is therefore being built again from a clean
 checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
 moved to `1362681` before the top began, then taken up at `99f884b` and
 `941bb73` from the bank's repair passes (run record "Drain and M7 grid
-round", section "Taken up again at 99f884b"). With the build still
-running at 17:10 UTC, it stood as follows (layout at `941bb73`, the bank's
+round", section "Taken up again at 99f884b"). The build was stopped at
+17:32 UTC in the top's second repair pass, where it stood as follows (layout at `941bb73`, the bank's
 sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; rows committed at
 `2b3b762` and `3ea834b`):
 
@@ -67,7 +67,7 @@ sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; rows committed at
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
 | `csvp_bank` | **SIGNOFF PASS**, 27 checks: setup +12.3 ps at SS, hold +12.9 ps at FF, port skew 21.0 ps, 47.12 mW (three repair passes without pin swaps; `make signoff-csvp_bank` run again at `dc17f8c` after the first run failed only on the pending row of the old miss) | **SIGNOFF PASS**, 28 checks: setup +14.2 ps at SS, hold +16.0 ps at FF, port skew 20.7 ps, 47.14 mW; the ECO made on the new base bank's routed database, 208 cells added and 16 moved (224 of 400, `make eco-size-csvp_bank`) |
-| `csvp` | routed with the new M7 grid and the new bank's views, 0 router markers; after its first repair pass setup +18.1 ps at SS, hold +12.6 ps at SS and +8.6 ps at FF, but 1,720 router markers left (three stops on pins without access, DRT-1231); the second pass was routing at 17:10 UTC | not built (the base top's layout with the ECO bank) |
+| `csvp` | routed with the new M7 grid and the new bank's views, 0 router markers; after its first repair pass setup +18.1 ps at SS, hold +12.6 ps at SS and +8.6 ps at FF, but 1,720 router markers left (three stops on pins without access, DRT-1231); the second pass was stopped in its detailed routing at 17:32 UTC | not built (the base top's layout with the ECO bank) |
 
 Release 1.0 is **not declared**. The top of this tree is not signed off,
 and its figures in the tables below are still the release run's at
@@ -115,8 +115,10 @@ tree.
   tokenizer of both revisions and the bank of both revisions are signed
   off. The top's two repair passes and both tops' sign-off runs, the own
   checks on the routed design (among them the top's drop check and the M7
-  check on the routed top) and the hand-off of this tree had not finished
-  at 17:10 UTC (run record "Drain and M7 grid round"). `make signoff`
+  check on the routed top) and the hand-off of this tree had not run when
+  the build was stopped at 17:32 UTC, in the top's second repair pass (run
+  record "Drain and M7 grid round"); that pass starts again from the first
+  pass's database. `make signoff`
   takes the build up from the stages that stand in its build folder, or
   builds every level in an empty one.
 - The bank's release needed two interventions outside the flow's targets
