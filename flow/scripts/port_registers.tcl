@@ -267,7 +267,67 @@ proc csvp_aim_wire_rc {} {
   if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text -> r c]} {
     error "port registers: no resistance and capacitance of $layer in the platform's RC settings"
   }
+  if {[info exists ::csvp_aim_cap_scale]} {
+    set c [expr {$c * $::csvp_aim_cap_scale}]
+  }
   return [list $r $c]
+}
+
+# Scale of the wire capacitance a um, from the chain nets that an earlier
+# pass routed: extracted wire capacitance over the model's for each net
+# with one load, summed. The platform's figure is for a wire between
+# neighbours at the least spacing, and the routed chains carry far less.
+# This round's first top pass built a chain of four BUFx12 from
+# clknet_0_core_clk_regs, timed 3.0 ps before the mean, whose 91 um nets
+# then extracted 6.8 fF against 16.5 fF modelled, so that the routed chain
+# clocked u_port_stage.core_port_open[0] and [1] 49.3 ps before the mean
+# at the slow corner. Rebuilt on that pass's database and timed again, the
+# same chain came to 550.3 ps at the pins unscaled and 496.7 ps scaled by
+# 0.416, against 503.3 ps extracted (run record "Drain and M7 grid round").
+# A session with no routed chain keeps the platform's figure.
+proc csvp_aim_calibrate_cap {} {
+  unset -nocomplain ::csvp_aim_cap_scale
+  lassign [csvp_aim_wire_rc] r c
+  set detour $::env(CSVP_PORT_AIM_DETOUR)
+  set scene [sta::cmd_scene]
+  set modeled 0.0
+  set extracted 0.0
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match csvp_port_aim_net_* [$net getName]] || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver [csvp_driver $net]
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load $iterm
+      }
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$driver eq "" || $load eq "" || $sta_net eq ""} {
+      continue
+    }
+    lassign [csvp_iterm_xy $driver] dx dy
+    lassign [csvp_iterm_xy $load] lx ly
+    set dbu [expr {double([[$net getBlock] getDbUnitsPerMicron])}]
+    set length [expr {$detour * (abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+    # Wire capacitance in F, none where the net has no parasitics
+    set wire [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
+    if {$length < 10.0 || $wire <= 0.0} {
+      continue
+    }
+    set modeled [expr {$modeled + $c * $length}]
+    set extracted [expr {$extracted + $wire}]
+    incr count
+  }
+  if {$count} {
+    set ::csvp_aim_cap_scale [expr {$extracted / $modeled}]
+    puts [format "Port registers: wire capacitance scaled by %.3f from %d routed chain nets (%.1f fF extracted, %.1f fF modelled)" \
+            $::csvp_aim_cap_scale $count $extracted $modeled]
+  } else {
+    puts "Port registers: no routed chain net, wire capacitance as the platform gives it"
+  }
 }
 
 # A point moved out of every hardened block (with a margin of 1.5 um) and
@@ -548,6 +608,7 @@ proc csvp_aim_port_chains {} {
   set step $::env(CSVP_PORT_AIM_STEP)
   set buffer_delay 27
   set tried $::env(CSVP_PORT_AIM_TRIED)
+  csvp_aim_calibrate_cap
   lassign [csvp_aim_wire_rc] r c
   set detour $::env(CSVP_PORT_AIM_DETOUR)
   set block [ord::get_db_block]
