@@ -274,27 +274,58 @@ proc csvp_aim_wire_rc {} {
 }
 
 # Scale of the wire capacitance a um, from the chain nets that an earlier
-# pass routed: extracted wire capacitance over the model's for each net
-# with one load, summed. The platform's figure is for a wire between
-# neighbours at the least spacing, and the routed chains carry far less.
-# This round's first top pass built a chain of four BUFx12 from
-# clknet_0_core_clk_regs, timed 3.0 ps before the mean, whose 91 um nets
-# then extracted 6.8 fF against 16.5 fF modelled, so that the routed chain
-# clocked u_port_stage.core_port_open[0] and [1] 49.3 ps before the mean
-# at the slow corner. Rebuilt on that pass's database and timed again, the
-# same chain came to 550.3 ps at the pins unscaled and 496.7 ps scaled by
-# 0.416, against 503.3 ps extracted (run record "Drain and M7 grid round").
-# A session with no routed chain keeps the platform's figure.
+# pass routed: their wire capacitance in the level's final SPEF over the
+# model's, summed over the nets with one load. The platform's figure is
+# for a wire between neighbours at the least spacing, and the routed chains
+# carry far less. This round's first top pass built a chain of four BUFx12
+# from clknet_0_core_clk_regs, timed 3.0 ps before the mean, whose 91 um
+# nets then extracted 6.8 fF against 16.5 fF modelled, so that the routed
+# chain clocked u_port_stage.core_port_open[0] and [1] 49.3 ps before the
+# mean at the slow corner. Rebuilt on that pass's database and timed again,
+# the same chain came to 550.3 ps at the pins unscaled and 496.7 ps scaled
+# by 0.416, against 503.3 ps extracted (run record "Drain and M7 grid
+# round"). A session with no routed chain keeps the platform's figure.
+# The SPEF is read as text: a repair session that asked the timer for
+# these nets' wire capacitance aborted at its next timing update, on a
+# reference pin of the port budgets (ORD-2018, that round's second top
+# pass), where the same query in a session that had timed first did not.
 proc csvp_aim_calibrate_cap {} {
   unset -nocomplain ::csvp_aim_cap_scale
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  if {![file exists $spef]} {
+    puts "Port registers: no final SPEF, wire capacitance as the platform gives it"
+    return
+  }
+  # Total capacitance of each chain net, in fF
+  set scale 1.0
+  set names [dict create]
+  set totals [dict create]
+  set handle [open $spef]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set scale [expr {$value * [dict get {PF 1e3 FF 1.0} [string toupper $unit]]}]
+    } elseif {[regexp {^(\*\d+)\s+(csvp_port_aim_net_\d+)$} $line -> key name]} {
+      dict set names $key $name
+    } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> key total]} {
+      if {[dict exists $names $key]} {
+        dict set totals [dict get $names $key] [expr {$total * $scale}]
+      } elseif {[string match csvp_port_aim_net_* $key]} {
+        dict set totals $key [expr {$total * $scale}]
+      }
+    }
+  }
+  close $handle
+
   lassign [csvp_aim_wire_rc] r c
   set detour $::env(CSVP_PORT_AIM_DETOUR)
-  set scene [sta::cmd_scene]
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set modeled 0.0
   set extracted 0.0
   set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match csvp_port_aim_net_* [$net getName]] || [llength [$net getITerms]] != 2} {
+  dict for {name wire} $totals {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
       continue
     }
     set driver [csvp_driver $net]
@@ -304,16 +335,12 @@ proc csvp_aim_calibrate_cap {} {
         set load $iterm
       }
     }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$driver eq "" || $load eq "" || $sta_net eq ""} {
+    if {$driver eq "" || $load eq ""} {
       continue
     }
     lassign [csvp_iterm_xy $driver] dx dy
     lassign [csvp_iterm_xy $load] lx ly
-    set dbu [expr {double([[$net getBlock] getDbUnitsPerMicron])}]
     set length [expr {$detour * (abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
-    # Wire capacitance in F, none where the net has no parasitics
-    set wire [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
     if {$length < 10.0 || $wire <= 0.0} {
       continue
     }
