@@ -22,3 +22,7 @@ if {[llength $csvp_unconnected]} {
   set ::env(PWR_NETS_VOLTAGES) ""
   set ::env(GND_NETS_VOLTAGES) ""
 }
+
+# Strap ends past their last V7 cut, before the final database is written
+source $::env(CSVP_ROOT)/flow/scripts/top_strap_ends.tcl
+csvp_extend_strap_ends
