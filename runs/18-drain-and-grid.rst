@@ -606,6 +606,15 @@ them run on to ``y = 208.16 um``. The release run at ``e2233fb`` had wide M7
 straps and no such marker, and the trial top of the grid was not run
 through the deck.
 
+Commit ``a725750`` adds a step to the top's final report, before the final
+database is written (``top_strap_ends.tcl``): each M7 strap whose last V7
+cut lies within 11 nm of an end is drawn on to 11 nm past that cut, along
+its own track. On a copy of this build's routed database it found 8
+straps, a VDD and VSS pair at each of the tokenizer's two edges and the
+banks' two edges, and drew each 2 nm longer at one or both ends; a second
+run found none. It has not run in the flow on this build, and no sign-off
+run has judged it.
+
 The layout checks passed: scan shift (20 chains), flat timing (setup
 +15.29 ps and hold +9.82 ps at the function mode's corners, every mode
 and corner run), latency (18 cycles on the workload and the sparse case),
@@ -627,8 +636,10 @@ What failed or went unchecked
 -----------------------------
 
 - The top fails sign-off on three V7 cuts of its new grid (section "Top
-  sign-off and checks"); the grid is not mended in this round, and the top's
-  figures are not recorded in ``runs/signoff.csv``.
+  sign-off and checks"); the strap-end step that is to mend them has run
+  only on a copy of the routed database, and the top's figures are not
+  recorded in ``runs/signoff.csv``. The deck flagged 3 of the 12 strap ends
+  that share this geometry; why the other 13 pass was not found.
 - The ECO top's sign-off run and its drop check had not ended when the
   figures were committed, and no hand-off of this tree was written.
 - The markers of the top's first pass and of the bank's three passes were

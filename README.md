@@ -121,7 +121,11 @@ with the drop row open).
   outermost cut of the via array there lies 9 nm from the strap's end
   where the deck asks for 11 nm. Every other check of the top's sign-off
   run passes, with the drop row open (run record "Drain and M7 grid
-  round"). The grid must be mended and the top laid out again. Its row of
+  round"). Since commit `a725750` the top's final step draws each M7 strap
+  end on past its last V7 cut (`flow/scripts/top_strap_ends.tcl`, from the
+  final report's pre-step); on a copy of this build's routed database it
+  lengthened 8 straps by 2 nm at both ends. It has not yet run in the flow,
+  and the top has not been signed off with it. Its row of
   `runs/signoff.csv` is not committed (row `csvp:record`).
 - **The ECO top is not judged yet.** It is built from the base top's
   layout with the ECO bank, and its sign-off run and its `make top-ir` had
