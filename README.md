@@ -53,7 +53,6 @@ run record "Release run") alter what is laid out:
   base netlist lacks, either way up, from its registers, and rewires a
   write register whose D does not follow the new grants; on the new bank
   it had stopped at its start (no net computes `file_end`).
-
 - **Port-register chains** (commits `f8792aa`, `28543bf`). On a routed
   database the aim scales its wire capacitance by what the chain nets of
   the last pass extract. With the platform's M5 figure, the first repair
@@ -65,7 +64,7 @@ checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
 moved to `1362681` before the top began, then taken up at `99f884b`,
 `941bb73` and `28543bf` from the stages that stood (run record "Drain and M7
 grid round", sections "Taken up again at 99f884b" and "Taken up again at
-28543bf"). Its results (the top laid out at `28543bf`, signed off at
+28543bf"). Its results (the top laid out at `28543bf`, its sign-off run at
 `f75fe55`; the bank's sign-off at `dc17f8c`, the ECO bank's at `2b3b762`;
 partition rows committed at `2b3b762` and `3ea834b`):
 
