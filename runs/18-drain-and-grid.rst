@@ -613,7 +613,8 @@ its own track. On a copy of this build's routed database it found 8
 straps, a VDD and VSS pair at each of the tokenizer's two edges and the
 banks' two edges, and drew each 2 nm longer at one or both ends; a second
 run found none. It has not run in the flow on this build, and no sign-off
-run has judged it.
+run has judged it: a drc-only sign-off run on that copy was stopped before
+it ended, to land.
 
 The layout checks passed: scan shift (20 chains), flat timing (setup
 +15.29 ps and hold +9.82 ps at the function mode's corners, every mode
@@ -630,7 +631,10 @@ ended. A run started by hand 14 s before the base top's run ended held the
 folder, so the make's run stopped at once (``another run is using``), and
 the make was then stopped so that it would not start the run again. The
 hand run and the top's drop check went on by hand. The ECO top's sign-off
-run had not ended when these figures were committed.
+run passed 25 checks (slack, clocks, routing, LVS and mutants among them),
+with the drop row open, and was stopped in its drc check at 00:13 UTC,
+before it ended, because the strap-end step above replaces the layout that
+it judged. Its ``make top-ir`` was not run.
 
 What failed or went unchecked
 -----------------------------
@@ -640,8 +644,8 @@ What failed or went unchecked
   only on a copy of the routed database, and the top's figures are not
   recorded in ``runs/signoff.csv``. The deck flagged 3 of the 12 strap ends
   that share this geometry; why the other 13 pass was not found.
-- The ECO top's sign-off run and its drop check had not ended when the
-  figures were committed, and no hand-off of this tree was written.
+- The ECO top's sign-off run was stopped in drc before it ended, its drop
+  check was not run, and no hand-off of this tree was written.
 - The markers of the top's first pass and of the bank's three passes were
   rewritten with the digests of ``f8792aa`` and ``28543bf`` outside the
   flow (section "Port-register chains"), and the ECO top's sign-off run and

@@ -72,7 +72,7 @@ partition rows committed at `2b3b762` and `3ea834b`):
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
 | `csvp_bank` | **SIGNOFF PASS**, 27 checks: setup +12.3 ps at SS, hold +12.9 ps at FF, port skew 21.0 ps, 47.12 mW (three repair passes without pin swaps) | **SIGNOFF PASS**, 28 checks: setup +14.2 ps at SS, hold +16.0 ps at FF, port skew 20.7 ps, 47.14 mW; the ECO made on the new base bank's routed database, 208 cells added and 16 moved (224 of 400) |
-| `csvp` | **SIGNOFF FAIL**: 26 checks pass, among them setup +15.3 ps at SS, hold +9.8 ps at FF, port skew 33.8 ps at FF, routing and LVS; **drc fails** on 3 vias of the new M7 grid (V7.M7.EN.1), and the drop row is open ('tool:') | built from the base top's layout with the ECO bank's views; its sign-off run had not ended when these figures were committed |
+| `csvp` | **SIGNOFF FAIL**: 26 checks pass, among them setup +15.3 ps at SS, hold +9.8 ps at FF, port skew 33.8 ps at FF, routing and LVS; **drc fails** on 3 vias of the new M7 grid (V7.M7.EN.1), and the drop row is open ('tool:') | built from the base top's layout with the ECO bank's views; its sign-off run passed 25 checks, among them slack, clocks, routing and LVS, with the drop row open, and was stopped in drc before it ended |
 
 Release 1.0 is **not declared**: the top fails drc, and the ECO top is not
 yet judged.
@@ -127,9 +127,10 @@ with the drop row open).
   and the top has not been signed off with it. Its row of
   `runs/signoff.csv` is not committed (row `csvp:record`).
 - **The ECO top is not judged yet.** It is built from the base top's
-  layout with the ECO bank, and its sign-off run and its `make top-ir` had
-  not ended when this build's figures were committed (rows `csvp_eco:drc`
-  and `csvp_eco:record`). So the ECO revision is not signed off, and no
+  layout with the ECO bank. Its sign-off run passed 25 checks with the drop
+  row open and was stopped in drc before it ended, because the strap-end
+  step replaces the layout that it judged; its `make top-ir` was not run
+  (rows `csvp_eco:drc` and `csvp_eco:record`). So the ECO revision is not signed off, and no
   hand-off of this tree is written.
 - The release build of this round needed steps outside the flow's targets
   (run record "Drain and M7 grid round", sections "Taken up again at
