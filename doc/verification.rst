@@ -401,12 +401,42 @@ alone (run record "Drain and M7 grid round").
 
 Limits of the drain runs:
 
-- Only the rate and the input are judged. The drain's choice itself shows
-  only through them, so a drain that keeps the rate by another order passes.
+- Only the rate and the input are judged. That a buffer with a second whole
+  block goes first shows only through them, so a drain that keeps the rate
+  by another order passes. The cyclic order is checked in the ``conflict``
+  run (section Drain order).
 - Only bank 0 is loaded, under the reset map.
 - The partitions' sign-off runs read the same two runs (their design files
   list the engine's bench runs), so mutants of the drain drawn in the bank's
   run meet them.
+
+Drain order
+-----------
+
+The ``conflict`` run ends with one window in each bank, each after a reset of
+both ports, so that the drain's cyclic order starts where the model's does.
+The bank takes columns 0 to 7 under the conflict run's map, first in a file
+of 20 calm records and then in a file that starts with 94 of the conflict
+run's records. There all eight buffers complete a block at the same meetings every 32
+chunks, so the drain finds up to eight ready blocks at once, none of them
+with a second whole block behind it, and the cyclic order alone decides.
+
+Besides the pairs of one write group (section ECO revision), the case gives
+pairs of blocks in different groups. For each block the model's drain
+chooses, we take the first block of another buffer that it chooses once the
+first block's lane is free again. In the model a lane is busy two cycles a
+beat, so the first block has been read whole by then, and the bench's check
+(all four beats of the first block out before the first beat of the second)
+applies as it stands. Only pairs on which all six drain timings agree are
+kept. In bank 3 under the base revision, for example, the drain takes the
+first blocks of buffers 0 to 7 in turn under every timing. The lane that
+takes buffer 3 is free again once the other lane has taken buffer 4, and then
+takes buffer 5, so buffer 3's block must leave before buffer 5's starts.
+
+The four windows hold 135 pairs in each revision, 86 (base) and 87 (ECO) of
+them between blocks of different groups. They are not exact-cycle windows,
+because the bench takes at most 8 of those in a case and the run's earlier
+parts use 5.
 
 Bank testbench
 --------------
@@ -585,10 +615,9 @@ mismatches). Neither design is kept.
 
 Limits of the bench:
 
-- Only the bank's own ports are checked. The order of blocks across
-  columns is free, and where it matters, in a write group's meetings, the
-  engine's ``eco_order`` case checks it. The bank's testbench checks it at
-  its tie probes alone.
+- Only the bank's own ports are checked. The engine's ``eco_order`` case
+  and the ``conflict`` run's order windows check the order of blocks. The
+  bank's testbench checks it at its tie probes alone.
 - ``bank_stall`` is checked only in the write group windows. Elsewhere the
   engine's exact-cycle windows hold the conflict stalls.
 - Where a buffer is full or the file-end queue holds 4 file ends, the cycle
@@ -648,6 +677,12 @@ These bench checks and stimuli were added for the survivors:
        oldest beat at a different entry each time and covers all 64.
        Neighbouring beats carry 1 and 2 bytes, so a beat that was given
        another's tkeep shows in the data.
+   * - block order across write groups
+     - ``conflict``
+     - In each bank in turn, after a reset, all eight buffers complete a
+       block every 32 chunks. A block must have left whole before the next
+       block that the model's drain chooses once its lane is free starts
+       (section Drain order).
    * - ``bank_idle`` in every cycle
      - ``csvp_bank_tb``, both seeds
      - One bank alone, with lone blocks for both drain lanes and ten
@@ -676,6 +711,16 @@ the ports can differ, but only in timing that the Interface does not fix.
      - location
      - verdict
      - test or reason
+   * - top
+     - 0 (all)
+     - ``rtl/csvp_bank_drain.sv:230``, ``after_last[3]`` of ``u_bank3``'s
+       drain stuck at 0 in the cyclic choice
+     - killed
+     - ``test=conflict,in_period_ns=0.8``: in bank 3's order window the
+       choice after buffer 2 passes over buffer 3 and takes buffer 4, so
+       block 0 of column 4 starts before block 0 of column 2 has left,
+       and the blocks of columns 5 and 7 start before column 3's. The same
+       three orders fail again at block 1 (6 mismatches).
    * - top
      - 7 (all)
      - ``rtl/csvp_bank_write_arbiter.sv:66``, ``conflict`` of

@@ -470,16 +470,21 @@ def drain_jobs(bank):
 
 
 def drain_order(bank, delay=2, phase=0):
-    """Order in which the drain sends the jobs of a finished run. Two lanes take turns
-    to choose, each busy two cycles a beat. A free lane chooses among the ready buffers
-    outside the memory of the other lane's job. Buffers that hold two or more whole
-    blocks go first, and among those it takes the first after the buffer taken last, in
-    cyclic order. Where none holds a second block it takes the first ready buffer in the
-    same order. A job is ready `delay` cycles after its last word is written, and a tail
-    also once its file end heads the queue, which it leaves when every tail is taken. A
-    buffer's blocks of the next file wait for that too. A buffer holds a second whole
-    block when its first job is a ready block and its second job is a block whose last
-    word was written at least `delay` cycles ago."""
+    """Order in which the drain sends the jobs of a finished run."""
+    return [job for _, job in drain_schedule(bank, delay, phase)]
+
+
+def drain_schedule(bank, delay=2, phase=0):
+    """The jobs of a finished run in the drain's order, each with the cycle in which a lane
+    chose it. Two lanes take turns to choose, each busy two cycles a beat. A free lane
+    chooses among the ready buffers outside the memory of the other lane's job. Buffers
+    that hold two or more whole blocks go first, and among those it takes the first
+    after the buffer taken last, in cyclic order. Where none holds a second block it
+    takes the first ready buffer in the same order. A job is ready `delay` cycles after
+    its last word is written, and a tail also once its file end heads the queue, which
+    it leaves when every tail is taken. A buffer's blocks of the next file wait for that
+    too. A buffer holds a second whole block when its first job is a ready block and its
+    second job is a block whose last word was written at least `delay` cycles ago."""
     queues = [[job for job in drain_jobs(bank) if job.buffer == buffer] for buffer in range(bank.buffers)]
     busy = [(0, None), (0, None)]
     last = bank.buffers - 1
@@ -511,7 +516,7 @@ def drain_order(bank, delay=2, phase=0):
                 job = queues[buffer].pop(0)
                 busy[lane] = (cycle + 2 * job.beats, buffer)
                 last = buffer
-                order.append(job)
+                order.append((cycle, job))
                 if job.tail:
                     tails.add(buffer)
                     if len(tails) == bank.buffers:

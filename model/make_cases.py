@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 from csvp_model import (BANKS, CHUNK_BYTES, COLS_PER_BANK, COLUMNS, GROUPS, REVISIONS, Beat,
-                        BankWrites, Config, Engine, bank_passes, drain_order, split_file)
+                        BankWrites, Config, Engine, bank_passes, drain_schedule, split_file)
 
 ROOT = Path(__file__).resolve().parents[1]
 COMMAND = "python3 model/make_cases.py"
@@ -354,6 +354,12 @@ def case_conflict():
         beats, conflicts = chance_conflicts(rng, 4, 45)
         case.expect_cycles(len(beats), 16, *model_stalls(beats, config, bank, conflicts))
         case.send(beats)
+
+    # Block order across write groups, every bank from a reset. These windows are not
+    # timed, because the bench takes at most 8 timed windows a case and 5 are used above.
+    for bank in range(BANKS):
+        next_bank(case)
+        order_window(case, bank, 94, timed=False, across=True)
     return case
 
 
@@ -913,14 +919,16 @@ class GroupRun:
                 return False
         return True
 
-    def orders(self, revision):
-        """Pairs of blocks of the two buffers of a group that are written within a cycle
-        of each other, earlier one first, where every drain timing agrees."""
+    def orders(self, revision, across=False):
+        """Pairs of blocks, earlier one first, on which every drain timing agrees: blocks of
+        the two buffers of a group written within a cycle of each other, and with `across`
+        each block and the first block of another buffer chosen once its lane is free."""
         model = BankWrites(revision)
         model.run(self.passes)
         found = None
         for delay, phase in TIMINGS:
-            order = [job for job in drain_order(model, delay, phase) if not job.tail]
+            schedule = [(cycle, job) for cycle, job in drain_schedule(model, delay, phase) if not job.tail]
+            order = [job for _, job in schedule]
             place = {(job.buffer, job.file, job.block): index for index, job in enumerate(order)}
             pairs = set()
             for job in order:
@@ -929,24 +937,35 @@ class GroupRun:
                     if other.buffer == partner and abs(other.written - job.written) <= 1 \
                             and place[(job.buffer, job.file, job.block)] < place[(other.buffer, other.file, other.block)]:
                         pairs.add(((job.file, job.buffer, job.block), (other.file, other.buffer, other.block)))
+
+            # a block chosen after the lane is free leaves after all four beats of the first
+            if across:
+                for index, (cycle, job) in enumerate(schedule):
+                    free = cycle + 2 * job.beats
+                    later = [other for chosen, other in schedule[index + 1:]
+                             if chosen >= free and other.buffer != job.buffer]
+                    if later:
+                        other = later[0]
+                        pairs.add(((job.file, job.buffer, job.block), (other.file, other.buffer, other.block)))
             found = pairs if found is None else found & pairs
         return found
 
-    def send(self, case):
-        """The chunks, their exact-cycle window and their block orders."""
+    def send(self, case, timed=True, across=False):
+        """The chunks, their exact-cycle window where `timed`, and their block orders."""
         files = sum(len(Engine().run(segment)) for segment in case.segments)
         beats = [self.chunk(self.rng, low, last) for low, last in self.passes]
         assert bank_passes(beats, self.config, self.bank) == self.passes
         columns = self.config.local_buffers(self.bank)
-        # Stalls must fall well inside the window, which is timed at the checker, ahead of the banks.
-        skip = 16
-        for revision in REVISIONS:
-            model = BankWrites(revision)
-            held = [index for index, passed in enumerate(self.passes) if len(model.take(passed)) > 1]
-            assert not held or skip < min(held) and max(held) < len(self.passes) - skip
-        case.expect_cycles(len(beats), skip, *model_stalls(beats, self.config, self.bank))
+        if timed:
+            # Stalls must fall well inside the window, which is timed at the checker, ahead of the banks.
+            skip = 16
+            for revision in REVISIONS:
+                model = BankWrites(revision)
+                held = [index for index, passed in enumerate(self.passes) if len(model.take(passed)) > 1]
+                assert not held or skip < min(held) and max(held) < len(self.passes) - skip
+            case.expect_cycles(len(beats), skip, *model_stalls(beats, self.config, self.bank))
 
-        orders = {revision: self.orders(revision) for revision in REVISIONS}
+        orders = {revision: self.orders(revision, across) for revision in REVISIONS}
         for pair in sorted(orders["base"] | orders["eco"]):
             mask = sum(1 << number for number, revision in enumerate(REVISIONS) if pair in orders[revision])
             (file, buffer, block), (other_file, other, other_block) = pair
@@ -1111,21 +1130,25 @@ def case_eco_file_end():
     return case
 
 
+def order_window(case, bank, chunks, timed=True, across=False):
+    """A file of calm records in `bank`, then `chunks` of the conflict run's records, in
+    which all eight buffers complete their blocks at the same meetings."""
+    config = Config(banks=busy_bank_map(bank))
+    case.config(config)
+    run = GroupRun(case.random, config, bank)
+    run.quiet(20, end=True)
+    for _ in range(chunks):
+        run.add((2,) * COLS_PER_BANK)
+    run.quiet(20, end=True)
+    run.send(case, timed, across)
+
+
 def case_eco_order():
-    """In every bank in turn, a file of calm records, then one of the conflict run's
-    records, in which all eight buffers complete their blocks at the same meetings."""
     case = Case(1504)
     for bank in range(BANKS):
         if bank:
             next_bank(case)
-        config = Config(banks=busy_bank_map(bank))
-        case.config(config)
-        run = GroupRun(case.random, config, bank)
-        run.quiet(20, end=True)
-        for _ in range(254):
-            run.add((2,) * COLS_PER_BANK)
-        run.quiet(20, end=True)
-        run.send(case)
+        order_window(case, bank, 254)
     return case
 
 

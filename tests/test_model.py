@@ -6,7 +6,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from csvp_model import (END_OF_FILE, MISMATCH, OVERFLOW, REJECTED, REVISIONS, BankWrites, Beat,
-                        Config, Staging, bank_passes, column_beats, drain_order, run, split_file)
+                        Config, Staging, bank_passes, column_beats, drain_order, drain_schedule, run,
+                        split_file)
 
 
 def columns(result):
@@ -203,6 +204,19 @@ def test_conflict_run_block_order(revision, first):
     for delay in (1, 2, 3):
         blocks = [job.buffer for job in drain_order(bank, delay) if not job.tail]
         assert blocks == first * 8
+
+
+def test_drain_lane_busy_two_cycles_a_beat():
+    bank = conflict_run("base")
+    for delay in (1, 2, 3):
+        for phase in (0, 1):
+            schedule = drain_schedule(bank, delay, phase)
+            free = [0, 0]
+            for cycle, job in schedule:
+                lane = (cycle + phase) % 2
+                assert cycle >= free[lane]
+                free[lane] = cycle + 2 * job.beats
+            assert [job for _, job in schedule] == drain_order(bank, delay, phase)
 
 
 def test_passes_of_a_bank():
