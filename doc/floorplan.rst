@@ -386,7 +386,11 @@ drop check read VDD 1.56% and VSS 1.51% on this grid, against 1.75% and
 1.49% with the earlier 0.544 um straps, and sparser pairs read worse (VSS
 2.02% every 1.536 um). VSS is worst along the south edge, 7 um from its first
 M8 strap, where the current runs along M7 (run record "Drain and M7 grid
-round"). On M8 and M9 the VDD straps are
+round"). Where a strap has no M6 connection beyond its last M8 strap, at a
+partition's edge, the grid ends it flush with that strap, which leaves the
+outermost V7 cut 9 nm from the end against the 11 nm that the deck asks
+for, so the top's final step draws such an end on to 11 nm past the cut,
+along its own track. On M8 and M9 the VDD straps are
 centred at 5 um plus multiples of 10 um and the VSS straps 5 um beyond them,
 five straps a rail per bump pitch. The straps are 2.0 um wide, the widest that
 the technology allows on M8. The bumps stand in rows 50 um apart, centred on

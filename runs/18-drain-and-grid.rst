@@ -636,22 +636,94 @@ with the drop row open, and was stopped in its drc check at 00:13 UTC,
 before it ended, because the strap-end step above replaces the layout that
 it judged. Its ``make top-ir`` was not run.
 
+Strap ends
+~~~~~~~~~~
+
+At ``4ac973b`` the release's checkout took up ``a725750``. The flow's
+targets leave a final database that is newer than its input standing, so
+the top's final report step and GDS were made again by hand (ORFS
+``do-6_report do-gds`` with the flow's settings) on the third pass's
+``6_1_fill.odb``, and then its views (``make views-csvp``). The pass
+markers stood, since none of the repair's inputs had changed. The step
+drew 8 straps on, each by 2 nm at one or both ends:
+
+::
+
+   Strap ends: VSS M7 at x = 426.880 um drawn from 11.160-203.160 to 11.158-203.162 um
+   Strap ends: VSS M7 at x = 178.048 um drawn from 11.160-203.160 to 11.158-203.162 um
+   Strap ends: VSS M7 at x = 51.328 um drawn from 11.160-208.017 to 11.158-208.017 um
+   Strap ends: 8 M7 straps drawn on past their last V7 cut
+
+Both tops' sign-off runs then ran by hand, side by side, the base top at
+eight threads and the ECO top (built again from the new final files) at
+six, with ``--record`` and without the drc and record rows in
+``signoff/pending``:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3812 s
+   SIGNOFF OPEN csvp-base (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN csvp-eco (not signed off): 28 passed; open: ir; not applicable: lock, antenna, rebuilt, faults, record
+
+The drop row is the command's, as before (5.27% VDD and 5.16% VSS with
+each partition's power at its centre). Every figure of the base top is the
+one of the ``f75fe55`` run, since the step moves no signal wire: setup
++15.3 ps at SS, hold +9.8 ps at FF, port skew 33.8 ps at FF and 24.2 ps at
+SS, clock-pin slew 24.1 ps, 255.15 mW, mutants 28 of 30 and 16 of 20. The
+ECO top has the same slack and skew, 255.24 mW, and 29 of 30 and 16 of 20.
+The picture of the routed top drawn from the new final database is the
+same file as before, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, sign-off run
+     - ``f75fe55``
+     - ``4ac973b``
+   * - drc, V7.M7.EN.1
+     - 3 markers
+     - 0
+   * - base top verdict
+     - FAIL (drc), drop row open
+     - OPEN, drop row alone
+   * - ECO top verdict
+     - stopped in drc, drop row open
+     - OPEN, drop row alone
+
+The layout checks passed again on the new database: scan shift (20 of 20
+chains), flat timing (setup +15.29 ps, hold +9.82 ps), latency (18
+cycles), reset, and the floorplan checks with the M7 rule for special
+nets and its failing case. ``make top-ir`` passed, VDD 1.55% and VSS
+1.51% with the current spread. The ECO checks passed on the ECO top in
+the same way (flat setup +15.55 ps, hold +9.82 ps), with the ECO size at
+208 added and 16 moved (224 of 400), and ``make top-ir FLOW_VARIANT=eco
+PARTITION_VARIANT=eco`` passed at VDD 1.55% and VSS 1.51%, against 5.27%
+and 5.16% with the current lumped.
+
+Survivor 0 of the base top's run (``u_bank3.u_drain.after_last[3]`` stuck
+at 0) is answered by the conflict run's order windows of ``5ea97d7``
+(Verification document, section Drain order). A mutant run of that
+commit's bench catches it in the conflict run with six order mismatches,
+the first being ``file 28: block 0 of column 4 started before block 0 of
+column 2 had left (base revision)``.
+
 What failed or went unchecked
 -----------------------------
 
-- The top fails sign-off on three V7 cuts of its new grid (section "Top
-  sign-off and checks"); the strap-end step that is to mend them has run
-  only on a copy of the routed database, and the top's figures are not
-  recorded in ``runs/signoff.csv``. The deck flagged 3 of the 12 strap ends
-  that share this geometry; why the other 13 pass was not found.
-- The ECO top's sign-off run was stopped in drc before it ended, its drop
-  check was not run, and no hand-off of this tree was written.
+- Both tops end SIGNOFF OPEN on the drop row, which the command cannot
+  judge for a top with hardened partitions; the project's drop check
+  stands in. The deck flagged 3 of the 12 strap ends that the strap-end
+  step drew on; why the others had passed was not found.
 - The markers of the top's first pass and of the bank's three passes were
   rewritten with the digests of ``f8792aa`` and ``28543bf`` outside the
-  flow (section "Port-register chains"), and the ECO top's sign-off run and
-  the drop checks were started by hand.
+  flow (section "Port-register chains"). The top's final step, GDS and
+  views were made again by hand at ``4ac973b``, and both tops' sign-off
+  runs, the layout and ECO checks and the drop checks were run by hand
+  (section "Strap ends").
 - A new mutant survived the top's run, top 0 (``u_bank3.u_drain.after_last[3]``
-  stuck at 0 in the drain's cyclic choice); it needs a better test.
+  stuck at 0 in the drain's cyclic choice). The test that catches it came
+  after the sign-off runs of this build, and was seen to catch it in a
+  mutant run of its own commit's bench.
 - The DRT-1231 stops of the top's repair passes (three in the first, one in
   the second) are not understood. The second pass's 354 markers against the
   tree's non-default rule cost a third pass that sign-off's routing check,

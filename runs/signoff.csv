@@ -1,4 +1,36 @@
 name,figure,value
+csvp-base,bench_chunk_rate_pct,100
+csvp-base,bench_conflict_rate_pct,80
+csvp-base,bench_cycles,6094
+csvp-base,cell_area_um2,9168.53
+csvp-base,core_area_um2,90901.2
+csvp-base,die_area_um2,92773
+csvp-base,excepted_endpoints,24
+csvp-base,exceptions,8
+csvp-base,hold_slack_ns,0.009817
+csvp-base,max_delays_ns,0.889
+csvp-base,period_ns,0.889
+csvp-base,power_mw,255.146
+csvp-base,setup_slack_ns,0.015307
+csvp-base,synth_cells,58065
+csvp-base,timed_endpoints,46344
+csvp-base,wire_length_um,546832
+csvp-eco,bench_chunk_rate_pct,100
+csvp-eco,bench_conflict_rate_pct,100
+csvp-eco,bench_cycles,6091
+csvp-eco,cell_area_um2,9168.53
+csvp-eco,core_area_um2,90901.2
+csvp-eco,die_area_um2,92773
+csvp-eco,excepted_endpoints,24
+csvp-eco,exceptions,8
+csvp-eco,hold_slack_ns,0.009817
+csvp-eco,max_delays_ns,0.889
+csvp-eco,period_ns,0.889
+csvp-eco,power_mw,255.238
+csvp-eco,setup_slack_ns,0.015307
+csvp-eco,synth_cells,58065
+csvp-eco,timed_endpoints,46344
+csvp-eco,wire_length_um,546832
 csvp_bank-base,bench_chunk_rate_pct,100
 csvp_bank-base,bench_conflict_rate_pct,80
 csvp_bank-base,bench_cycles,6094

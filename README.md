@@ -12,7 +12,8 @@ column bank, placed four times. Together they hold 20 register-file macros.
 <img src="doc/images/csvp_route.png" width="560" alt="The routed top of this round's build: tokenizer on the west, the spine, four banks on the east">
 
 The routed top of this round's release build, after its third repair pass
-at `28543bf`, drawn by `make image-csvp STAGE=6_final` (partitions as blue
+at `28543bf` and the final step of `4ac973b`, drawn by `make image-csvp
+STAGE=6_final` (partitions as blue
 blocks, the plain channels' placement blockages in magenta). The routed bank
 and tokenizer of the same build are `doc/images/csvp_bank_route.png` (after
 its third repair pass, at `941bb73`) and `doc/images/csvp_tokenizer_route.png`
@@ -58,24 +59,36 @@ run record "Release run") alter what is laid out:
   the last pass extract. With the platform's M5 figure, the first repair
   pass's chain of four buffers clocked two port registers 49.3 ps before
   the mean at SS, and the second pass had picked the same chain again.
+- **M7 strap ends** (commit `a725750`). The top's final step draws each M7
+  strap on to 11 nm past its last V7 cut. The grid had ended three VSS
+  straps at partition edges flush with an M8 strap, 9 nm past the cut,
+  and the deck's V7.M7.EN.1 flagged them.
+- **Drain order in the bench** (commit `5ea97d7`). The conflict run ends
+  with an order window in each bank, which checks the cyclic order across
+  write groups. The top's mutant 0 of this build's sign-off run
+  (`u_bank3.u_drain.after_last[3]` stuck at 0) fails it.
 
 Every level of both revisions has been built again from a clean
 checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
 moved to `1362681` before the top began, then taken up at `99f884b`,
-`941bb73` and `28543bf` from the stages that stood (run record "Drain and M7
-grid round", sections "Taken up again at 99f884b" and "Taken up again at
-28543bf"). Its results (the top laid out at `28543bf`, its sign-off run at
-`f75fe55`; the bank's sign-off at `dc17f8c`, the ECO bank's at `2b3b762`;
-partition rows committed at `2b3b762` and `3ea834b`):
+`941bb73` and `28543bf` from the stages that stood, and the top's final
+step, views and sign-off run again at `4ac973b` (run record "Drain and M7
+grid round", sections "Taken up again at 99f884b", "Taken up again at
+28543bf" and "Strap ends"). Its results (the top laid out at `28543bf`
+and finished at `4ac973b`, both tops signed off at `4ac973b`; the bank's
+sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; partition rows
+committed at `2b3b762` and `3ea834b`):
 
 | level | base revision | ECO revision |
 |---|---|---|
 | `csvp_tokenizer` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 27 checks (the base tokenizer) |
 | `csvp_bank` | **SIGNOFF PASS**, 27 checks: setup +12.3 ps at SS, hold +12.9 ps at FF, port skew 21.0 ps, 47.12 mW (three repair passes without pin swaps) | **SIGNOFF PASS**, 28 checks: setup +14.2 ps at SS, hold +16.0 ps at FF, port skew 20.7 ps, 47.14 mW; the ECO made on the new base bank's routed database, 208 cells added and 16 moved (224 of 400) |
-| `csvp` | **SIGNOFF FAIL**: 26 checks pass, among them setup +15.3 ps at SS, hold +9.8 ps at FF, port skew 33.8 ps at FF, routing and LVS; **drc fails** on 3 vias of the new M7 grid (V7.M7.EN.1), and the drop row is open ('tool:') | built from the base top's layout with the ECO bank's views; its sign-off run passed 25 checks, among them slack, clocks, routing and LVS, with the drop row open, and was stopped in drc before it ended |
+| `csvp` | **SIGNOFF OPEN**: 27 checks pass, among them setup +15.3 ps at SS, hold +9.8 ps at FF, port skew 33.8 ps at FF, drc, routing and LVS; the drop row alone is open ('tool:'), and the project's drop check stands in and passes (VDD 1.55%, VSS 1.51%) | **SIGNOFF OPEN**: 28 checks pass, with the same slack, skew, drc, routing and LVS as the base top and 255.24 mW; the drop row alone is open ('tool:'), and the project's drop check passes |
 
-Release 1.0 is **not declared**: the top fails drc, and the ECO top is not
-yet judged.
+Neither top reaches SIGNOFF PASS, because the sign-off command's drop
+check cannot judge a top that holds hardened partitions (rows `csvp:ir`
+and `csvp_eco:ir`). Every other sign-off check passes at every level of
+both revisions, and so do the project's own checks on both builds.
 
 Open items stand in `signoff/pending`, each with its figure and cause.
 
@@ -85,8 +98,8 @@ Each figure names its source. "This build" is the release build of this
 round (run record "Drain and M7 grid round"): the tokenizer laid out at
 `1362681`, the bank repaired at `941bb73` and signed off at `dc17f8c`, the
 ECO bank made at `dc17f8c` and signed off at `2b3b762`, the top repaired at
-`28543bf` and run through sign-off at `f75fe55` (SIGNOFF FAIL on drc alone,
-with the drop row open).
+`28543bf`, finished at `4ac973b` and signed off there with the ECO top
+(both SIGNOFF OPEN on the drop row alone).
 
 | target | specification | measured |
 |---|---|---|
@@ -100,7 +113,7 @@ with the drop row open).
 | write conflicts, ECO | a stall only where a buffer would overflow | `conflict_rate_pct` 100, as derived in the Specification (section ECO revision; bench at `705d000`, run record "Drain and M7 grid round") |
 | ECO size | at most 400 cells added or moved in the bank | 208 added and 16 moved (224; `make eco-size-csvp_bank` on this build) |
 | latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency` in the CI of `f64e1b0`) |
-| cells | about 107,000 | 181,239 over all levels at the top's sign-off (this build) |
+| cells | about 107,000 | 181,239 over all levels at the top's sign-off, 181,479 at the ECO top's (this build) |
 | utilization | 52% per partition | tokenizer 51.3%, bank 52.2%, ECO bank 52.3%, top 73.0% of its core (this build) |
 | SLVT share | at most 32% | tokenizer 6.3%, bank 14.5%, top 7.8% (this build's final reports) |
 | die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0, 11,914.9 and 9,300.3 um2 (this build's sign-off runs) |
@@ -109,29 +122,10 @@ with the drop row open).
 | static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.80%, ECO bank 0.80%; top by the own check (`make top-ir`, current spread over each partition's vias) VDD 1.55% and VSS 1.51%, which with the current lumped at each partition's centre gives sign-off's 5.27% VDD and 5.16% VSS (this build; 'tool:' row) |
 | power | | workload at TT: tokenizer 40.53 mW, bank 47.12 mW, ECO bank 47.14 mW, top 255.15 mW with its five partitions (this build) |
 | coverage | 90% of lines and branches | 100% and 100% at every level (CI of `f64e1b0`; sign-off runs of this build) |
-| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 29 and 18, ECO bank 29 and 18, top 28 and 16 (this build) |
+| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 29 and 18, ECO bank 29 and 18, top 28 and 16, ECO top 29 and 16 (this build) |
 
 ## Open items
 
-- **The top fails drc at sign-off** (row `csvp:drc`, and `csvp_eco:drc`
-  for the ECO top, which keeps its grid): 3 markers of V7.M7.EN.1, at
-  (51.34, 11.19), (178.06, 203.13) and (426.90, 203.13) um. At each, a VSS
-  M7 strap of the new grid ends at the edge of an M8 VSS strap, and the
-  outermost cut of the via array there lies 9 nm from the strap's end
-  where the deck asks for 11 nm. Every other check of the top's sign-off
-  run passes, with the drop row open (run record "Drain and M7 grid
-  round"). Since commit `a725750` the top's final step draws each M7 strap
-  end on past its last V7 cut (`flow/scripts/top_strap_ends.tcl`, from the
-  final report's pre-step); on a copy of this build's routed database it
-  lengthened 8 straps by 2 nm at both ends. It has not yet run in the flow,
-  and the top has not been signed off with it. Its row of
-  `runs/signoff.csv` is not committed (row `csvp:record`).
-- **The ECO top is not judged yet.** It is built from the base top's
-  layout with the ECO bank. Its sign-off run passed 25 checks with the drop
-  row open and was stopped in drc before it ended, because the strap-end
-  step replaces the layout that it judged; its `make top-ir` was not run
-  (rows `csvp_eco:drc` and `csvp_eco:record`). So the ECO revision is not signed off, and no
-  hand-off of this tree is written.
 - The release build of this round needed steps outside the flow's targets
   (run record "Drain and M7 grid round", sections "Taken up again at
   99f884b" and "Taken up again at 28543bf"). The markers of repair passes
@@ -141,9 +135,12 @@ with the drop row open).
   `f8792aa` and `28543bf`, because in each case the change does not act in
   those passes. The bank's sign-off run was repeated with `make
   signoff-csvp_bank` after the pending row of the old miss was removed.
-  The ECO top's sign-off run and the drop checks were started by hand
-  after the base top's sign-off run, beside it. A build from an empty
-  folder makes every pass with the current scripts.
+  The top's final step, GDS and views were made again by hand on the
+  third pass's database at `4ac973b` (the flow's targets leave a final
+  database that is newer than its input standing), and both tops' sign-off
+  runs, the layout and ECO checks and the drop checks were run by hand,
+  the two sign-off runs side by side. A build from an empty folder makes
+  every pass and step with the current scripts.
 - **The top's drop at sign-off**, 5.27% VDD and 5.16% VSS: the command
   injects each partition's power along one column at its centre (rows
   `csvp:ir` and `csvp_eco:ir`, 'tool:'). The project's own check stands
@@ -164,8 +161,10 @@ with the drop row open).
   tokenizer of the release build at `1362681` (run record "Drain and M7
   grid round").
 - The drain cases judge the rate and the input only, on bank 0 under the
-  reset map. A drain that keeps the rate by another order passes them
-  (Verification document, section Drain rate; cases of `705d000`).
+  reset map. The conflict run's order windows check the cyclic order, but
+  their blocks never pile up, so that a buffer with a second whole block
+  goes first is still seen only through the rate (Verification document,
+  sections Drain rate and Drain order).
 - Router counts: on every routed database of the `e2233fb` run (run record
   "Release run") the flow's log and the router's report agree, except for the bank's first two
   repair passes, whose log was lost. The ninth round's question, 641 and
@@ -188,9 +187,10 @@ with the drop row open).
   "Drain and M7 grid round"), and the top's run of this build 28 of 30 and
   16 of 20, with top 25, 90, 96, 98 and 103 surviving again and a new
   survivor, top 0: `u_bank3.u_drain.after_last[3]` stuck at 0 in the drain's
-  cyclic choice, which moves the drain's order among ready buffers without
-  a fault that the bench sees (see the drain cases above). It needs a
-  better test and is not argued. The bank's own
+  cyclic choice. The conflict run's order windows (commit `5ea97d7`) fail on
+  it with six order mismatches in bank 3 (Verification document, section
+  Drain order), in a mutant run of that commit's bench. The ECO top's run
+  caught 29 of 30 and 16 of 20. The bank's own
   testbench (`tb/csvp_bank_tb.sv`, an extra bench of both revisions) kills
   bank 23, 91, 98 and 106 of other draws, but an extra bench does not count
   at a release.
@@ -207,7 +207,11 @@ with the drop row open).
   revisions, with the whole bench, coverage and mutants in CI.
 - The top's M7 grid off the chip's tracks, with the floorplan check that
   counts power shapes there and its failing case, both run on this build's
-  routed top.
+  routed top, and drc clean at both tops' sign-off with the strap ends of
+  `a725750`.
+- Both tops of this build through sign-off with every check passing but
+  the drop row ('tool:'), and the hand-off of both revisions written from
+  this build (`make handoff`).
 - The top's port skew: 33.8 ps at FF and 24.2 ps at SS against 44.45 ps at
   this build's sign-off, with the chain aim's wire scaled from routed chain
   nets (`f8792aa`, `28543bf`).
@@ -238,9 +242,9 @@ It runs the model's tests, the function checks of sign-off at every level
 the floorplan check (and the same check failing on a deliberately broken
 bank), the early constraint check of every level, the latency script, the
 four-state reset run and the scan shift check on its failing case.
-From a clean checkout of commit `3bc3d62` it took 16 minutes 8 seconds of
-wall time on 15 cores, beside a release build's repair pass of the top at
-ten threads.
+From a clean checkout of commit `5ea97d7` it took 19 minutes 30 seconds of
+wall time on 15 cores, beside both tops' sign-off runs (eight and six
+threads).
 
 The release:
 
