@@ -294,6 +294,13 @@ every level (`KEEP='4_1_cts 4_cts 5_1_grt'` keeps stages as they stand;
 `FLOW_VARIANT=eco` selects the ECO revision). Results go under
 `build/LEVEL/base/` and `build/LEVEL/eco/`.
 
+One script stays in the tree outside the build and CI:
+`flow/scripts/top_rename_delay_nets.tcl` renamed the top's delay-chain nets
+in place on the routed top of commit `528da63` (run record "Third back-end
+round"), where the chains' buffers and nets shared names. Since that commit
+`flow/scripts/top_cts_post.tcl` gives the nets their own names, so no
+build calls the script.
+
 ## Hand-off
 
 `make handoff` writes both revisions, base and ECO, of every level into
