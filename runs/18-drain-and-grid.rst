@@ -698,7 +698,8 @@ nets and its failing case. ``make top-ir`` passed, VDD 1.55% and VSS
 the same way (flat setup +15.55 ps, hold +9.82 ps), with the ECO size at
 208 added and 16 moved (224 of 400), and ``make top-ir FLOW_VARIANT=eco
 PARTITION_VARIANT=eco`` passed at VDD 1.55% and VSS 1.51%, against 5.27%
-and 5.16% with the current lumped.
+and 5.16% with the current lumped. ``make handoff`` then wrote both
+revisions of every level from this build in 899 s.
 
 Survivor 0 of the base top's run (``u_bank3.u_drain.after_last[3]`` stuck
 at 0) is answered by the conflict run's order windows of ``5ea97d7``
