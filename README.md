@@ -112,15 +112,15 @@ ECO bank made at `dc17f8c` and signed off at `2b3b762`, the top repaired at
 | write conflicts, base | one stall a conflict | `conflict_rate_pct` 80, as predicted (same sources) |
 | write conflicts, ECO | a stall only where a buffer would overflow | `conflict_rate_pct` 100, as derived in the Specification (section ECO revision; bench at `705d000`, run record "Drain and M7 grid round") |
 | ECO size | at most 400 cells added or moved in the bank | 208 added and 16 moved (224; `make eco-size-csvp_bank` on this build) |
-| latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency` in the CI of `f64e1b0`) |
+| latency | at most 18 core cycles | 18 at most on the workload and the sparse case (`make latency` in this build's layout and ECO checks) |
 | cells | about 107,000 | 181,239 over all levels at the top's sign-off, 181,479 at the ECO top's (this build) |
 | utilization | 52% per partition | tokenizer 51.3%, bank 52.2%, ECO bank 52.3%, top 73.0% of its core (this build) |
 | SLVT share | at most 32% | tokenizer 6.3%, bank 14.5%, top 7.8% (this build's final reports) |
 | die area | top 92,774 um2, bank 11,915 um2, tokenizer 9,301 um2 | 92,773.0, 11,914.9 and 9,300.3 um2 (this build's sign-off runs) |
 | channels | at most 12 um | 6.048 um at the west edge, 6.426 um at the east edge, 6.21 um between banks and across the tokenizer's north end (the Floorplan document; placed so on this build's top, floorplan check on the routed top) |
 | layers | partitions M1-M6, top M1-M7, every third M7 track to the chip | partitions M2 to M6; top M2 to M7, with no signal wire or power shape on the chip's M7 tracks (floorplan check on this build's routed top, and its failing case) |
-| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.80%, ECO bank 0.80%; top by the own check (`make top-ir`, current spread over each partition's vias) VDD 1.55% and VSS 1.51%, which with the current lumped at each partition's centre gives sign-off's 5.27% VDD and 5.16% VSS (this build; 'tool:' row) |
-| power | | workload at TT: tokenizer 40.53 mW, bank 47.12 mW, ECO bank 47.14 mW, top 255.15 mW with its five partitions (this build) |
+| static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.80%, ECO bank 0.80%; top by the own check (`make top-ir`, current spread over each partition's vias) VDD 1.55% and VSS 1.51%, which with the current lumped at each partition's centre gives sign-off's 5.27% VDD and 5.16% VSS, the ECO top within 0.01 point of both (this build; 'tool:' rows) |
+| power | | workload at TT: tokenizer 40.53 mW, bank 47.12 mW, ECO bank 47.14 mW, top 255.15 mW and ECO top 255.24 mW with their five partitions (this build) |
 | coverage | 90% of lines and branches | 100% and 100% at every level (CI of `f64e1b0`; sign-off runs of this build) |
 | mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 29 and 18, ECO bank 29 and 18, top 28 and 16, ECO top 29 and 16 (this build) |
 
