@@ -63,10 +63,6 @@ run record "Release run") alter what is laid out:
   strap on to 11 nm past its last V7 cut. The grid had ended three VSS
   straps at partition edges flush with an M8 strap, 9 nm past the cut,
   and the deck's V7.M7.EN.1 flagged them.
-- **Drain order in the bench** (commit `5ea97d7`). The conflict run ends
-  with an order window in each bank, which checks the cyclic order across
-  write groups. The top's mutant 0 of this build's sign-off run
-  (`u_bank3.u_drain.after_last[3]` stuck at 0) fails it.
 
 Every level of both revisions has been built again from a clean
 checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
@@ -75,7 +71,7 @@ moved to `1362681` before the top began, then taken up at `99f884b`,
 step, views and sign-off run again at `4ac973b` (run record "Drain and M7
 grid round", sections "Taken up again at 99f884b", "Taken up again at
 28543bf" and "Strap ends"). Its results (the top laid out at `28543bf`
-and finished at `4ac973b`, both tops signed off at `4ac973b`; the bank's
+and finished at `4ac973b`, both tops' sign-off runs at `4ac973b`; the bank's
 sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; partition rows
 committed at `2b3b762` and `3ea834b`):
 
@@ -90,6 +86,11 @@ check cannot judge a top that holds hardened partitions (rows `csvp:ir`
 and `csvp_eco:ir`). Every other sign-off check passes at every level of
 both revisions, and so do the project's own checks on both builds.
 
+The bench has since gained order windows at the end of the conflict run
+(commit `5ea97d7`), which check the drain's cyclic order across write
+groups in every bank. The top's mutant 0 of this build's sign-off run
+(`u_bank3.u_drain.after_last[3]` stuck at 0) fails them.
+
 Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Targets and results
@@ -98,8 +99,8 @@ Each figure names its source. "This build" is the release build of this
 round (run record "Drain and M7 grid round"): the tokenizer laid out at
 `1362681`, the bank repaired at `941bb73` and signed off at `dc17f8c`, the
 ECO bank made at `dc17f8c` and signed off at `2b3b762`, the top repaired at
-`28543bf`, finished at `4ac973b` and signed off there with the ECO top
-(both SIGNOFF OPEN on the drop row alone).
+`28543bf`, finished at `4ac973b` and run through sign-off there with the
+ECO top (both SIGNOFF OPEN on the drop row alone).
 
 | target | specification | measured |
 |---|---|---|
