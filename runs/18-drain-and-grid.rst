@@ -706,7 +706,22 @@ at 0) is answered by the conflict run's order windows of ``5ea97d7``
 (Verification document, section Drain order). A mutant run of that
 commit's bench catches it in the conflict run with six order mismatches,
 the first being ``file 28: block 0 of column 4 started before block 0 of
-column 2 had left (base revision)``.
+column 2 had left (base revision)``. Both tops' sign-off runs were made
+again at ``5ea97d7`` (base at eight threads, 3,756 s; ECO at seven,
+4,506 s), with the same verdicts:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 835 s
+   PASS  mutants      2 of 2 items passed, 2167 s
+   SIGNOFF OPEN csvp-base (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN csvp-eco (not signed off): 28 passed; open: ir; not applicable: lock, antenna, rebuilt, faults, record
+
+The base top's mutant 0 is caught by ``test=conflict,in_period_ns=0.8``,
+which takes it to 29 of 30, and no other figure of either top moves but
+the bench's run times and, in the ECO top, its longest run (15,975 cycles
+against 14,005). The rows that both runs wrote in ``runs/signoff.csv`` are
+those of the ``4ac973b`` runs.
 
 What failed or went unchecked
 -----------------------------
@@ -721,10 +736,12 @@ What failed or went unchecked
   views were made again by hand at ``4ac973b``, and both tops' sign-off
   runs, the layout and ECO checks and the drop checks were run by hand
   (section "Strap ends").
-- A new mutant survived the top's run, top 0 (``u_bank3.u_drain.after_last[3]``
-  stuck at 0 in the drain's cyclic choice). The test that catches it came
-  after the sign-off runs of this build, and was seen to catch it in a
-  mutant run of its own commit's bench.
+- A new mutant survived the top's run at ``f75fe55`` and ``4ac973b``, top 0
+  (``u_bank3.u_drain.after_last[3]`` stuck at 0 in the drain's cyclic
+  choice). The conflict run's order windows of ``5ea97d7`` catch it, in the
+  top's sign-off run at that commit. The partitions' sign-off runs were not
+  made again with that bench; a run of the bank's design, bench and
+  mutants checks at ``5ea97d7`` kept its figures and survivors.
 - The DRT-1231 stops of the top's repair passes (three in the first, one in
   the second) are not understood. The second pass's 354 markers against the
   tree's non-default rule cost a third pass that sign-off's routing check,

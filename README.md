@@ -68,10 +68,12 @@ Every level of both revisions has been built again from a clean
 checkout: `make signoff`, started at `0ad6551`, taken up at `06fd757` and
 moved to `1362681` before the top began, then taken up at `99f884b`,
 `941bb73` and `28543bf` from the stages that stood, and the top's final
-step, views and sign-off run again at `4ac973b` (run record "Drain and M7
-grid round", sections "Taken up again at 99f884b", "Taken up again at
-28543bf" and "Strap ends"). Its results (the top laid out at `28543bf`
-and finished at `4ac973b`, both tops' sign-off runs at `4ac973b`; the bank's
+step, views and sign-off run again at `4ac973b`, and both tops' sign-off
+runs once more at `5ea97d7` with the bench's new order windows (run record
+"Drain and M7 grid round", sections "Taken up again at 99f884b", "Taken up
+again at 28543bf" and "Strap ends"). Its results (the top laid out at
+`28543bf` and finished at `4ac973b`, both tops' sign-off runs at
+`5ea97d7`; the bank's
 sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; partition rows
 committed at `2b3b762` and `3ea834b`):
 
@@ -86,10 +88,11 @@ check cannot judge a top that holds hardened partitions (rows `csvp:ir`
 and `csvp_eco:ir`). Every other sign-off check passes at every level of
 both revisions, and so do the project's own checks on both builds.
 
-The bench has since gained order windows at the end of the conflict run
-(commit `5ea97d7`), which check the drain's cyclic order across write
-groups in every bank. The top's mutant 0 of this build's sign-off run
-(`u_bank3.u_drain.after_last[3]` stuck at 0) fails them.
+The conflict run ends with order windows since commit `5ea97d7`, which
+check the drain's cyclic order across write groups in every bank. They
+answer the top's mutant 0 of the `4ac973b` sign-off run
+(`u_bank3.u_drain.after_last[3]` stuck at 0), which the `5ea97d7` run
+catches in the conflict run.
 
 Open items stand in `signoff/pending`, each with its figure and cause.
 
@@ -99,8 +102,9 @@ Each figure names its source. "This build" is the release build of this
 round (run record "Drain and M7 grid round"): the tokenizer laid out at
 `1362681`, the bank repaired at `941bb73` and signed off at `dc17f8c`, the
 ECO bank made at `dc17f8c` and signed off at `2b3b762`, the top repaired at
-`28543bf`, finished at `4ac973b` and run through sign-off there with the
-ECO top (both SIGNOFF OPEN on the drop row alone).
+`28543bf`, finished at `4ac973b` and run through sign-off with the ECO top
+at `4ac973b` and again at `5ea97d7` (both SIGNOFF OPEN on the drop row
+alone, with the same figures but the mutants).
 
 | target | specification | measured |
 |---|---|---|
@@ -123,7 +127,7 @@ ECO top (both SIGNOFF OPEN on the drop row alone).
 | static IR drop | 3% per rail (2% top, 1% each partition) | tokenizer 0.75%, bank 0.80%, ECO bank 0.80%; top by the own check (`make top-ir`, current spread over each partition's vias) VDD 1.55% and VSS 1.51%, which with the current lumped at each partition's centre gives sign-off's 5.27% VDD and 5.16% VSS, the ECO top within 0.01 point of both (this build; 'tool:' rows) |
 | power | | workload at TT: tokenizer 40.53 mW, bank 47.12 mW, ECO bank 47.14 mW, top 255.15 mW and ECO top 255.24 mW with their five partitions (this build) |
 | coverage | 90% of lines and branches | 100% and 100% at every level (CI of `f64e1b0`; sign-off runs of this build) |
-| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 29 and 18, ECO bank 29 and 18, top 28 and 16, ECO top 29 and 16 (this build) |
+| mutants | 26 of 30 and 14 of 20 | tokenizer 30 and 19, bank 29 and 18, ECO bank 29 and 18, top 29 and 16, ECO top 29 and 16 (this build's `5ea97d7` runs; the top's `4ac973b` run 28 and 16) |
 
 ## Open items
 
@@ -140,7 +144,9 @@ ECO top (both SIGNOFF OPEN on the drop row alone).
   third pass's database at `4ac973b` (the flow's targets leave a final
   database that is newer than its input standing), and both tops' sign-off
   runs, the layout and ECO checks and the drop checks were run by hand,
-  the two sign-off runs side by side. A build from an empty folder makes
+  the two sign-off runs side by side, at `4ac973b` and again at `5ea97d7`.
+  The partitions' sign-off runs are those of `dc17f8c` and `2b3b762`, with
+  the bench before the order windows. A build from an empty folder makes
   every pass and step with the current scripts.
 - **The top's drop at sign-off**, 5.27% VDD and 5.16% VSS: the command
   injects each partition's power along one column at its centre (rows
@@ -190,7 +196,8 @@ ECO top (both SIGNOFF OPEN on the drop row alone).
   survivor, top 0: `u_bank3.u_drain.after_last[3]` stuck at 0 in the drain's
   cyclic choice. The conflict run's order windows (commit `5ea97d7`) fail on
   it with six order mismatches in bank 3 (Verification document, section
-  Drain order), in a mutant run of that commit's bench. The ECO top's run
+  Drain order), and the top's sign-off run at `5ea97d7` caught 29 of 30 and
+  16 of 20, with top 25, 90, 96, 98 and 103 surviving. The ECO top's runs
   caught 29 of 30 and 16 of 20. The bank's own
   testbench (`tb/csvp_bank_tb.sv`, an extra bench of both revisions) kills
   bank 23, 91, 98 and 106 of other draws, but an extra bench does not count
