@@ -145,8 +145,7 @@ alone, with the same figures but the mutants).
   database that is newer than its input standing), and both tops' sign-off
   runs, the layout and ECO checks and the drop checks were run by hand,
   the two sign-off runs side by side, at `4ac973b` and again at `5ea97d7`.
-  The partitions' sign-off runs are those of `dc17f8c` and `2b3b762`, with
-  the bench before the order windows. A build from an empty folder makes
+  The partitions' sign-off runs of this build predate the order windows. A build from an empty folder makes
   every pass and step with the current scripts.
 - **The top's drop at sign-off**, 5.27% VDD and 5.16% VSS: the command
   injects each partition's power along one column at its centre (rows
