@@ -73,9 +73,9 @@ runs once more at `5ea97d7` with the bench's new order windows (run record
 "Drain and M7 grid round", sections "Taken up again at 99f884b", "Taken up
 again at 28543bf" and "Strap ends"). Its results (the top laid out at
 `28543bf` and finished at `4ac973b`, both tops' sign-off runs at
-`5ea97d7`; the bank's
-sign-off at `dc17f8c`, the ECO bank's at `2b3b762`; partition rows
-committed at `2b3b762` and `3ea834b`):
+`5ea97d7`; the tokenizer's sign-off at `1362681`, the bank's at
+`dc17f8c`, the ECO bank's at `2b3b762`; rows committed at `ab6b710`,
+`2b3b762`, `3ea834b` and, for both tops, `65aac95`):
 
 | level | base revision | ECO revision |
 |---|---|---|
@@ -99,8 +99,8 @@ Open items stand in `signoff/pending`, each with its figure and cause.
 ## Targets and results
 
 Each figure names its source. "This build" is the release build of this
-round (run record "Drain and M7 grid round"): the tokenizer laid out at
-`1362681`, the bank repaired at `941bb73` and signed off at `dc17f8c`, the
+round (run record "Drain and M7 grid round"): the tokenizer laid out and
+signed off at `1362681`, the bank repaired at `941bb73` and signed off at `dc17f8c`, the
 ECO bank made at `dc17f8c` and signed off at `2b3b762`, the top repaired at
 `28543bf`, finished at `4ac973b` and run through sign-off with the ECO top
 at `4ac973b` and again at `5ea97d7` (both SIGNOFF OPEN on the drop row
@@ -132,8 +132,9 @@ alone, with the same figures but the mutants).
 ## Open items
 
 - The release build of this round needed steps outside the flow's targets
-  (run record "Drain and M7 grid round", sections "Taken up again at
-  99f884b" and "Taken up again at 28543bf"). The markers of repair passes
+  (row `drain-grid-build`; run record "Drain and M7 grid round", sections
+  "Taken up again at 99f884b", "Taken up again at 28543bf" and "Strap
+  ends"). The markers of repair passes
   that had run before a change to the repair's scripts were rewritten with
   the new digest rather than run again: the bank's first two passes after
   `941bb73`, and the top's first pass and the bank's three passes after
@@ -145,12 +146,15 @@ alone, with the same figures but the mutants).
   database that is newer than its input standing), and both tops' sign-off
   runs, the layout and ECO checks and the drop checks were run by hand,
   the two sign-off runs side by side, at `4ac973b` and again at `5ea97d7`.
-  The partitions' sign-off runs of this build predate the order windows. A build from an empty folder makes
-  every pass and step with the current scripts.
+  The partitions' sign-off runs of this build predate the order windows.
+  No build from an empty folder has been run on this tree; such a build
+  makes every pass and step with the current scripts.
 - **The top's drop at sign-off**, 5.27% VDD and 5.16% VSS: the command
   injects each partition's power along one column at its centre (rows
   `csvp:ir` and `csvp_eco:ir`, 'tool:'). The project's own check stands
-  in and passes on this build's top (VDD 1.55%, VSS 1.51%).
+  in and passes on this build's top and ECO top (VDD 1.55%, VSS 1.51%;
+  sign-off runs at `4ac973b` and `5ea97d7`, run record "Drain and M7 grid
+  round", section "Strap ends").
 - The chain aim's scale comes from the chain nets that an earlier pass
   routed, so a first pass still times its chains with the platform's
   figure, and this build's second pass set a chain of five 24 ps later than
@@ -160,7 +164,8 @@ alone, with the same figures but the mutants).
   pins of crossbar registers; the cause is not known. The router's report
   also counts spacing markers against the tree's non-default rule, which
   sign-off's routing check holds to the LEF's spacing, so such markers
-  call for another pass that sign-off would not need.
+  call for another pass that sign-off would not need (this build's top,
+  repaired at `28543bf`, run record "Drain and M7 grid round").
 - The register files' clock aim (commit `ef1d085`) does not converge in its
   three sets, because a new tap moves the trunk's wire to every macro. It
   keeps the best set: 28.5 ps off the mean in the bank and 35.0 ps in the
@@ -178,9 +183,11 @@ alone, with the same figures but the mutants).
   none (run record "Ninth back-end round"), was not settled.
 - The repair's fallback after RSZ-0074 estimates parasitics by placement
   and then reads the SPEF again, so old nets that the repair had already
-  changed keep their old wires in its view.
+  changed keep their old wires in its view (commit `941bb73`, run record
+  "Drain and M7 grid round").
 - The pipeline meets the 18-cycle latency with no cycle to spare (`make
-  latency` in the CI of `f64e1b0`), so closure cannot add a repeater stage.
+  latency` in this build's layout checks at `4ac973b`, run record "Drain
+  and M7 grid round"), so closure cannot add a repeater stage.
 - The spine (125.82 um, the Floorplan document) is sized from the
   synthesis estimate, and top cells filled 35.8% of it against the planned
   30% on the `e2233fb` top (run record "Release run").
@@ -190,14 +197,14 @@ alone, with the same figures but the mutants).
   103; bank 24, 103 and 108; ECO bank 24, 102 and 106; tokenizer 96. The
   sign-off runs of the release build at `1362681` caught 30 of 30 and 19
   of 20 in the tokenizer and 29 of 30 and 18 of 20 in the bank (run record
-  "Drain and M7 grid round"), and the top's run of this build 28 of 30 and
-  16 of 20, with top 25, 90, 96, 98 and 103 surviving again and a new
+  "Drain and M7 grid round"), and the top's run of this build at `4ac973b`
+  28 of 30 and 16 of 20, with top 25, 90, 96, 98 and 103 surviving again and a new
   survivor, top 0: `u_bank3.u_drain.after_last[3]` stuck at 0 in the drain's
   cyclic choice. The conflict run's order windows (commit `5ea97d7`) fail on
   it with six order mismatches in bank 3 (Verification document, section
   Drain order), and the top's sign-off run at `5ea97d7` caught 29 of 30 and
   16 of 20, with top 25, 90, 96, 98 and 103 surviving. The ECO top's runs
-  caught 29 of 30 and 16 of 20. The bank's own
+  at both commits caught 29 of 30 and 16 of 20. The bank's own
   testbench (`tb/csvp_bank_tb.sv`, an extra bench of both revisions) kills
   bank 23, 91, 98 and 106 of other draws, but an extra bench does not count
   at a release.
