@@ -74,7 +74,7 @@
       "+test=throughput +in_period_ns=0.8",
       "+test=conflict +in_period_ns=0.8",
       "+test=quotes",
-      "+test=long_fields",
+      "+test=passes,long_fields",
       "+test=config",
       "+test=reset_core",
       "+test=reset_in",

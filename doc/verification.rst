@@ -438,6 +438,60 @@ them between blocks of different groups. They are not exact-cycle windows,
 because the bench takes at most 8 of those in a case and the run's earlier
 parts use 5.
 
+Pass plans
+----------
+
+The Interface fixes how many cycles X2 spends on a chunk beyond the limits
+(section Throughput): one pass for the whole chunk where it is within them,
+else one pass for each half within them and two for any other half. The
+``passes`` case holds one file for each plan. Each file is 64 one-chunk
+records whose fields keep the same sizes, and it is timed as in the ECO runs:
+from its 16th chunk on, every chunk must take exactly its passes in core
+cycles. The case runs with ``core_clk`` at 2.0 ns and ``in_clk`` at 1.0 ns,
+so the input queue stays full even where a chunk goes in one pass. Sign-off
+allows no more runs, so it goes first in the ``long_fields`` run
+(``+test=passes,long_fields``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - load a chunk under the reset map
+     - passes
+   * - 1
+     - the drain load (section Drain rate), 16 bytes for bank 0
+     - 1
+   * - 2
+     - columns 0, 4, 8 and 12 at 6, 6, 6 and 5 bytes, so bank 0 takes 23
+       bytes and no write group more than 8
+     - 2
+   * - 3
+     - column 4 at 15 bytes on lanes 8 to 22, 8 in the first half and 7 in
+       the second
+     - 2
+   * - 4
+     - columns 0 to 7 at 2 bytes and column 8 at 16, the whole second half
+     - 3 (1 and 2)
+   * - 5
+     - column 0 at 16 bytes, the whole first half, and columns 1 to 8 at 2
+     - 3 (2 and 1)
+   * - 6
+     - column 0 at 32 bytes
+     - 4
+
+The generator counts each record's passes from the columns of its bytes and
+checks them against the table. Every byte and status word is checked against
+the model as in every other run, and both revisions expect the same cycles.
+When X2's fit test for the first half is inverted (``csvp_xbar_rank``), so
+that a first half within the limits goes as two quarters, files 2 to 4 take
+one cycle a chunk more and the run fails.
+
+Limits of the pass-plan run:
+
+- Only the reset map and beats with ``tkeep`` all ones are run.
+- A chunk with more than two record ends, where the larger of the two
+  counts applies, is not timed.
+
 Bank testbench
 --------------
 
@@ -677,6 +731,10 @@ These bench checks and stimuli were added for the survivors:
        oldest beat at a different entry each time and covers all 64.
        Neighbouring beats carry 1 and 2 bytes, so a beat that was given
        another's tkeep shows in the data.
+   * - cycles of every pass plan
+     - ``passes,long_fields``
+     - Six files take 1, 2, 2, 3, 3 and 4 passes a chunk, and each chunk
+       must take exactly that many cycles (section Pass plans).
    * - block order across write groups
      - ``conflict``
      - In each bank in turn, after a reset, all eight buffers complete a

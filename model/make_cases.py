@@ -1246,6 +1246,59 @@ def case_drain_rate():
     return case
 
 
+# Pass plans
+
+def chunk_passes(columns):
+    """Passes of one chunk under the reset map: one when the chunk is within the bank and
+    write-group limits, else one for each half within them and two for any other half."""
+    def fits(lanes):
+        per_bank = [0] * BANKS
+        per_group = {}
+        for column in lanes:
+            per_bank[column % BANKS] += 1
+            group = (column % BANKS, column // BANKS % GROUPS)
+            per_group[group] = per_group.get(group, 0) + 1
+        return max(per_bank) <= 16 and max(per_group.values()) <= 8
+
+    if fits(columns):
+        return 1
+    half = CHUNK_BYTES // 2
+    return sum(1 if fits(columns[start:start + half]) else 2 for start in (0, half))
+
+
+# Field sizes of one-chunk records with their delimiter or terminator, and the passes
+# that each takes: the drain load within the limits, bank 0 with 23 bytes, column 4 with
+# 8 and 7 bytes in the halves, column 8 with the whole second half, column 0 with the
+# whole first half, and column 0 alone.
+PASS_PLANS = [
+    (list(DRAIN_FIELDS), 1),
+    ([6, 1, 1, 1, 6, 1, 1, 1, 6, 1, 1, 1, 5], 2),
+    ([2, 2, 2, 2, 15, 2, 2, 2, 3], 2),
+    ([2] * 8 + [16], 3),
+    ([16] + [2] * 8, 3),
+    ([32], 4),
+]
+PASS_RECORDS = 64
+
+
+def case_passes():
+    """One file for each pass plan, with the input faster than the engine. From its 16th
+    chunk on, every chunk of a file must take exactly its passes in core cycles."""
+    case = Case(1808)
+    case.clocks(2000, 1000)
+    rng = case.random
+    skip = 16
+    for lengths, passes in PASS_PLANS:
+        beats = [Beat.data(sized_record(rng, lengths)) for _ in range(PASS_RECORDS)]
+        assert all(chunk_passes(plain_columns(beat.payload())) == passes for beat in beats)
+        last = beats[-1]
+        beats[-1] = Beat(last.tdata, last.tkeep, False, True)
+        stalls = (PASS_RECORDS - skip) * (passes - 1)
+        case.expect_cycles(PASS_RECORDS, skip, stalls, stalls)
+        case.send(beats)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "throughput": case_throughput,
@@ -1264,6 +1317,7 @@ CASES = {
     "eco_order": case_eco_order,
     "drain_ready": case_drain_ready,
     "drain_rate": case_drain_rate,
+    "passes": case_passes,
 }
 
 

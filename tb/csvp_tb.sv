@@ -656,14 +656,13 @@ module csvp_tb;
     rate = 100.0 * chunks / cycles;
     $display("rate window %0d: %0d chunks in %0.1f core cycles, %0.2f%%", w, chunks, cycles, rate);
 
-    // Every chunk within the limits takes one cycle, and a chunk with a write
-    // conflict one more, so some windows are held to an exact count.
+    // Every chunk within the limits takes one cycle, a chunk beyond them one more for
+    // each extra pass, and a held pass one more, so some windows are held to an exact
+    // count.
     if (window_kind[w] == EXACT_CYCLES) begin
-      string stalls = "write conflicts";
-      if (revision == "eco") stalls = "held passes";
       if ($rtoi(cycles + 0.5) != chunks + window_stalls[w])
-        fail($sformatf("rate window %0d: %0d chunks with %0d %s took %0.1f core cycles, expected %0d",
-                       w, chunks, window_stalls[w], stalls, cycles, chunks + window_stalls[w]));
+        fail($sformatf("rate window %0d: %0d chunks with %0d extra or held passes took %0.1f core cycles, expected %0d",
+                       w, chunks, window_stalls[w], cycles, chunks + window_stalls[w]));
       return;
     end
 
