@@ -484,7 +484,7 @@ checks them against the table. Every byte and status word is checked against
 the model as in every other run, and both revisions expect the same cycles.
 When X2's fit test for the first half is inverted (``csvp_xbar_rank``), so
 that a first half within the limits goes as two quarters, files 2 to 4 take
-one cycle a chunk more and the run fails.
+one cycle a chunk more and the run fails (bench at commit ``707004c``).
 
 Limits of the pass-plan run:
 

@@ -94,7 +94,7 @@ answer the top's mutant 0 of the `4ac973b` sign-off run
 (`u_bank3.u_drain.after_last[3]` stuck at 0), which the `5ea97d7` run
 catches in the conflict run.
 
-The `long_fields` run starts with the `passes` case, which holds one file
+Since commit `707004c` the `long_fields` run starts with the `passes` case, which holds one file
 for each of X2's pass plans (1 to 4 passes a chunk) to its exact count of
 cycles (Verification document, section Pass plans). It fails when X2's fit
 test for the first half is inverted. The sign-off runs of this build
